@@ -1,0 +1,302 @@
+tofana-htf specification
+========================
+
+tofana-htf is the Hough-transform track finder of a track-trigger ASIC. One
+block serves one detector sector and takes every 18th bunch crossing, so it
+must finish an event of up to 256 stubs every 640 core cycles (434 ns at
+1.475 GHz). It is built in ASAP7 as a top level, ``htf_top``, that holds eight
+copies of one hardened tile, ``htf_tile``, and eleven SRAM macros.
+
+Ports, words and registers are defined in :doc:`interface`. This document
+defines the function, the arithmetic, the event flow, the clocks and resets,
+and the physical plan. The reference model in ``model/`` computes the
+results defined here bit for bit.
+
+Sizes
+-----
+
+The sizing parameter ``COLUMNS_PER_TILE`` is set in ``htf_pkg`` and nowhere
+else. It is 4, so the array has 32 columns of 64 angle bins, and each tile
+holds 4 columns, or 256 cells.
+
+================================  =====================================
+item                              value
+================================  =====================================
+tiles                             8
+columns per tile                  ``COLUMNS_PER_TILE`` = 4
+columns                           32 (``8 * COLUMNS_PER_TILE``)
+column offset                     16 (``4 * COLUMNS_PER_TILE``)
+angle bins per column             64, 1024 angle units each
+stubs per event                   at most 256
+layers                            8, a cell is flagged at 5
+column FIFO                       16 records
+hit store                         64 records and 16 candidates per half
+track buffer                      64 words
+================================  =====================================
+
+Stub arithmetic
+---------------
+
+A stub carries an angle ``phi`` (16 bits, unsigned), a radius ``r`` (12 bits,
+unsigned) and a layer (3 bits). The configuration holds the curvature step
+``step`` (10 bits, unsigned, 0 to 1023). As a stub is written into a stub
+buffer, the feeder computes
+
+.. code-block:: none
+
+   rterm = floor(r * step / 4096)
+
+so ``rterm`` lies in 0 to 1022 for every register value, and the bound of
+``rterm`` below 1024 holds by construction. ``rterm`` is stored in bits 63:48
+of the stub word, whose upper six bits are zero.
+
+Global column ``c`` (0 to 31) covers the curvature steps ``k = c - 16`` to
+``k + 1``. Its two edges for a stub are
+
+.. code-block:: none
+
+   e0 = phi + rterm * (c - 16)
+   e1 = e0 + rterm
+
+and the column marks the bins ``floor(e0 / 1024)`` and ``floor(e1 / 1024)``.
+Because ``rterm`` is not negative and below 1024, ``e1`` is at least ``e0``
+and the two bins are equal or adjacent. Edges lie in -16,368 to 81,887 and
+are computed as 18-bit two's complement numbers, and a bin is the edge
+shifted right by 10 with its sign, so it lies in -16 to 79.
+
+The bin decode follows the decoder rule of *Shared Building Blocks*, section
+3.2.1 (MatrixRowDecoder): cell ``b`` of a column is selected when the enable
+is high and the bin, read at its full width, equals ``b``. A bin outside 0 to
+63 selects no cell, and no upper bit of a bin can alias a valid one.
+
+With ``COLUMNS_PER_TILE`` at 2 or 3 the offset becomes 8 or 12, the array
+covers the steps -8 to 8 or -12 to 12, and the edge range shrinks, so the
+same widths serve. The curvature step and the ``rterm`` bound are the same
+for each allowed value.
+
+Cell update
+-----------
+
+Each cell holds an 8-bit layer map and a flag. The spine sends four commands
+(:doc:`interface`, spine): clear, a pass-1 stub, a pass-2 stub and end of
+event.
+
+* Clear sets every map and flag of every tile to zero in one cycle.
+* A pass-1 stub ORs bit ``layer`` into the map of each selected cell, and
+  sets the flag of that cell when the new map has at least five bits set.
+  A cell that is selected by both bins of one stub is updated once.
+* A pass-2 stub writes one hit record for each selected cell whose flag is
+  set. Maps and flags do not change.
+* End of event makes the tile send its trailer once its column FIFOs are
+  empty.
+
+Consecutive stubs may select the same cell, so every cell completes its
+update in the cycle after its select enable is registered.
+
+A hit record holds the cell (bin, global column), the stub index within the
+event (0 to 255), the layer, ``r`` and ``phi``. A stub on a bin boundary can
+give two records in one column in one cycle. The column FIFO then writes
+both, lower bin first. A record that finds its FIFO full is dropped and
+counted, so with one free entry the lower-bin record is kept and the other
+is dropped. The tile sends at most one record a cycle, round robin over its
+four FIFOs, starting after the column that sent last. The tile's trailer
+carries the number of records that its FIFOs dropped in the event,
+saturating at 4095, and follows every record of that event.
+
+Hit stores
+----------
+
+Each tile has a hit store at the top, with one 128x64 SRAM. Each event uses
+one half of every store (addresses 0 to 63 or 64 to 127), and the halves
+alternate, starting at half 0 after reset. A store keeps a table of 16
+candidates per half. Each entry holds the cell, the number of records and
+the address of the last record written.
+
+For each record that arrives:
+
+1. If the half already holds 64 records, the record is dropped and counted.
+2. If the record's cell matches a valid entry, the record is written at the
+   next free address with a pointer to the entry's last record, and the
+   entry's count and last address are updated.
+3. Otherwise, if fewer than 16 entries are valid, the next entry is
+   allocated (entries are allocated in order 0 to 15), and the record is
+   written with no previous record.
+4. Otherwise the record is dropped and counted.
+
+Records are written at consecutive addresses in arrival order. The tile's
+trailer closes the half. The drop count of a store per event saturates at
+1023.
+
+Candidate builder and refit
+---------------------------
+
+The candidate builder of lane ``n`` (0 to 7) reads the half of store ``n``
+that holds the event. It takes the candidates in table order and walks each
+candidate's list from its last record to its first, so the first record
+fitted (ordinal 0) is the last one written. Every record of a candidate is
+fitted.
+
+The refit is one pipeline of eight slots. Slot ``n`` serves lane ``n``, so a
+lane sends one record every eight cycles, and a candidate's state returns to
+its slot as its next record enters. A lane starts its next candidate in the
+slot that follows the last record of the previous one. The lanes of tiles 0
+to 3 share the west record bus and those of tiles 4 to 7 the east bus, each
+lane in its own slot.
+
+All fit quantities are 18-bit two's complement numbers. An addition,
+subtraction or product is taken modulo 2^18 after the shift that follows it,
+and every shift right of a signed value is a floor. For a candidate in bin
+``b`` of column ``c`` the state starts at
+
+.. code-block:: none
+
+   A = 1024 * b + 512
+   K = 4096 * (c - 16) + 2048
+
+``A`` is the track angle at zero radius in angle units, and ``K`` the
+curvature in columns with 12 fractional bits. For each record, with
+``(gA, gK)`` the gain pair of ordinal ``min(n, 7)`` of the event's
+configuration (12 bits each, unsigned):
+
+.. code-block:: none
+
+   rterm = floor(r * step / 4096)
+   pred  = A - floor(K * rterm / 4096)
+   res   = phi - pred
+   A     = A + floor(gA * res / 4096)
+   K     = K - floor(gK * res / 256)
+
+``step`` is the event's curvature step, so ``rterm`` equals the value that the
+feeder stored. After the last record the curvature is rounded half up to six
+fractional bits, ``Kout = floor((K + 32) / 64)``, a 12-bit two's complement
+number. The angle is sent as ``A``.
+
+Duplicate removal
+-----------------
+
+A track is kept only when its fit lands in its own cell:
+``floor(A / 1024) = b`` and ``floor(K / 4096) + 16 = c``, both taken from the
+full 18-bit values before rounding. A removed track sends nothing and is
+counted in the event's trailer.
+
+Event flow
+----------
+
+Events move through four stages, each one event apart.
+
+1. Link. The feeder accepts stub words into one of two stub buffers,
+   alternating. It keeps the first 256 stubs of an event, and drops and
+   counts the rest (saturating at 511) while still accepting words until
+   ``stub_last``. The event takes its configuration when its first word is
+   accepted.
+2. Passes. For the oldest complete event, once every tile has received the
+   end of the previous event, the feeder sends a clear and then pass 1, one
+   stub a cycle. Pass 2 starts only when every tile's trailer of the previous
+   event has reached its hit store and every store has the event's half
+   free. Pass 2 replays the stubs in the same order, and the end of event
+   follows the last one. The stub buffer is free once pass 2 has read it.
+3. Hit stores. Records of the event fill one half of each store until each
+   tile's trailer.
+4. Lanes. No lane starts event N+1 until every lane has finished event N and
+   N's trailer is written into the track buffer. A lane starts a candidate
+   only when it holds a reserved track-buffer entry. One entry is always held
+   back for the event's trailer, so the refit never stalls and the trailer
+   always has room.
+
+Tracks of an event leave in the order in which their fits finish, which the
+receiver must treat as free. The event's trailer follows its last track, and
+no track of an event follows its trailer. An event with no stubs, such as the
+aborted event after a core reset, still sends its trailer.
+
+When ``track_ready`` stays low the track buffer fills, lanes stop starting
+candidates, hit-store halves stay busy, the feeder stops starting passes, the
+stub buffers fill and ``stub_ready`` falls.
+
+Event timing
+------------
+
+==================================  ======================================
+stage                               core cycles per 256-stub event
+==================================  ======================================
+link into a stub buffer             256
+clear, pass 1, pass 2, end          514
+tile FIFO drain after pass 2        at most 64, hidden by the next pass 1
+lanes, refit and trailer            512 + about 20
+==================================  ======================================
+
+The slowest stage sets the interval, about 532 cycles against the limit of
+640. From a stub-buffer read to the cell update the pipeline uses 8 of the 10
+cycles allowed.
+
+=====  ============================================================
+cycle  register written
+=====  ============================================================
+0      stub-buffer address, by the SRAM
+1      stub word in the feeder
+2      spine stage at the west end of the centre channel
+3      spine stage in the centre channel
+4      tile input register
+5      ``base = phi + rterm * (first_column - 16)`` and ``3 * rterm``
+6      the five column edges ``base + j * rterm``, ``j`` = 0 to 4
+7      bins and select enables
+8      layer map and flag
+=====  ============================================================
+
+Configuration
+-------------
+
+Software writes the curvature step and the eight gain pairs, and then sets
+``COMMIT``. The fabric side copies the working registers into a committed
+copy, which only a commit writes, and passes the copy to the core by a
+request and acknowledge handshake. The core acknowledges once it has loaded
+the set, and ``COMMIT_PENDING`` then clears. The new set applies to every
+event whose first word is accepted after the core loaded it. Each event
+carries its own copy of the step and the gains from its first word to its
+trailer, so any number of commits can take place while events are in flight,
+and each event is processed with one set throughout. The trailer reports the
+4-bit tag of the set that the event used, which counts commits modulo 16.
+
+After a core reset the core holds ``stub_ready`` low until the fabric side
+has sent the committed copy again, which it does by itself. A fabric reset
+marks the committed copy invalid and leaves the core running on the set it
+has. If the core is reset while no valid committed copy exists, for example
+after a fabric reset or at power-up, ``stub_ready`` stays low until software
+commits a set.
+
+Clocks and resets
+-----------------
+
+The core clock ``clk`` has a period of 678 ps. The fabric clock ``ahb_hclk``
+has a period of 2.5 ns and is asynchronous to ``clk``. It clocks only the
+AHB-Lite slave, the working registers and the committed copy.
+
+Both reset ports are asynchronous and active low. Each is synchronized in its
+own domain by a two-stage synchronizer, so a domain is in reset from the
+second rising edge of its clock after its reset port is sampled low, and
+leaves reset on the second edge after the port is sampled high. Every
+register uses a synchronous reset. ``rst_n`` is also synchronized into the
+fabric domain, so that the slave can see that the core is in reset.
+
+==============  ==========================  ======================================
+reset           minimum low time            action
+==============  ==========================  ======================================
+``rst_n``       4 ``ahb_hclk`` periods      The core and every tile are reset.
+                (10 ns, 15 core cycles)     ``stub_ready`` and ``track_valid`` are
+                                            low. A handshake between the clocks
+                                            in flight is ended, and the AHB access
+                                            that waits on it gets an ERROR.
+``ahb_hresetn``  4 ``ahb_hclk`` periods      The slave and the working registers
+                (10 ns)                     are reset and the committed copy is
+                                            marked invalid. The core runs on.
+==============  ==========================  ======================================
+
+After a core reset the feeder drops and counts stub words up to and including
+the first ``stub_last``. That cut event becomes an event with no stubs, marked
+aborted, so the first track word after a core reset is an aborted trailer and
+a cut event never merges with the next. Event numbers restart at 0 with that
+aborted event.
+
+In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is high. Scan is
+mux-D, one clock domain a chain, and every clock gate takes ``scan_en`` on
+its test enable. Each tile has four chains, and the top adds five core chains
+and one fabric chain.
