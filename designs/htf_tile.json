@@ -1,0 +1,67 @@
+{
+  "top": "htf_tile",
+  "files": [
+    "rtl/common/htf_pkg.sv",
+    "rtl/common/htf_sync.sv",
+    "rtl/common/htf_clock_gate.sv",
+    "rtl/tile/htf_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "htf_tb",
+    "files": [
+      "rtl/common/htf_reset_sync.sv",
+      "rtl/top/htf_sram_stub.sv",
+      "rtl/top/htf_sram_hit.sv",
+      "rtl/top/htf_sram_track.sv",
+      "rtl/top/htf_feeder.sv",
+      "rtl/top/htf_spine.sv",
+      "rtl/top/htf_hit_pipe.sv",
+      "rtl/top/htf_back.sv",
+      "rtl/top/htf_config.sv",
+      "rtl/top/htf_top.sv",
+      "sim/macros/fakeram_256x64.v",
+      "sim/macros/fakeregfile_128x64.v",
+      "sim/macros/fakeregfile_64x64.v",
+      "model/htf_model_pkg.sv",
+      "tb/htf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.g_tile[0].u_tile",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/htf_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/htf_tile/config.mk",
+    "sdc": [
+      "constraints/htf_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_event_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
