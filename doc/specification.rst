@@ -103,6 +103,22 @@ four FIFOs, starting after the column that sent last. The tile's trailer
 carries the number of records that its FIFOs dropped in the event,
 saturating at 4095, and follows every record of that event.
 
+Drops depend on the cycle in which each record meets its FIFO, so the timing
+of a tile's output is part of the function:
+
+* The pass-2 stubs of an event reach the FIFOs on consecutive cycles, one a
+  cycle, with no gap, and every FIFO is empty when the first one arrives.
+* In each cycle the arbiter takes one record from the first non-empty FIFO
+  in round-robin order, judged by the state at the start of the cycle. A
+  record can be taken in the cycle after it was written.
+* The writes of a cycle see the free entries at the start of that cycle, so
+  an entry that the arbiter empties in the same cycle is free only from the
+  next one.
+* The trailer is sent in the first cycle after the end command in which
+  every FIFO is empty, and takes the output in place of a record.
+* The round-robin pointer starts at column 0 after reset and is not reset
+  between events.
+
 Hit stores
 ----------
 

@@ -43,8 +43,9 @@ signal                 width  meaning
 ``cfg_tag``            4      tag of the loaded set
 =====================  =====  ==================================================
 
-Feeder to back, a one-cycle event descriptor sent with the first pass-2
-command of each event (also for an event with no stubs):
+Feeder to back, a one-cycle event descriptor sent in the cycle in which the
+feeder issues the event's first pass-2 command, or its end command if the
+event has no stubs:
 
 =====================  =====  ==================================================
 signal                 width  meaning
@@ -66,12 +67,39 @@ signal                 width  meaning
 =====================  =====  ==================================================
 ``half_free``          1      the half that the next event will write is free
                               in every hit store, and its descriptor slot too
-``trailers_done``      1      every tile's trailer of the last event that the
-                              feeder ended has reached its hit store; high
-                              after reset
+``trailers_done``      1      low from the cycle after an event descriptor
+                              until every tile's trailer of that event has
+                              reached its hit store; high after reset
 =====================  =====  ==================================================
 
 The back takes the registered hit buses of all eight tiles
 (``tile_hit_valid[t]``, ``tile_hit_last[t]``, ``tile_hit_data[t]``) and drives
 the track link ports. The configuration block taps the track link ports to
 count.
+
+SRAM wrappers
+-------------
+
+Each wrapper has one clock, ``clk``, and registered reads: data read at an
+address appears on the read port in the cycle after the read enable.
+
+=================  ================================================================
+wrapper            ports
+=================  ================================================================
+``htf_sram_stub``  ``clk``, ``enable``, ``write``, ``addr[7:0]``, ``wdata[63:0]``,
+                   ``rdata[63:0]``
+``htf_sram_hit``   ``clk``, ``read_enable``, ``read_addr[6:0]``, ``read_data[63:0]``,
+                   ``write_enable``, ``write_addr[6:0]``, ``write_data[63:0]``,
+                   ``write_mask[63:0]``
+``htf_sram_track`` as ``htf_sram_hit`` with 6-bit addresses
+=================  ================================================================
+
+A read and a write of the same address in one cycle of a 1R1W memory return
+the old word. The design never relies on that case.
+
+Instance names
+--------------
+
+The tiles are ``g_tile[t].u_tile`` in ``htf_top``, with ``t`` from 0 to 7.
+Tile ``t`` sits in array column ``t / 2`` and row ``t % 2``, so tiles 0 to 3
+are west of the array centre and 4 to 7 east of it.
