@@ -1,0 +1,12 @@
+# synthesis
+SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+
+# layout: OpenROAD commands and Tcl
+LAYOUT_RUN = laypnr -no_splash -threads $(NUM_CORES) -exit
+
+# simulation and equivalence
+SIM_RUN = poppy
+EQUIV_RUN = eqcheck
+
+# the tree builder trades skew for slack unless it is bounded
+export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
