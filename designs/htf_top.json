@@ -13,6 +13,8 @@
     "rtl/top/htf_spine.sv",
     "rtl/top/htf_hit_pipe.sv",
     "rtl/top/htf_back.sv",
+    "rtl/top/htf_ahb_slave.sv",
+    "rtl/top/htf_config_core.sv",
     "rtl/top/htf_config.sv",
     "rtl/top/htf_top.sv"
   ],
