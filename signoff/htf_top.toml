@@ -31,3 +31,72 @@ name = "htf_tile"
 lef = "build/htf_tile/views/htf_tile.lef"
 gds = "build/htf_tile/final/htf_tile.gds"
 lib = { slow = "build/htf_tile/views/htf_tile_SS.lib", typical = "build/htf_tile/views/htf_tile_TT.lib", fast = "build/htf_tile/views/htf_tile_FF.lib" }
+
+# port budgets beside the specification's
+# scan ports carry no data in functional mode and get a short budget there,
+# and a fifth of the period in shift mode. the functional ports keep their
+# functional budgets while the chains shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "stub_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "track_*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+# clock domain crossings
+# shift mode only shifts the chains and is not searched, and the reset entry
+# is kept to functional mode because scan muxes sit in front of the first stages
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ahb_hresetn"]
+modes = ["func"]
+reason = "each reset port is sampled by a two-stage synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_ahb_slave.commit_request*", "u_config.u_ahb_slave.counter_request*", "u_config.u_config_core.commit_acknowledge*", "u_config.u_config_core.counter_acknowledge*"]
+reason = "request and acknowledge levels of the commit and counter handshakes, each into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_ahb_slave.committed_step*", "u_config.u_ahb_slave.committed_gains*", "u_config.u_ahb_slave.committed_tag*", "u_config.u_ahb_slave.counter_select*"]
+reason = "the committed copy and the counter select hold still while the request is up, and the core loads them behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_config_core.counter_value*"]
+reason = "the counter snapshot holds still until the next request, and the fabric side takes it behind the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement, and the chain ports are tied off until then"
+
+[[allow]]
+what = "unread_input"
+names = ["stub_data[48]", "stub_data[49]", "stub_data[50]", "stub_data[51]", "stub_data[52]", "stub_data[53]", "stub_data[54]", "stub_data[55]", "stub_data[56]", "stub_data[57]", "stub_data[58]", "stub_data[59]", "stub_data[60]", "stub_data[61]", "stub_data[62]", "stub_data[63]"]
+reason = "the stub format keeps these bits zero and the feeder writes rterm over them"
