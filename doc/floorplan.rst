@@ -1,0 +1,207 @@
+Floorplan
+=========
+
+Stubs enter on the west edge of ``htf_top`` and tracks leave on the east
+edge, and the floorplan follows that flow. The eight tiles form an array of
+four columns and two rows in the middle of the die. The west region holds
+the stub link, the feeder and the stub buffers together with the hit stores
+and lanes of tiles 0 to 3. The east region holds the hit stores and lanes of
+tiles 4 to 7, the refit, duplicate removal, the track buffer and the track
+link, and in its north end the AHB-Lite slave. Plain channels run between
+the tiles and carry only registers, repeaters, tie cells and the clock tree.
+
+.. code-block:: none
+
+                           north: ahb_ pins over the east region
+          +--------+-----+---+-----+---+-----+---+-----+--------+
+          | hit    |  1  |   |  3  |   |  5  |   |  7  | hit    |
+          | SRAMs  |  N  |   |  N  |   | FN  |   | FN  | SRAMs  |
+   stub_  | feeder +-----+---+-----+---+-----+---+-----+ refit  |  track_
+          | stub   |        centre channel (spine)     | track  |
+          | SRAMs  +-----+---+-----+---+-----+---+-----+ SRAM   |
+          | hit    |  0  |   |  2  |   |  4  |   |  6  | hit    |
+          | SRAMs  | FS  |   | FS  |   |  S  |   |  S  | SRAMs  |
+          +--------+-----+---+-----+---+-----+---+-----+--------+
+          clk            south: scan_ pins
+
+All sizes below are planned. They rest on the cell estimates and are
+derived again from the first synthesized area of each level.
+
+Tile
+----
+
+A tile of 34,000 cells at 0.1 um2 a cell needs 3,400 um2 of cells, or
+5,000 um2 of core at the starting utilization of 68%. With the height 1.22
+times the width, the core is 64.368 um by 77.76 um (5,005 um2, 67.9%), and a
+margin of 1.08 um all round holds the supply ring, which makes the outline
+66.528 um by 79.92 um. Both sizes of the outline are snapped to 0.432 um
+(8 sites and 9 M5 tracks) and 2.16 um (8 rows and 45 M4 tracks), so the
+mirrored copies stay on the site and track grids of the top. The row count
+is even, so a copy mirrored about the x axis keeps its supply rails in step
+with the rows of the top.
+
+Inside the tile the four columns are vertical strips that run from the
+inner edge outward, one bin every 1.2 um. The input register and the
+``base``, edge, bin and select registers sit in a band along the inner
+edge, so the select enables run along each column from its base. The column
+FIFOs and the output arbiter form a strip along the edge that holds the
+``hit_`` pins.
+
+The tile routes on M1 to M5, with its supply pins on M5. M6 and above are
+left to the top, which runs hit buses, the west record bus and the power
+grid over the tiles.
+
+=========  ====================  ===================================================
+edge       at orientation N      pins
+=========  ====================  ===================================================
+inner      south                 ``clk`` at the middle, with ``spine_*``,
+                                 ``strap_first_column``, ``rst_n`` and ``scan_en``
+                                 on either side of it, and the ``scan_in`` and
+                                 ``scan_out`` pairs of chains 0 and 1 at the west
+                                 end and of chains 2 and 3 at the east end
+hit side   west                  ``hit_valid``, ``hit_last`` and ``hit_data[49:0]``,
+                                 centred on the edge
+outer      north                 none
+far side   east                  none
+=========  ====================  ===================================================
+
+Pins on the inner edge are on M5 and the hit pins are on M4.
+
+Tile array
+----------
+
+Tile ``t`` sits in array column ``t / 2`` and row ``t % 2``. Each quadrant
+is mirrored so that the ``spine_`` pins of every tile face the centre
+channel and its ``hit_`` pins face the side that its hit store is on.
+
+========  =======  ===========  ===========  ==========
+quadrant  tiles    orientation  inner edge   hit side
+========  =======  ===========  ===========  ==========
+SW        0, 2     FS           north        west
+NW        1, 3     N            south        west
+SE        4, 6     S            north        east
+NE        5, 7     FN           south        east
+========  =======  ===========  ===========  ==========
+
+Mirroring reverses the order of the four columns in tiles 4 to 7. This
+does not matter to the function, because each tile takes its first column
+from ``strap_first_column``.
+
+Channels
+--------
+
+Every channel is 4.32 um wide (16 rows) between tile outlines, against the
+limit of 10 um. The array is then 279.072 um wide and 164.16 um tall.
+
+The horizontal centre channel holds the spine registers of cycle 3 (between
+array columns 0 and 1, and between columns 2 and 3), the tie cells of the
+straps, the core reset synchronizer, the ``scan_en`` buffers and the clock
+tree to the tile pins. The scan pins of the tiles lie at the corners of the
+channel, where it meets the vertical channels and the regions.
+The long spine wires run on M6 over the inner band of the tiles and drop
+into the channel at the pins. The cycle 2 register sits at the west end of
+the channel, at the mouth of the lane between the two stub buffers.
+
+The vertical channels between array columns 0 and 1 and between columns 2
+and 3 hold the hit-bus registers of the inner tiles (two tiles of 52 wires
+each). The middle vertical channel holds only repeaters. Each vertical
+channel also holds repeaters for the west record bus and carries scan wires
+to the south edge.
+
+Hit buses and record bus
+------------------------
+
+Each tile sends its hits over its own tile row on M6 to its side. The bus
+of an inner tile is registered in the vertical channel beside its hit pins,
+and every bus is registered again where it enters its region. The north row's
+buses arrive in the north half of a region and the south row's in the
+south half, which is where the matching hit SRAMs are placed.
+
+The west record bus (lanes 0 to 3 to the refit) crosses the whole array on
+M6 in one cycle, with a repeater in every vertical channel. The path is
+about 310 um of wire and is estimated at 250 ps at SS, well inside the
+678 ps period, so it needs no pipeline register and the refit slots are the
+same for both sides.
+
+Top regions
+-----------
+
+The regions span the full height of the die. Each is sized so that its
+standard cells fill 62% of the region area left after macros and halos.
+The channels are sized by their wiring, not by area, and are not part of
+this figure. The placed-design check reports the utilization of each region
+and, for reference, that of the top with the channels included.
+
+The planned cell area of the top is taken from the estimate of 33,000 own
+cells. The candidate tables (5,888 scan flops at 0.3645 um2) come to
+2,146 um2 and the other 27,112 cells to 2,711 um2 at 0.1 um2 a cell. About
+40% of the other cells go west, 50% east and 10% into the channels. Each
+SRAM input gets room for five hold buffers (0.0729 um2 each). Every macro
+has a halo of 2 um.
+
+===============================  ==========  ==========  ==========
+item (um2, planned)              west        east        channels
+===============================  ==========  ==========  ==========
+candidate tables                 1,073       1,073       0
+other logic                      1,084       1,356       271
+SRAM hold buffers                268         265         0
+cells in all                     2,425       2,694       271
+macros                           2,528       1,358       0
+halos                            1,237       897         0
+area                             7,730       6,666       3,277
+width (um)                       47.088      40.608      4.32 each
+utilization                      61.2%       61.1%       8.3%
+===============================  ==========  ==========  ==========
+
+Region widths are snapped up to 0.432 um. The die is then 366.768 um by
+164.16 um (0.0602 mm2), 2.23 times as wide as it is tall. The top as a
+whole, with the channels included, is planned at 46%.
+
+Macros
+------
+
+Every memory macro has its pins on M4 along one short edge, which is the
+west edge at orientation N. A macro is placed so that this edge faces the
+logic that uses it. Only the orientations N, FN, FS and S are used,
+because a rotated macro would put its M4 pins across the preferred
+direction.
+
+======================  =====  =========================================  ===========  ===========
+macro                   count  place                                      orientation  pins face
+======================  =====  =========================================  ===========  ===========
+``fakeram_256x64``      2      west region, stacked on either side of     N            west
+                               the centre channel line, about 4.4 um
+                               from the array, with a 4 um lane between
+                               them
+``fakeregfile_128x64``  4      west region, those of tiles 0 and 2 along  FN           east
+                               the south edge, of tiles 1 and 3 along
+                               the north edge
+``fakeregfile_128x64``  4      east region, those of tiles 4 and 6 along  N            west
+                               the south edge, of tiles 5 and 7 along
+                               the north edge
+``fakeregfile_64x64``   1      east region, on the centre line, 8 um      FN           east
+                               from the east edge
+======================  =====  =========================================  ===========  ===========
+
+The stub buffers face the feeder, which sits between them and the
+``stub_`` pins. The hit SRAMs face their hit store and lane, which sit
+between each SRAM and the array, so that the hit bus reaches the store
+before the SRAM. The track buffer faces the track link registers, because
+the read path of a memory sets its timing and the ``track_`` port registers
+must sit close to their pins. The refit writes the track buffer over the
+macro on M5 and above, which the macro does not block.
+
+Routing layers
+--------------
+
+=========  ==================  ==================================
+level      signal layers       supply
+=========  ==================  ==================================
+tile       M1 to M5            M1, M2 rails and M5 straps
+top        M1 to M7            M1 to M7, with M8 and M9 for the
+                               mesh only
+=========  ==================  ==================================
+
+No signal or clock net of the top uses M8 or M9. The power grid is
+described in :doc:`power`, the clock tree in :doc:`clocking`, and the pin
+order at the die edge in :doc:`integration`.
