@@ -293,18 +293,18 @@ leaves reset on the second edge after the port is sampled high. Every
 register uses a synchronous reset. ``rst_n`` is also synchronized into the
 fabric domain, so that the slave can see that the core is in reset.
 
-==============  ==========================  ======================================
-reset           minimum low time            action
-==============  ==========================  ======================================
-``rst_n``       4 ``ahb_hclk`` periods      The core and every tile are reset.
-                (10 ns, 15 core cycles)     ``stub_ready`` and ``track_valid`` are
-                                            low. A handshake between the clocks
-                                            in flight is ended, and the AHB access
-                                            that waits on it gets an ERROR.
+===============  ==========================  ======================================
+reset            minimum low time            action
+===============  ==========================  ======================================
+``rst_n``        4 ``ahb_hclk`` periods      The core and every tile are reset.
+                 (10 ns, 15 core cycles)     ``stub_ready`` and ``track_valid`` are
+                                             low. A handshake between the clocks
+                                             in flight is ended, and the AHB access
+                                             that waits on it gets an ERROR.
 ``ahb_hresetn``  4 ``ahb_hclk`` periods      The slave and the working registers
-                (10 ns)                     are reset and the committed copy is
-                                            marked invalid. The core runs on.
-==============  ==========================  ======================================
+                 (10 ns)                     are reset and the committed copy is
+                                             marked invalid. The core runs on.
+===============  ==========================  ======================================
 
 After a core reset the feeder drops and counts stub words up to and including
 the first ``stub_last``. That cut event becomes an event with no stubs, marked
