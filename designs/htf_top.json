@@ -5,6 +5,9 @@
     "rtl/common/htf_sync.sv",
     "rtl/common/htf_reset_sync.sv",
     "rtl/common/htf_clock_gate.sv",
+    "rtl/tile/htf_tile_column.sv",
+    "rtl/tile/htf_tile_fifo.sv",
+    "rtl/tile/htf_tile_arbiter.sv",
     "rtl/tile/htf_tile.sv",
     "rtl/top/htf_sram_stub.sv",
     "rtl/top/htf_sram_hit.sv",
@@ -12,6 +15,13 @@
     "rtl/top/htf_feeder.sv",
     "rtl/top/htf_spine.sv",
     "rtl/top/htf_hit_pipe.sv",
+    "rtl/top/htf_hit_store.sv",
+    "rtl/top/htf_lane.sv",
+    "rtl/top/htf_record_bus.sv",
+    "rtl/top/htf_refit.sv",
+    "rtl/top/htf_dup_filter.sv",
+    "rtl/top/htf_track_out.sv",
+    "rtl/top/htf_event_control.sv",
     "rtl/top/htf_back.sv",
     "rtl/top/htf_ahb_slave.sv",
     "rtl/top/htf_config_core.sv",

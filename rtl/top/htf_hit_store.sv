@@ -1,0 +1,243 @@
+module htf_hit_store
+  import htf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic hit_valid,
+  input  logic hit_last,
+  input  logic [HIT_WIDTH-1:0] hit_data,
+
+  input  logic read_half,
+  input  logic release_half,
+  output logic [1:0] closed,
+  output logic [TILE_DROP_WIDTH-1:0] read_tile_drops,
+  output logic [STORE_DROP_WIDTH-1:0] read_store_drops,
+
+  input  logic [3:0] table_index,
+  output logic [STORE_CANDIDATES-1:0] table_valid,
+  output logic [BIN_WIDTH+COLUMN_WIDTH-1:0] table_cell,
+  output logic [6:0] table_count,
+  output logic [5:0] table_last,
+
+  input  logic read_enable,
+  input  logic [5:0] read_addr,
+  output logic [63:0] read_data
+);
+
+  localparam int CELL_WIDTH = BIN_WIDTH + COLUMN_WIDTH;
+  localparam int COUNT_WIDTH = 7;
+  localparam int ADDR_WIDTH = 6;
+
+  // input register
+  logic in_valid;
+  logic in_last;
+  logic [HIT_WIDTH-1:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_last <= 1'b0;
+    end else begin
+      in_valid <= hit_valid;
+      in_last <= hit_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= hit_data;
+  end
+
+  // per-half state
+  logic write_half;
+  logic [1:0][STORE_CANDIDATES-1:0] entry_valid;
+  logic [1:0][COUNT_WIDTH-1:0] record_count;
+  logic [1:0][STORE_DROP_WIDTH-1:0] store_drops;
+  logic [1:0][TILE_DROP_WIDTH-1:0] tile_drops;
+
+  logic [CELL_WIDTH-1:0] entry_cell [2][STORE_CANDIDATES];
+  logic [COUNT_WIDTH-1:0] entry_count [2][STORE_CANDIDATES];
+  logic [ADDR_WIDTH-1:0] entry_last [2][STORE_CANDIDATES];
+
+  // table match
+  logic [CELL_WIDTH-1:0] in_cell;
+  logic [1:0][STORE_CANDIDATES-1:0] active_valid;
+  logic [1:0][STORE_CANDIDATES-1:0] match_half;
+  logic [1:0][STORE_CANDIDATES-1:0] free_half;
+  logic [1:0][STORE_CANDIDATES-1:0] allocate_half;
+  logic [STORE_CANDIDATES-1:0] match;
+  logic [ADDR_WIDTH-1:0] prev_addr;
+  logic [ADDR_WIDTH-1:0] next_addr;
+  logic is_record;
+  logic has_room;
+  logic hit_any;
+  logic accept;
+
+  assign in_cell = in_data[CELL_WIDTH-1:0];
+  assign is_record = in_valid && !in_last;
+  assign has_room = !record_count[write_half][COUNT_WIDTH-1];
+  assign next_addr = record_count[write_half][ADDR_WIDTH-1:0];
+
+  // Both halves are compared against valid bits that already carry the
+  // write half, so the half select stays out of the compare path.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int i = 0; i < STORE_CANDIDATES; i++) begin
+        match_half[h][i] = active_valid[h][i] && entry_cell[h][i] == in_cell;
+      end
+    end
+  end
+
+  // entries fill in order, so the first free one follows the last valid one
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      free_half[h][0] = write_half == h && !entry_valid[h][0];
+      for (int i = 1; i < STORE_CANDIDATES; i++) begin
+        free_half[h][i] = write_half == h && !entry_valid[h][i] && entry_valid[h][i-1];
+      end
+    end
+  end
+
+  assign match = match_half[0] | match_half[1];
+  assign hit_any = |match;
+
+  assign accept = is_record && has_room && (hit_any || !entry_valid[write_half][STORE_CANDIDATES-1]);
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      allocate_half[h] = (is_record && has_room && !hit_any) ? free_half[h] : '0;
+    end
+  end
+
+  always_comb begin
+    prev_addr = '0;
+    for (int i = 0; i < STORE_CANDIDATES; i++) begin
+      if (match[i]) prev_addr |= entry_last[write_half][i];
+    end
+  end
+
+  // candidate tables
+  // The gate of a half opens for every record that has room. The matching
+  // entry and the first free one are both written, so the entry selects do
+  // not wait for the match of the whole table. A free entry written beside a
+  // match stays invalid and is written again when it is allocated.
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic half_clk;
+
+    htf_clock_gate u_gate (
+      .clk(clk),
+      .enable(is_record && has_room && write_half == h),
+      .test_enable(scan_en),
+      .gated_clk(half_clk)
+    );
+
+    for (genvar i = 0; i < STORE_CANDIDATES; i++) begin : g_entry
+      always_ff @(posedge half_clk) begin
+        if (match_half[h][i] || free_half[h][i]) begin
+          entry_cell[h][i] <= in_cell;
+          entry_count[h][i] <= match_half[h][i] ? entry_count[h][i] + 1'b1 : COUNT_WIDTH'(1);
+          entry_last[h][i] <= next_addr;
+        end
+      end
+    end
+  end
+
+  // counts, drops and half switching
+  logic write_half_next;
+  logic [1:0][STORE_CANDIDATES-1:0] valid_next;
+
+  always_comb begin
+    write_half_next = write_half;
+    if (in_valid && in_last) write_half_next = !write_half;
+
+    valid_next = entry_valid;
+    for (int h = 0; h < 2; h++) begin
+      if (release_half && read_half == h) valid_next[h] = '0;
+      else valid_next[h] = entry_valid[h] | allocate_half[h];
+    end
+  end
+
+  // a drop is counted one cycle late, which is still before the half closes
+  logic dropped;
+  logic dropped_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) dropped <= 1'b0;
+    else dropped <= is_record && !accept;
+    dropped_half <= write_half;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_half <= 1'b0;
+      entry_valid <= '0;
+      active_valid <= '0;
+      record_count <= '0;
+      store_drops <= '0;
+      tile_drops <= '0;
+      closed <= '0;
+    end else begin
+      write_half <= write_half_next;
+      entry_valid <= valid_next;
+      for (int h = 0; h < 2; h++) begin
+        active_valid[h] <= write_half_next == h ? valid_next[h] : '0;
+
+        if (release_half && read_half == h) begin
+          record_count[h] <= '0;
+          store_drops[h] <= '0;
+          closed[h] <= 1'b0;
+        end else if (write_half == h && in_valid) begin
+          if (in_last) begin
+            tile_drops[h] <= in_data[TILE_DROP_WIDTH-1:0];
+            closed[h] <= 1'b1;
+          end else if (accept) begin
+            record_count[h] <= record_count[h] + 1'b1;
+          end
+        end
+
+        if (dropped && dropped_half == h && store_drops[h] != '1) begin
+          store_drops[h] <= store_drops[h] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // record memory
+  logic write_enable;
+  logic [6:0] write_addr;
+  logic [63:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) write_enable <= 1'b0;
+    else write_enable <= accept;
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr <= {write_half, next_addr};
+    write_data <= {7'd0, hit_any, prev_addr, in_data};
+  end
+
+  htf_sram_hit u_sram (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_addr({read_half, read_addr}),
+    .read_data(read_data),
+    .write_enable(write_enable),
+    .write_addr(write_addr),
+    .write_data(write_data),
+    .write_mask('1)
+  );
+
+  // table read for the lane
+  always_ff @(posedge clk) begin
+    table_valid <= entry_valid[read_half];
+    table_cell <= entry_cell[read_half][table_index];
+    table_count <= entry_count[read_half][table_index];
+    table_last <= entry_last[read_half][table_index];
+  end
+
+  assign read_tile_drops = tile_drops[read_half];
+  assign read_store_drops = store_drops[read_half];
+
+endmodule

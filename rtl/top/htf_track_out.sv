@@ -1,0 +1,131 @@
+module htf_track_out
+  import htf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic start,
+  input  logic complete,
+  output logic reserve_ok,
+
+  input  logic track_write,
+  input  logic [63:0] track_word,
+
+  input  logic trailer_write,
+  input  logic [8:0] trailer_kept,
+  input  logic [8:0] trailer_dropped,
+  input  logic [TILE_DROP_WIDTH-1:0] trailer_tile_drops,
+  input  logic [STORE_DROP_WIDTH-1:0] trailer_store_drops,
+  input  logic [7:0] trailer_number,
+  input  logic trailer_aborted,
+  input  logic trailer_half,
+  input  logic [CONFIG_TAG_WIDTH-1:0] trailer_tag,
+
+  output logic track_valid,
+  input  logic track_ready,
+  output logic [63:0] track_data,
+  output logic track_last
+);
+
+  // A start reaches the reserved count four cycles after the lane decided it,
+  // and the flag is one cycle old, so four more entries are kept in hand.
+  localparam int RESERVE_LIMIT = 6;
+
+  // buffer pointers and reservations
+  logic [6:0] write_pointer;
+  logic [6:0] read_pointer;
+  logic [6:0] reserved;
+  logic [6:0] occupied;
+  logic [7:0] available;
+  logic [7:0] tracks;
+  logic read_enable;
+
+  assign occupied = write_pointer - read_pointer;
+  assign available = 8'(TRACK_ENTRIES) - occupied - reserved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      reserved <= '0;
+      reserve_ok <= 1'b0;
+      tracks <= '0;
+    end else begin
+      if (track_write || trailer_write) write_pointer <= write_pointer + 1'b1;
+      if (read_enable) read_pointer <= read_pointer + 1'b1;
+      reserved <= reserved + start - complete;
+      reserve_ok <= available >= 8'(RESERVE_LIMIT);
+      if (trailer_write) tracks <= '0;
+      else if (track_write) tracks <= tracks + 1'b1;
+    end
+  end
+
+  // buffer memory
+  logic [63:0] trailer_word;
+  logic [TRACK_ENTRIES-1:0] last_flag;
+  logic [63:0] read_data;
+
+  assign trailer_word = {2'b00, trailer_tag, trailer_half, trailer_aborted, trailer_number, tracks,
+                         trailer_store_drops, trailer_tile_drops, trailer_dropped, trailer_kept};
+
+  always_ff @(posedge clk) begin
+    if (track_write || trailer_write) last_flag[write_pointer[5:0]] <= trailer_write;
+  end
+
+  htf_sram_track u_sram (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_addr(read_pointer[5:0]),
+    .read_data(read_data),
+    .write_enable(track_write || trailer_write),
+    .write_addr(write_pointer[5:0]),
+    .write_data(trailer_write ? trailer_word : track_word),
+    .write_mask('1)
+  );
+
+  // output queue
+  // Three words cover a read in flight while the head waits, so the read
+  // does not depend on track_ready in the same cycle.
+  logic [1:0] queue_count;
+  logic [63:0] queue_data [3];
+  logic [2:0] queue_last;
+  logic in_flight;
+  logic flight_last;
+  logic pop;
+  logic [1:0] push_index;
+
+  assign read_enable = occupied != '0 && {1'b0, queue_count} + in_flight < 3'd3;
+  assign pop = track_valid && track_ready;
+  assign push_index = queue_count - pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= 1'b0;
+      queue_count <= '0;
+      track_valid <= 1'b0;
+    end else begin
+      in_flight <= read_enable;
+      queue_count <= queue_count + in_flight - pop;
+      track_valid <= queue_count + in_flight - pop != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_last <= last_flag[read_pointer[5:0]];
+
+    if (pop) begin
+      queue_data[0] <= queue_data[1];
+      queue_data[1] <= queue_data[2];
+      queue_last[1:0] <= queue_last[2:1];
+    end
+
+    if (in_flight) begin
+      queue_data[push_index] <= read_data;
+      queue_last[push_index] <= flight_last;
+    end
+  end
+
+  assign track_data = queue_data[0];
+  assign track_last = queue_last[0];
+
+endmodule
