@@ -40,19 +40,12 @@ module htf_feeder
   localparam int PRODUCT_WIDTH = R_WIDTH + STEP_WIDTH;
   localparam logic [8:0] DROPPED_MAX = '1;
 
-  // stub link
+  // stub link, where the ports only reach the input register and the ready logic
   logic stub_ready_q;
   logic accept;
-  logic keep;
-  logic link_open;
-  logic drop_mode;
-  logic write_buffer;
-  logic [8:0] link_kept;
-  logic [8:0] link_dropped;
-  logic [8:0] kept_next;
-  logic [8:0] dropped_base;
-  logic [8:0] dropped_next;
   logic ready_next;
+  logic ready_open;
+  logic ready_buffer;
   logic [1:0] buffer_busy;
   logic [1:0] buffer_complete;
   logic release_buffer;
@@ -60,75 +53,48 @@ module htf_feeder
 
   assign stub_ready = stub_ready_q && rst_n;
   assign accept = stub_valid && stub_ready;
-  assign keep = !drop_mode && (!link_open || !link_kept[8]);
-  assign kept_next = (link_open ? link_kept : 9'd0) + 9'(keep);
-  assign dropped_base = link_open ? link_dropped : 9'd0;
-  assign dropped_next = (!keep && dropped_base != DROPPED_MAX) ? dropped_base + 9'd1 : dropped_base;
 
   // the buffer released in this cycle is seen as busy, which costs one cycle of ready
   always_comb begin
-    if (accept && stub_last) ready_next = !buffer_busy[!write_buffer];
+    if (accept && stub_last) ready_next = !buffer_busy[!ready_buffer];
     else if (accept) ready_next = 1'b1;
-    else ready_next = link_open || !buffer_busy[write_buffer];
+    else ready_next = ready_open || !buffer_busy[ready_buffer];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stub_ready_q <= 1'b0;
-      link_open <= 1'b0;
-      drop_mode <= 1'b1;
-      write_buffer <= 1'b0;
-      link_kept <= '0;
-      link_dropped <= '0;
+      ready_open <= 1'b0;
+      ready_buffer <= 1'b0;
     end else begin
       stub_ready_q <= ready_next && cfg_loaded;
       if (accept) begin
-        link_open <= !stub_last;
-        link_kept <= kept_next;
-        link_dropped <= dropped_next;
-        if (stub_last) begin
-          write_buffer <= !write_buffer;
-          drop_mode <= 1'b0;
-        end
+        ready_open <= !stub_last;
+        if (stub_last) ready_buffer <= !ready_buffer;
       end
     end
   end
 
-  // buffer state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_busy <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (release_buffer && read_buffer == 1'(b)) buffer_busy[b] <= 1'b0;
-        else if (accept && write_buffer == 1'(b)) buffer_busy[b] <= 1'b1;
-      end
-    end
-  end
-
-  // event counts per buffer
-  logic [8:0] buffer_kept [2];
-  logic [8:0] buffer_dropped [2];
-  logic [1:0] buffer_aborted;
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (accept && stub_last && write_buffer == 1'(b)) begin
-        buffer_kept[b] <= kept_next;
-        buffer_dropped[b] <= dropped_next;
-        buffer_aborted[b] <= drop_mode;
+        else if (accept && ready_buffer == 1'(b)) buffer_busy[b] <= 1'b1;
       end
     end
   end
 
   // configuration per buffer, taken with the first word
-  logic [STEP_WIDTH-1:0] link_step;
-
   for (genvar b = 0; b < 2; b++) begin : g_config
     logic capture;
     logic gated_clk;
+    logic [STEP_WIDTH-1:0] step;
+    logic [GAINS_WIDTH-1:0] gains;
+    logic [CONFIG_TAG_WIDTH-1:0] tag;
 
-    assign capture = accept && !link_open && write_buffer == 1'(b);
+    assign capture = accept && !ready_open && ready_buffer == 1'(b);
 
     htf_clock_gate u_clock_gate (
       .clk(clk),
@@ -137,10 +103,6 @@ module htf_feeder
       .gated_clk(gated_clk)
     );
 
-    logic [STEP_WIDTH-1:0] step;
-    logic [GAINS_WIDTH-1:0] gains;
-    logic [CONFIG_TAG_WIDTH-1:0] tag;
-
     always_ff @(posedge gated_clk) begin
       step <= cfg_step;
       gains <= cfg_gains;
@@ -148,8 +110,60 @@ module htf_feeder
     end
   end
 
+  // input register
+  logic in_valid;
+  logic in_last;
+  logic in_first;
+  logic in_buffer;
+  logic [STORED_WIDTH-1:0] in_word;
+
   always_ff @(posedge clk) begin
-    if (accept && !link_open) link_step <= cfg_step;
+    if (!rst_n) in_valid <= 1'b0;
+    else in_valid <= accept;
+    in_last <= stub_last;
+    in_first <= !ready_open;
+    in_buffer <= ready_buffer;
+    in_word <= stub_data[STORED_WIDTH-1:0];
+  end
+
+  // stub limit and drop counts
+  logic drop_mode;
+  logic keep;
+  logic [8:0] link_kept;
+  logic [8:0] link_dropped;
+  logic [8:0] kept_next;
+  logic [8:0] dropped_base;
+  logic [8:0] dropped_next;
+
+  assign keep = !drop_mode && (in_first || !link_kept[8]);
+  assign kept_next = (in_first ? 9'd0 : link_kept) + 9'(keep);
+  assign dropped_base = in_first ? 9'd0 : link_dropped;
+  assign dropped_next = (!keep && dropped_base != DROPPED_MAX) ? dropped_base + 9'd1 : dropped_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_mode <= 1'b1;
+      link_kept <= '0;
+      link_dropped <= '0;
+    end else if (in_valid) begin
+      link_kept <= kept_next;
+      link_dropped <= dropped_next;
+      if (in_last) drop_mode <= 1'b0;
+    end
+  end
+
+  logic [8:0] buffer_kept [2];
+  logic [8:0] buffer_dropped [2];
+  logic [1:0] buffer_aborted;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (in_valid && in_last && in_buffer == 1'(b)) begin
+        buffer_kept[b] <= kept_next;
+        buffer_dropped[b] <= dropped_next;
+        buffer_aborted[b] <= drop_mode;
+      end
+    end
   end
 
   // link stage
@@ -158,18 +172,50 @@ module htf_feeder
   logic link_buffer;
   logic [7:0] link_addr;
   logic [STORED_WIDTH-1:0] link_word;
+  logic [STEP_WIDTH-1:0] link_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_write <= 1'b0;
       link_finish <= 1'b0;
     end else begin
-      link_write <= accept && keep;
-      link_finish <= accept && stub_last;
+      link_write <= in_valid && keep;
+      link_finish <= in_valid && in_last;
     end
-    link_buffer <= write_buffer;
-    link_addr <= link_open ? link_kept[7:0] : 8'd0;
-    link_word <= stub_data[STORED_WIDTH-1:0];
+    link_buffer <= in_buffer;
+    link_addr <= in_first ? 8'd0 : link_kept[7:0];
+    link_word <= in_word;
+    link_step <= in_buffer ? g_config[1].step : g_config[0].step;
+  end
+
+  // partial products, split on the step so that each stage stays shallow
+  localparam int STEP_LOW = STEP_WIDTH / 2;
+  localparam int STEP_HIGH = STEP_WIDTH - STEP_LOW;
+
+  logic partial_write;
+  logic partial_finish;
+  logic partial_buffer;
+  logic [7:0] partial_addr;
+  logic [STORED_WIDTH-1:0] partial_word;
+  logic [R_WIDTH+STEP_LOW-1:0] partial_low;
+  logic [R_WIDTH+STEP_HIGH-1:0] partial_high;
+  logic [R_WIDTH-1:0] link_r;
+
+  assign link_r = link_word[STUB_R_LSB +: R_WIDTH];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_write <= 1'b0;
+      partial_finish <= 1'b0;
+    end else begin
+      partial_write <= link_write;
+      partial_finish <= link_finish;
+    end
+    partial_buffer <= link_buffer;
+    partial_addr <= link_addr;
+    partial_word <= link_word;
+    partial_low <= link_r * link_step[STEP_LOW-1:0];
+    partial_high <= link_r * link_step[STEP_WIDTH-1 -: STEP_HIGH];
   end
 
   // product stage
@@ -181,19 +227,19 @@ module htf_feeder
   logic [RTERM_WIDTH-1:0] product_rterm;
   logic [PRODUCT_WIDTH-1:0] product;
 
-  assign product = link_word[STUB_R_LSB +: R_WIDTH] * link_step;
+  assign product = (PRODUCT_WIDTH'(partial_high) << STEP_LOW) + PRODUCT_WIDTH'(partial_low);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_write <= 1'b0;
       product_finish <= 1'b0;
     end else begin
-      product_write <= link_write;
-      product_finish <= link_finish;
+      product_write <= partial_write;
+      product_finish <= partial_finish;
     end
-    product_buffer <= link_buffer;
-    product_addr <= link_addr;
-    product_word <= link_word;
+    product_buffer <= partial_buffer;
+    product_addr <= partial_addr;
+    product_word <= partial_word;
     product_rterm <= product[RTERM_SHIFT +: RTERM_WIDTH];
   end
 
