@@ -52,7 +52,7 @@ module htf_hit_store
   // per-half state
   logic write_half;
   logic [1:0][STORE_CANDIDATES-1:0] entry_valid;
-  logic [1:0][COUNT_WIDTH-1:0] record_count;
+  logic [COUNT_WIDTH-1:0] write_count;
   logic [1:0][STORE_DROP_WIDTH-1:0] store_drops;
   logic [1:0][TILE_DROP_WIDTH-1:0] tile_drops;
 
@@ -76,8 +76,8 @@ module htf_hit_store
 
   assign in_cell = in_data[CELL_WIDTH-1:0];
   assign is_record = in_valid && !in_last;
-  assign has_room = !record_count[write_half][COUNT_WIDTH-1];
-  assign next_addr = record_count[write_half][ADDR_WIDTH-1:0];
+  assign has_room = !write_count[COUNT_WIDTH-1];
+  assign next_addr = write_count[ADDR_WIDTH-1:0];
 
   // Both halves are compared against valid bits that already carry the
   // write half, so the half select stays out of the compare path.
@@ -168,12 +168,19 @@ module htf_hit_store
     dropped_half <= write_half;
   end
 
+  // The record count serves only the half being written. The next half
+  // cannot receive records before it has been released, so the count
+  // restarts at each tile trailer.
+  always_ff @(posedge clk) begin
+    if (!rst_n || (in_valid && in_last)) write_count <= '0;
+    else if (accept) write_count <= write_count + 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_half <= 1'b0;
       entry_valid <= '0;
       active_valid <= '0;
-      record_count <= '0;
       store_drops <= '0;
       tile_drops <= '0;
       closed <= '0;
@@ -184,16 +191,11 @@ module htf_hit_store
         active_valid[h] <= write_half_next == h ? valid_next[h] : '0;
 
         if (release_half && read_half == h) begin
-          record_count[h] <= '0;
           store_drops[h] <= '0;
           closed[h] <= 1'b0;
-        end else if (write_half == h && in_valid) begin
-          if (in_last) begin
-            tile_drops[h] <= in_data[TILE_DROP_WIDTH-1:0];
-            closed[h] <= 1'b1;
-          end else if (accept) begin
-            record_count[h] <= record_count[h] + 1'b1;
-          end
+        end else if (write_half == h && in_valid && in_last) begin
+          tile_drops[h] <= in_data[TILE_DROP_WIDTH-1:0];
+          closed[h] <= 1'b1;
         end
 
         if (dropped && dropped_half == h && store_drops[h] != '1) begin

@@ -27,9 +27,10 @@ module htf_track_out
   output logic track_last
 );
 
-  // A start reaches the reserved count four cycles after the lane decided it,
-  // and the flag is one cycle old, so four more entries are kept in hand.
-  localparam int RESERVE_LIMIT = 6;
+  // A start reaches the reserved count three cycles after the lane decided
+  // it, so up to three more starts can pass the flag unseen. The limit keeps
+  // room for them, for the new candidate and for the trailer.
+  localparam int RESERVE_LIMIT = 5;
 
   // buffer pointers and reservations
   logic [6:0] write_pointer;
