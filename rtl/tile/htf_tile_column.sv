@@ -1,0 +1,91 @@
+module htf_tile_column
+  import htf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic [BINS-1:0] select_next,
+  input  logic update_next,
+  input  logic record_low_next,
+  input  logic record_high_next,
+  input  logic clear_next,
+  input  logic [LAYER_WIDTH-1:0] layer_next,
+  input  logic [BIN_WIDTH-1:0] bin_low,
+  input  logic [BIN_WIDTH-1:0] bin_high,
+  output logic hit_low,
+  output logic hit_high
+);
+
+  logic [BINS-1:0] select;
+  logic [LAYERS-1:0] layer_onehot;
+  logic clear;
+  logic update;
+  logic record_low;
+  logic record_high;
+  logic column_clk;
+  logic [LAYERS-1:0] layer_map [BINS];
+  logic [BINS-1:0] flag;
+
+  // select enables at the base of the column
+  // each column has its own layer register to keep its fanout to 64 cells,
+  // and select needs no reset because the reset command pipeline loads zeros
+  always_ff @(posedge clk) begin
+    select <= select_next;
+    layer_onehot <= LAYERS'(1) << layer_next;
+  end
+
+  // clear and update are held high in reset so that the maps are cleared during it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear <= 1'b1;
+      update <= 1'b1;
+      record_low <= 1'b0;
+      record_high <= 1'b0;
+    end else begin
+      clear <= clear_next;
+      update <= update_next;
+      record_low <= record_low_next;
+      record_high <= record_high_next;
+    end
+  end
+
+  // cell array
+  htf_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(update),
+    .test_enable(scan_en),
+    .gated_clk(column_clk)
+  );
+
+  // the flag rises only when a new layer joins a map of four, so the count
+  // comes from the stored map and the layer enters late in the path
+  for (genvar bin = 0; bin < BINS; bin++) begin : g_cell
+    logic four_layers;
+    logic new_layer;
+
+    assign four_layers = $countones(layer_map[bin]) == FLAG_LAYERS - 1;
+    assign new_layer = !(|(layer_map[bin] & layer_onehot));
+
+    always_ff @(posedge column_clk) begin
+      if (clear) begin
+        layer_map[bin] <= '0;
+        flag[bin] <= 1'b0;
+      end else if (select[bin]) begin
+        layer_map[bin] <= layer_map[bin] | layer_onehot;
+        flag[bin] <= flag[bin] || (four_layers && new_layer);
+      end
+    end
+  end
+
+  // flagged cells of a pass-2 stub
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_low <= 1'b0;
+      hit_high <= 1'b0;
+    end else begin
+      hit_low <= record_low && flag[bin_low];
+      hit_high <= record_high && flag[bin_high];
+    end
+  end
+
+endmodule
