@@ -48,6 +48,7 @@
       "sim/macros/fakeregfile_128x64.v",
       "sim/macros/fakeregfile_64x64.v",
       "model/htf_model_pkg.sv",
+      "tb/htf_tb_pkg.sv",
       "tb/htf_tb.sv"
     ],
     "inc": [],
@@ -55,7 +56,17 @@
     "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=bins",
+      "+test=overflow",
+      "+test=backpressure",
+      "+test=config",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=resets",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",
