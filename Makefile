@@ -1,0 +1,132 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN ?= htf_tile
+FLOW_HOME ?= /opt/orfs/flow
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+include tools/tools.mk
+include flow/asap7.mk
+include flow/$(DESIGN)/config.mk
+
+export BUILD_DIR := $(CURDIR)/build/$(DESIGN)
+export FLOW_DIR := $(CURDIR)/flow
+export SCRIPTS_DIR := $(CURDIR)/scripts
+export BLOCK_DIR := $(CURDIR)/flow/$(DESIGN)
+export SYNTH_DIR := $(BUILD_DIR)/synth
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+export SDC_READ_DIR ?= /opt/signoff
+export FINAL_DIR := $(BUILD_DIR)/final
+export VIEWS_DIR := $(BUILD_DIR)/views
+
+DB := $(BUILD_DIR)/db
+LOGS := $(BUILD_DIR)/logs
+STAMPS := $(BUILD_DIR)/stamps
+BLOCK := flow/$(DESIGN)
+
+.PHONY: all synth floorplan place cts grt route eco final gds views image run clean FORCE
+all: gds views image
+
+# A stage runs again when the content of its inputs or its settings change.
+# Its stamp holds their hash and is rewritten only when that changes.
+COMMON_VARS := DESIGN_NAME NUM_CORES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS
+LAYOUT_VARS := $(COMMON_VARS) CORNERS SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT CLOCK_WIRE_LAYER SET_RC_TCL \
+  LAYOUT_TOOL_TCL
+LAYOUT_FILES := $(wildcard flow/lib/*.tcl) $(BLOCK)/setup.tcl
+
+# $(1) stage, $(2) files, $(3) settings
+define stamp
+$(STAMPS)/$(1): $(2) $(FLOW_SDC) tools/tools.mk FORCE
+	@printf '%s\n' $(foreach var,$(3),'$(var)=$($(var))') | scripts/stamp.sh $$@ $(FLOW_SDC) tools/tools.mk $(2)
+endef
+
+layout = mkdir -p $(DB) $(LOGS) && $(3) $(LAYOUT_RUN) flow/steps/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
+
+# synthesis
+$(eval $(call stamp,synth,$(VERILOG_FILES) tools/synth.tcl,$(COMMON_VARS) RESET_PORT SYNTH_LIB_FILES TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT CLOCK_GATE_CELL))
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	mkdir -p $(SYNTH_DIR) $(LOGS)
+	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
+synth: $(SYNTH_NETLIST)
+
+# floorplan, scan flops, taps and power grid
+$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) flow/steps/floorplan.tcl $(BLOCK)/floorplan.tcl $(BLOCK)/pdn.tcl scripts/scan_swap.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN TOP_SUPPLY_LAYER PLACE_SITE MAKE_TRACKS TAP_CELL_NAME TAP_DISTANCE SCAN_CHAINS))
+$(DB)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call layout,floorplan,2_floorplan)
+floorplan: $(DB)/2_floorplan.odb
+
+# placement, scan chains and repair
+$(eval $(call stamp,place,$(DB)/2_floorplan.odb flow/steps/place.tcl scripts/scan_stitch.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) PLACE_DENSITY SCAN_CHAINS SETUP_SLACK_MARGIN TNS_END_PERCENT))
+$(DB)/3_place.odb: $(STAMPS)/place
+	$(call layout,place,3_place)
+place: $(DB)/3_place.odb
+
+# clock tree and repair at both corners
+$(eval $(call stamp,cts,$(DB)/3_place.odb flow/steps/cts.tcl $(BLOCK)/clock.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_MAX_SLEW CTS_TOOL_ARGS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
+$(DB)/4_cts.odb: $(STAMPS)/cts
+	$(call layout,cts,4_cts)
+cts: $(DB)/4_cts.odb
+
+# routing
+$(eval $(call stamp,grt,$(DB)/4_cts.odb flow/steps/grt.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
+$(DB)/5_1_grt.odb: $(STAMPS)/grt
+	$(call layout,grt,5_1_grt)
+grt: $(DB)/5_1_grt.odb
+
+$(eval $(call stamp,route,$(DB)/5_1_grt.odb flow/steps/route.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) FILL_CELLS))
+$(DB)/5_2_route.odb: $(STAMPS)/route
+	$(call layout,route,5_2_route)
+route: $(DB)/5_2_route.odb
+
+# engineering changes on the routed block
+$(eval $(call stamp,eco,$(DB)/5_2_route.odb flow/steps/eco.tcl $(BLOCK)/eco.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) FILL_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SIGNOFF_PARASITICS_DIR))
+$(DB)/5_3_eco.odb: $(STAMPS)/eco
+	$(call layout,eco,5_3_eco)
+eco: $(DB)/5_3_eco.odb
+
+# final database, DEF and netlist
+$(eval $(call stamp,final,$(DB)/5_3_eco.odb flow/steps/final.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) RCX_RULES PHYSICAL_CELLS))
+$(FINAL_DIR)/$(DESIGN_NAME).def: $(STAMPS)/final
+	mkdir -p $(FINAL_DIR)
+	$(call layout,final,6_final)
+final: $(FINAL_DIR)/$(DESIGN_NAME).def
+
+# GDS, merged by KLayout with the cells' layouts
+$(BUILD_DIR)/klayout.lyt: $(KLAYOUT_TECH_FILE)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(FINAL_DIR)
+$(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).def $(BUILD_DIR)/klayout.lyt
+	$(KLAYOUT) -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$< -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
+
+# views for the level above, a session for each corner
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FINAL_DIR)/$(DESIGN_NAME).def flow/steps/abstract.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(call layout,abstract,7_abstract)
+# views are timed without the driving cell, which would count into every arc
+VIEW_SDC := $(VIEWS_DIR)/$(DESIGN_NAME).views.sdc
+$(VIEW_SDC): $(FLOW_SDC)
+	mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $< > $@
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DIR)/$(DESIGN_NAME).def $(VIEW_SDC) flow/steps/timing_view.tcl
+	$(call layout,timing_view,7_view_$*,VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC))
+views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+# picture of the routed block
+$(FINAL_DIR)/$(DESIGN_NAME).png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/steps/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/steps/image.tcl 2>&1 | tee $(LOGS)/8_image.log
+image: $(FINAL_DIR)/$(DESIGN_NAME).png
+
+# a script of one's own in a layout session with the flow's settings
+run:
+	$(LAYOUT_RUN) $(SCRIPT)
+
+clean:
+	rm -rf $(BUILD_DIR)

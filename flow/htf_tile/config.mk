@@ -1,0 +1,31 @@
+export DESIGN_NAME = htf_tile
+export VERILOG_FILES = rtl/common/htf_pkg.sv $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv)) \
+  $(wildcard rtl/tile/*.sv)
+export FLOW_SDC ?= constraints/htf_tile.func.sdc
+export RESET_PORT = rst_n
+
+# synthesis
+export NUM_CORES = 8
+
+# floorplan
+export CORE_UTILIZATION = 68
+export CORE_ASPECT_RATIO = 1.22
+export CORE_MARGIN = 1.08
+export MAX_ROUTING_LAYER = M5
+export TOP_SUPPLY_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.72
+export SCAN_CHAINS = 4
+
+# clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 20
+export CTS_MAX_SLEW = 50
+export CLOCK_WIRE_LAYER = M5
+
+# repair, both corners
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100

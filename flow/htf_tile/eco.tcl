@@ -1,0 +1,10 @@
+# a timing round on the routed and extracted block, only where a path fails,
+# so that a clean block is passed on untouched
+proc eco_edits {} {
+  foreach corner $::env(CORNERS) {
+    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+      repair_timing_both
+      return
+    }
+  }
+}

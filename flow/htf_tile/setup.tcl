@@ -1,0 +1,29 @@
+# scan
+set ::scan_enable_port scan_en
+set ::scan_in_port scan_in
+set ::scan_out_port scan_out
+# a synchronizer's first stage may not end a chain
+set ::scan_not_last {*stage1*}
+
+# The functional constraints hold scan_en at 0. The layout frees it and
+# times it as a spine input, so that hold is also repaired on the shift
+# paths, which sign-off times in its shift mode.
+proc adjust_constraints {} {
+  set enable [get_ports $::scan_enable_port]
+  unset_case_analysis $enable
+  set edge [at_mean_arrival clk]
+  set_input_delay {*}$edge -max 340 $enable
+  set_input_delay {*}$edge -min 0 $enable
+}
+
+# instance groups whose placement is reported, as name and pattern
+set ::placement_groups {
+  column_0 {g_column*0*.u_column.*}
+  column_1 {g_column*1*.u_column.*}
+  column_2 {g_column*2*.u_column.*}
+  column_3 {g_column*3*.u_column.*}
+  fifos {g_fifo*}
+  arbiter {u_arbiter.*}
+  base {base_5*}
+  edges {edge_6*}
+}

@@ -1,0 +1,145 @@
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc build_path {args} {
+  file join $::env(BUILD_DIR) {*}$args
+}
+
+proc read_libraries {{corners ""}} {
+  if {$corners eq ""} {
+    set corners $::env(CORNERS)
+  }
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) [setting ADDITIONAL_LEFS]] {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(FLOW_SDC)
+  }
+  read_sdc $sdc
+  if {[info procs adjust_constraints] ne ""} {
+    adjust_constraints
+  }
+  source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc apply_settings {} {
+  set_thread_count $::env(NUM_CORES)
+  set_dont_use $::env(DONT_USE_CELLS)
+  source_hook LAYOUT_TOOL_TCL
+  source [file join $::env(BLOCK_DIR) setup.tcl]
+}
+
+# needs the routing tracks
+proc routing_settings {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment \
+    $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+}
+
+# a stage reads the database of the one before it
+proc load_stage {name {tree_built 0}} {
+  set ::clock_tree_built $tree_built
+  read_libraries
+  read_db [build_path db $name.odb]
+  apply_settings
+  read_constraints
+  routing_settings
+}
+
+proc load_netlist {netlist} {
+  set ::clock_tree_built 0
+  read_libraries
+  read_verilog $netlist
+  link_design $::env(DESIGN_NAME)
+  apply_settings
+  read_constraints
+}
+
+proc save_stage {name} {
+  write_db [build_path db $name.odb]
+}
+
+proc source_hook {name} {
+  set script [setting $name]
+  if {$script ne ""} {
+    source $script
+  }
+}
+
+proc repair_timing_both {} {
+  repair_timing -setup -hold \
+    -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT)
+}
+
+proc report_stage {name} {
+  set file [build_path reports $name.rpt]
+  file mkdir [file dirname $file]
+  set out [open $file w]
+  foreach corner $::env(CORNERS) {
+    set setup [worst_slack -max -corner $corner]
+    set tns [total_negative_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
+    puts $out [format "%-5s setup %8.1f tns %10.1f hold %8.1f" $corner $setup $tns $hold]
+  }
+  close $out
+  report_design_area >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_cell_usage >> $file
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
+    > [build_path reports $name.setup.rpt]
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack > [build_path reports $name.hold.rpt]
+  report_checks -path_delay max -format end -group_path_count 200 -sort_by_slack \
+    > [build_path reports $name.ends.rpt]
+}
+
+# where the instances of each named group were placed, to check the plan
+proc report_groups {groups file} {
+  set out [open $file w]
+  set block [ord::get_db_block]
+  set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach {name pattern} $groups {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+      }
+    }
+    if {![llength $xs]} {
+      puts $out [format "%-12s no instances" $name]
+      continue
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set count [llength $xs]
+    set low [expr {int($count * 0.1)}]
+    set high [expr {int($count * 0.9)}]
+    puts $out [format "%-12s %6d cells  x %6.1f to %6.1f (median %6.1f)  y %6.1f to %6.1f (median %6.1f)" \
+      $name $count [lindex $xs $low] [lindex $xs $high] [lindex $xs [expr {$count / 2}]] \
+      [lindex $ys $low] [lindex $ys $high] [lindex $ys [expr {$count / 2}]]]
+  }
+  close $out
+}

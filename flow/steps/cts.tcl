@@ -1,0 +1,21 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+
+load_stage 3_place
+source [file join $::env(BLOCK_DIR) clock.tcl]
+
+# Port budgets count from the mean clock arrival, which the constraints
+# find only once the tree is built, so they are read again.
+set ::clock_tree_built 1
+read_constraints
+
+estimate_parasitics -placement
+detailed_placement
+repair_timing_both
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_cts
+report_clock_skew > [build_path reports 4_cts.clock.rpt]
+report_clock_latency >> [build_path reports 4_cts.clock.rpt]
+save_stage 4_cts

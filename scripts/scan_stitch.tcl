@@ -1,0 +1,130 @@
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Flops are split into vertical bands, one a chain. Each chain climbs the
+# west half of its band and comes down the east half, snaking along the
+# rows, so that it starts and ends near the south edge.
+proc order_chains {flops chains row_height} {
+  set keyed [lmap inst $flops { list {*}[inst_centre $inst] $inst }]
+  set keyed [lsort -integer -index 0 $keyed]
+  set size [expr {int(ceil(double([llength $keyed]) / $chains))}]
+  set ordered {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lrange $keyed [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set up [lrange $band 0 [expr {$half - 1}]]
+    set down [lrange $band $half end]
+    set path {}
+    foreach part [list $up $down] direction {up down} {
+      set rows {}
+      foreach entry $part {
+        dict lappend rows [expr {[lindex $entry 1] / $row_height}] $entry
+      }
+      set order [lsort -integer [dict keys $rows]]
+      if {$direction eq "down"} {
+        set order [lreverse $order]
+      }
+      set turn 0
+      foreach row $order {
+        set line [lsort -integer -index 0 [dict get $rows $row]]
+        if {$turn % 2} {
+          set line [lreverse $line]
+        }
+        lappend path {*}[lmap entry $line { lindex $entry 2 }]
+        incr turn
+      }
+    }
+    lappend ordered $path
+  }
+  return $ordered
+}
+
+# a chain must not end on an instance that matches one of the patterns
+proc move_last_allowed {chain patterns} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set name [[lindex $chain $index] getName]
+    set barred 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan: no flop may end the chain"
+  }
+  set last [lindex $chain $index]
+  concat [lreplace $chain $index $index] [list $last]
+}
+
+proc output_net {inst} {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $pin connect $net
+  }
+  return $net
+}
+
+proc port_net {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# the RTL ties the scan outputs low, and that tie cell goes
+proc connect_output_port {port net} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set old [$bterm getNet]
+  $bterm disconnect
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set pins [$old getITerms]
+    if {[llength $pins] == 1} {
+      set driver [[lindex $pins 0] getInst]
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        set pins {}
+      }
+    }
+    if {![llength $pins]} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $net
+}
+
+proc stitch_scan_chains {chains in_port out_port not_last} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+      lappend flops $inst
+    }
+  }
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+
+  set index 0
+  foreach chain [order_chains $flops $chains $row_height] {
+    set chain [move_last_allowed $chain $not_last]
+    set net [port_net "$in_port\[$index\]"]
+    foreach inst $chain {
+      [$inst findITerm SI] connect $net
+      set net [output_net $inst]
+    }
+    connect_output_port "$out_port\[$index\]" $net
+    puts "scan: chain $index has [llength $chain] flops, ends at [[lindex $chain end] getName]"
+    incr index
+  }
+}
