@@ -1,0 +1,45 @@
+CHECKS := scripts/checks
+CHECK_CASES := tests/cases/checks
+CHECK_DIR := $(BUILD_DIR)/checks
+CHECK_CORES ?= 4
+CHECK_MAKE ?= $(MAKE)
+
+# four-state simulation of a file list with a top module
+SIM_FOUR_STATE ?= $(SIM_RUN) sim --seed 1 -f $(1) --top $(2)
+
+.PHONY: checks check-floorplan check-reset check-slvt check-cell-update check-clock check-scan check-bad
+checks: check-floorplan check-reset check-slvt check-cell-update check-clock check-scan
+
+check-floorplan check-cell-update check-clock check-scan: NUM_CORES = $(CHECK_CORES)
+
+# the routed DEF, or else the latest database of the level
+CHECK_LAYOUT ?= $(shell ls $(FINAL_DIR)/$(DESIGN_NAME).def 2>/dev/null || ls $(DB)/*.odb 2>/dev/null | tail -n 1)
+
+# floorplan, pin, layer and scan targets of each level
+floorplan_htf_tile := CHECK_UTILIZATION="60 75" CHECK_SIGNAL_LAYER=M5 CHECK_SCAN_CHAINS=4 \
+  CHECK_PIN_SIDES="spine_* south clk south strap_* south rst_n south scan_* south hit_* west"
+floorplan_htf_top := CHECK_UTILIZATION="54 69" CHECK_UTILIZATION_TARGET=62 CHECK_OUTLINE_RATIO="1.7 2.4" \
+  CHECK_CHANNEL=10 CHECK_HALO=2 CHECK_SIGNAL_LAYER=M7 CHECK_SCAN_CHAINS=38 \
+  CHECK_PIN_SIDES="stub_* west track_* east ahb_* north scan_* south"
+
+check-floorplan:
+	CHECK_LAYOUT=$(CHECK_LAYOUT) $(floorplan_$(DESIGN)) $(LAYOUT_RUN) $(CHECKS)/floorplan.tcl
+
+# reset of the top RTL in four states
+RESET_FILES ?= $(CHECK_DIR)/reset/files.f
+check-reset:
+	mkdir -p $(CHECK_DIR)/reset
+	$(PYTHON) $(CHECKS)/file_list.py designs/htf_top.json sim/macros/*.v sim/cells/*.v \
+	  $(CHECKS)/reset_tb.sv > $(CHECK_DIR)/reset/files.f
+	$(CHECKS)/sim_check.sh reset $(CHECK_DIR)/reset/sim.log \
+	  $(call SIM_FOUR_STATE,$(RESET_FILES),htf_reset_tb)
+
+# threshold mix of a netlist
+SLVT_NETLIST ?= $(shell ls $(FINAL_DIR)/$(DESIGN_NAME).v 2>/dev/null || echo $(SYNTH_NETLIST))
+check-slvt:
+	$(PYTHON) $(CHECKS)/slvt_share.py $(SLVT_NETLIST) --limit 25 --lef $(SC_LEF) \
+	  --exclude $(PHYSICAL_CELLS)
+
+# every check on its own bad input
+check-bad:
+	MAKE="$(CHECK_MAKE)" $(CHECKS)/expect_fail.sh $(CHECK_CASES)/cases.txt $(CURDIR)/build/checks_bad

@@ -1,0 +1,2 @@
+tests/cases/checks/reset_x_top.sv
+scripts/checks/reset_tb.sv
