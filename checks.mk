@@ -40,6 +40,31 @@ check-slvt:
 	$(PYTHON) $(CHECKS)/slvt_share.py $(SLVT_NETLIST) --limit 25 --lef $(SC_LEF) \
 	  --exclude $(PHYSICAL_CELLS)
 
+# worst path into the cell array of the tile, at the slow corner
+CELL_LAYOUT ?= $(FINAL_DIR)/htf_tile.def
+CELL_SPEF ?= $(FINAL_DIR)/htf_tile_SS.spef
+CELL_SDC ?= constraints/htf_tile.func.sdc
+check-cell-update:
+	CHECK_LAYOUT=$(CELL_LAYOUT) CELL_SPEF=$(CELL_SPEF) CELL_SDC=$(CELL_SDC) \
+	  CELL_REGISTERS="layer_map flag" CELL_RTL="rtl/tile/*.sv" DESIGN_NAME=htf_tile \
+	  $(LAYOUT_RUN) $(CHECKS)/cell_update.tcl
+
+# core clock insertion and skew over both levels, a session for each corner
+CLOCK_CORNERS ?= SS FF
+spef_of = build/$(1)/final/$(1)_$(2).spef build/$(1)/final/$(1).spef
+clock_htf_tile = CHECK_LAYOUT=$(CHECK_LAYOUT) CLOCK_TOP_SPEF="$(call spef_of,htf_tile,$(1))" CLOCK_ESTIMATE=1
+clock_htf_top = CLOCK_TOP_NETLIST=build/htf_top/final/htf_top.v CLOCK_TOP_SPEF="$(call spef_of,htf_top,$(1))" \
+  CLOCK_BLOCK_NETLIST=build/htf_tile/final/htf_tile.v CLOCK_BLOCK_SPEF="$(call spef_of,htf_tile,$(1))"
+CLOCK_SDC ?= $(FLOW_SDC)
+check-clock:
+	mkdir -p $(CHECK_DIR)
+	failed=""; \
+	$(foreach corner,$(CLOCK_CORNERS),CLOCK_CORNER=$(corner) $(call clock_$(DESIGN),$(corner)) \
+	  CLOCK_SDC=$(CLOCK_SDC) CLOCK_INSERTION_LIMIT=646 CLOCK_SKEW_LIMIT=120 \
+	  $(LAYOUT_RUN) $(CHECKS)/clock_tree.tcl 2>&1 | tee $(CHECK_DIR)/clock_$(corner).log || failed=1;) \
+	reasons=$$(sed -n 's/^CHECK clock_[a-z]* FAIL: //p' $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(corner).log) | paste -s -d , | sed "s/,/, /g"); \
+	if [ -z "$$failed" ]; then echo "CHECK clock PASS"; else echo "CHECK clock FAIL: $${reasons:-a session ended without a verdict}"; exit 1; fi
+
 # every check on its own bad input
 check-bad:
 	MAKE="$(CHECK_MAKE)" $(CHECKS)/expect_fail.sh $(CHECK_CASES)/cases.txt $(CURDIR)/build/checks_bad

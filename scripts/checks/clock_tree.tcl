@@ -1,0 +1,135 @@
+set script_dir [file dirname [info script]]
+source [file join $script_dir common.tcl]
+
+proc corner_libraries {corner} {
+  set variable [dict get {SS SLOW_LIB_FILES FF FAST_LIB_FILES TT TYP_LIB_FILES} $corner]
+  set libraries {}
+  foreach lib [require_env $variable] {
+    # a block is read as its netlist here, never as its timing view
+    if {![matches_any [file tail $lib] [optional_env CLOCK_BLOCKS htf_tile]*]} {
+      lappend libraries [require_file $lib]
+    }
+  }
+  return $libraries
+}
+
+# the first readable file of the candidates, a corner's own before a shared one
+proc first_readable {candidates} {
+  foreach file $candidates {
+    if {[file readable $file]} {
+      return $file
+    }
+  }
+  return ""
+}
+
+proc read_parasitics {candidates {path ""}} {
+  set spef [first_readable $candidates]
+  if {$spef eq ""} {
+    error "missing input [lindex $candidates 0]"
+  }
+  if {$path eq ""} {
+    read_spef $spef
+  } else {
+    read_spef -path $path $spef
+  }
+  return $spef
+}
+
+set corner [require_env CLOCK_CORNER]
+run_check clock_[string tolower $corner] {
+  set clock [optional_env CLOCK_NAME clk]
+  foreach lib [corner_libraries $corner] {
+    read_liberty $lib
+  }
+  set ::clock_tree_built 1
+
+  # flat across the levels, or one level from its layout
+  set top_netlist [optional_env CLOCK_TOP_NETLIST]
+  if {$top_netlist ne ""} {
+    set block_module [optional_env CLOCK_BLOCKS htf_tile]
+    read_verilog [require_file [require_env CLOCK_BLOCK_NETLIST]]
+    read_verilog [require_file $top_netlist]
+    link_design [require_env DESIGN_NAME]
+    read_sdc [require_file [require_env CLOCK_SDC]]
+    set copies [get_cells -filter "ref_name == $block_module" *]
+    if {![llength $copies]} {
+      error "no copy of $block_module in the top netlist"
+    }
+    foreach copy $copies {
+      read_parasitics [require_env CLOCK_BLOCK_SPEF] [get_full_name $copy]
+    }
+    read_parasitics [require_env CLOCK_TOP_SPEF]
+    set source "flat, [llength $copies] copies of $block_module, SPEF at each level"
+  } else {
+    read_layout [require_env CHECK_LAYOUT]
+    read_sdc [require_file [require_env CLOCK_SDC]]
+    set spef [first_readable [optional_env CLOCK_TOP_SPEF]]
+    if {$spef ne ""} {
+      read_parasitics $spef
+      set source "[require_env DESIGN_NAME] alone, [file tail $spef]"
+    } elseif {[optional_env CLOCK_ESTIMATE 0]} {
+      source [require_file [require_env SET_RC_TCL]]
+      set_wire_rc -clock -layer [optional_env CLOCK_WIRE_LAYER M5]
+      estimate_parasitics -placement
+      set source "[require_env DESIGN_NAME] alone, parasitics estimated from placement (dry run)"
+    } else {
+      error "missing input [lindex [optional_env CLOCK_TOP_SPEF SPEF] 0]"
+    }
+  }
+  set_propagated_clock [all_clocks]
+
+  # clock pins of the flops, macros aside
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match *_ASAP7_75t_* $master]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "no flop on clock $clock"
+  }
+  set latest -1e9
+  set earliest 1e9
+  foreach pin $pins {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    if {$late > $latest} {
+      set latest $late
+      set latest_pin [get_full_name $pin]
+    }
+    if {$early < $earliest} {
+      set earliest $early
+      set earliest_pin [get_full_name $pin]
+    }
+  }
+  set skew [expr {$latest - $earliest}]
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+
+  puts "clock $clock at $corner, $source"
+  puts "[llength $pins] flops"
+  set widths {28 12 10 8}
+  table_row $widths {item ps limit result}
+  set insertion_limit [require_env CLOCK_INSERTION_LIMIT]
+  set skew_limit [require_env CLOCK_SKEW_LIMIT]
+  set checks [list \
+    "latest insertion" $latest "<= $insertion_limit" [expr {$latest <= $insertion_limit}] \
+    "earliest insertion" $earliest "" 1 \
+    "skew" $skew "<= $skew_limit" [expr {$skew <= $skew_limit}] \
+    "setup slack" $setup ">= 0" [expr {$setup >= 0}] \
+    "hold slack" $hold ">= 0" [expr {$hold >= 0}]]
+  foreach {item value limit ok} $checks {
+    set result [expr {$limit eq "" ? "report" : ($ok ? "ok" : "FAIL")}]
+    table_row $widths [list $item [format %.1f $value] $limit $result]
+    if {!$ok} {
+      fail [format "%s %.1f ps at %s" $item $value $corner]
+    }
+  }
+  puts "latest at $latest_pin"
+  puts "earliest at $earliest_pin"
+}
