@@ -3,6 +3,7 @@ CHECK_CASES := tests/cases/checks
 CHECK_DIR := $(BUILD_DIR)/checks
 CHECK_CORES ?= 4
 CHECK_MAKE ?= $(MAKE)
+YOSYS ?= yosys
 
 # four-state simulation of a file list with a top module
 SIM_FOUR_STATE ?= $(SIM_RUN) sim --seed 1 -f $(1) --top $(2)
@@ -62,8 +63,27 @@ check-clock:
 	$(foreach corner,$(CLOCK_CORNERS),CLOCK_CORNER=$(corner) $(call clock_$(DESIGN),$(corner)) \
 	  CLOCK_SDC=$(CLOCK_SDC) CLOCK_INSERTION_LIMIT=646 CLOCK_SKEW_LIMIT=120 \
 	  $(LAYOUT_RUN) $(CHECKS)/clock_tree.tcl 2>&1 | tee $(CHECK_DIR)/clock_$(corner).log || failed=1;) \
-	reasons=$$(sed -n 's/^CHECK clock_[a-z]* FAIL: //p' $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(corner).log) | paste -s -d , | sed "s/,/, /g"); \
+	reasons=$$(sed -n 's/^CHECK clock_[a-z]* FAIL: //p' $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(corner).log) | awk 'NR > 1 { printf ", " } { printf "%s", $$0 }'); \
 	if [ -z "$$failed" ]; then echo "CHECK clock PASS"; else echo "CHECK clock FAIL: $${reasons:-a session ended without a verdict}"; exit 1; fi
+
+# scan shift through the final netlist, against the chains of the database
+SCAN_LAYOUT ?= $(CHECK_LAYOUT)
+SCAN_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
+SCAN_DIR = $(CHECK_DIR)/scan
+scan_htf_tile := --clocks clk
+scan_htf_top := --clocks clk ahb_hclk --block-chains build/htf_tile/checks/scan/chains.txt
+scan_files_htf_top := sim/macros/*.v build/htf_tile/final/htf_tile.v
+SCAN_CELL_LIBS = $(filter %.lib %.lib.gz,$(foreach lib,$(SLOW_LIB_FILES),$(if $(findstring asap7sc7p5t_,$(lib)),$(lib))))
+check-scan:
+	mkdir -p $(SCAN_DIR)
+	CHECK_LAYOUT=$(SCAN_LAYOUT) SCAN_CHAINS_FILE=$(SCAN_DIR)/chains.txt $(LAYOUT_RUN) $(CHECKS)/scan_chains.tcl
+	$(YOSYS) -q -p "$(foreach lib,$(SCAN_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) \
+	  write_verilog -noattr $(SCAN_DIR)/cells.v"
+	$(PYTHON) $(CHECKS)/scan_bench.py $(SCAN_NETLIST) $(SCAN_DIR)/chains.txt $(SCAN_DIR)/bench.sv \
+	  --top $(DESIGN_NAME) $(scan_$(DESIGN))
+	ls $(SCAN_DIR)/cells.v sim/cells/*.v $(scan_files_$(DESIGN)) $(SCAN_NETLIST) $(SCAN_DIR)/bench.sv \
+	  > $(SCAN_DIR)/files.f
+	$(CHECKS)/sim_check.sh scan $(SCAN_DIR)/sim.log $(call SIM_FOUR_STATE,$(SCAN_DIR)/files.f,htf_scan_tb)
 
 # every check on its own bad input
 check-bad:

@@ -9,7 +9,9 @@ proc finish {name} {
     puts "CHECK $name FAIL: [join $::failures {, }]"
     exit 1
   }
-  puts "CHECK $name PASS"
+  if {![info exists ::silent_pass]} {
+    puts "CHECK $name PASS"
+  }
   exit 0
 }
 

@@ -14,7 +14,7 @@ while IFS='|' read -r name arguments expected; do
   case "$name" in ''|'#'*) continue ;; esac
   log="$logs/$name.log"
   # shellcheck disable=SC2086
-  ${MAKE:-make} --no-print-directory $arguments >"$log" 2>&1 </dev/null
+  ${MAKE:-make} --no-print-directory $arguments CHECK_DIR="$logs/$name" >"$log" 2>&1 </dev/null
   status=$?
   verdict=$(grep "^CHECK " "$log" | tail -n 1)
   if [ "$status" -ne 0 ] && [[ "$verdict" == "CHECK $name FAIL: "* ]] && [[ "$verdict" == *"$expected"* ]]; then

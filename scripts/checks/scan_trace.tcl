@@ -126,7 +126,7 @@ proc trace_scan_chains {in_port out_port} {
   set chains {}
   set index 0
   while {[set bterm [$block findBTerm "$in_port\[$index\]"]] ne "NULL"} {
-    set chain [dict create index $index elements {} flops 0 inversions 0 faults {} end ""]
+    set chain [dict create index $index elements {} blocks {} flops 0 inversions 0 faults {} end ""]
     set loads [scan_loads [$bterm getNet] 0 $out_port]
     set visited {}
     while {1} {
@@ -161,6 +161,7 @@ proc trace_scan_chains {in_port out_port} {
         set loads [scan_loads [$output getNet] 0 $out_port]
       } else {
         regexp {\[(\d+)\]} $pin -> bit
+        dict lappend chain blocks "$name:$bit"
         set loads [scan_loads [[$object findITerm "scan_out\[$bit\]"] getNet] 0 $out_port]
       }
     }
