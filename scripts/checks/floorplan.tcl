@@ -165,9 +165,12 @@ run_check floorplan {
   set tiles {}
   set macros {}
   set cells {}
+  set unplaced 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      incr unplaced
+    } elseif {[$master isBlock]} {
       if {[$master getName] eq "htf_tile"} {
         lappend tiles $inst
       } else {
@@ -177,6 +180,11 @@ run_check floorplan {
       lappend cells $inst
     }
   }
+
+  if {$unplaced} {
+    fail "$unplaced instances unplaced"
+  }
+  table_row $widths [list "unplaced instances" $unplaced 0 [expr {$unplaced ? "FAIL" : "ok"}]]
 
   # utilization
   set util_band [require_env CHECK_UTILIZATION]
@@ -289,7 +297,8 @@ run_check floorplan {
         lappend pins [box_centre [box_list [$iterm getBBox]]]
         foreach other [[$iterm getNet] getITerms] {
           set other_inst [$other getInst]
-          if {$other_inst ne $inst && ![is_block $other_inst]} {
+          if {$other_inst ne $inst && ![is_block $other_inst]
+              && [$other_inst getPlacementStatus] ni {NONE UNPLACED}} {
             lappend logic [box_centre [box_list [$other_inst getBBox]]]
           }
         }
@@ -425,10 +434,7 @@ run_check floorplan {
   set off 0
   set twice 0
   foreach inst [$block getInsts] {
-    if {[is_block $inst] && [master_name $inst] ne "htf_tile"} {
-      continue
-    }
-    if {![is_register $inst] && ![is_block $inst]} {
+    if {[is_block $inst] || ![is_register $inst]} {
       continue
     }
     set name [$inst getName]
