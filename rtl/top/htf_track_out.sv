@@ -117,12 +117,25 @@ module htf_track_out
     if (pop) begin
       queue_data[0] <= queue_data[1];
       queue_data[1] <= queue_data[2];
-      queue_last[1:0] <= queue_last[2:1];
     end
 
     if (in_flight) begin
       queue_data[push_index] <= read_data;
-      queue_last[push_index] <= flight_last;
+    end
+  end
+
+  // track_last is a control output, so it is known from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_last <= '0;
+    end else begin
+      if (pop) begin
+        queue_last[1:0] <= queue_last[2:1];
+      end
+
+      if (in_flight) begin
+        queue_last[push_index] <= flight_last;
+      end
     end
   end
 
