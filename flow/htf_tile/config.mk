@@ -1,6 +1,5 @@
 export DESIGN_NAME = htf_tile
-export VERILOG_FILES = rtl/common/htf_pkg.sv $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv)) \
-  $(wildcard rtl/tile/*.sv)
+export VERILOG_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("designs/htf_tile.json"))["files"])')
 export FLOW_SDC ?= constraints/htf_tile.func.sdc
 export RESET_PORT = rst_n
 

@@ -17,6 +17,7 @@ proc read_libraries {{corners ""}} {
   foreach lef [concat $::env(SC_LEF) [setting ADDITIONAL_LEFS]] {
     read_lef $lef
   }
+  set ::corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -74,6 +75,17 @@ proc load_netlist {netlist} {
   read_constraints
 }
 
+# RC extraction reaches the timer through a SPEF file, read for each corner
+proc extract_for_timing {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [build_path parasitics $name.spef]
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc save_stage {name} {
   write_db [build_path db $name.odb]
 }
@@ -96,7 +108,7 @@ proc report_stage {name} {
   set file [build_path reports $name.rpt]
   file mkdir [file dirname $file]
   set out [open $file w]
-  foreach corner $::env(CORNERS) {
+  foreach corner $::corners {
     set setup [worst_slack -max -corner $corner]
     set tns [total_negative_slack -max -corner $corner]
     set hold [worst_slack -min -corner $corner]

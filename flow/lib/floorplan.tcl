@@ -96,22 +96,3 @@ proc place_pin_row {names edge layer centre pitch} {
     incr index
   }
 }
-
-# a fence for the instances whose names match the patterns
-proc fence_instances {name box patterns} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  puts "fence $name: $count instances in {$box}"
-}

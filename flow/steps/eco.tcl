@@ -6,12 +6,13 @@ source [file join $::env(BLOCK_DIR) eco.tcl]
 
 # parasitics of sign-off's last run where there are some, else our own
 set spef_dir [setting SIGNOFF_PARASITICS_DIR]
-if {$spef_dir ne "" && [llength [glob -nocomplain $spef_dir/*.spef]]} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file join $spef_dir $corner.spef]
+if {$spef_dir ne ""} {
+  foreach corner $::corners {
+    set kit_name [dict get {slow SS typ TT fast FF} $corner]
+    read_spef -corner $corner [lindex [glob $spef_dir/$corner.spef $spef_dir/$kit_name*.spef] 0]
   }
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_for_timing 5_2_route
 }
 
 set before [placement_snapshot]

@@ -7,7 +7,7 @@ write_verilog -remove_cells $::env(PHYSICAL_CELLS) [file join $::env(FINAL_DIR) 
 
 # timing on extracted parasitics, after the DEF since extraction drops the
 # router's patches
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_for_timing 6_final
 report_stage 6_final
 report_clock_skew > [build_path reports 6_final.clock.rpt]
 foreach corner $::env(CORNERS) {

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/lib/common.tcl
 
 load_stage 4_cts 1
 pin_access
-global_route -congestion_iterations 30 \
+global_route -congestion_iterations 30 -verbose \
   -congestion_report_file [build_path reports 5_1_grt.congestion.rpt]
 
 # repair on the routed estimate, rerouting the nets that it touches

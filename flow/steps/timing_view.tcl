@@ -8,6 +8,6 @@ read_libraries [dict get {SS slow TT typ FF fast} $corner]
 read_db [build_path db 6_final.odb]
 apply_settings
 read_constraints $::env(VIEW_SDC)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_for_timing $::env(DESIGN_NAME)_$corner
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   [file join $::env(VIEWS_DIR) $::env(DESIGN_NAME)_$corner.lib]
