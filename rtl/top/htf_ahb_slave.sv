@@ -161,7 +161,9 @@ module htf_ahb_slave
   logic committed_clk;
 
   assign commit_now = write_phase && phase_word == WORD_CONTROL && ahb_hwdata[0];
-  assign commit_pending = commit_request || commit_acknowledge_sync || (load_owed && committed_valid);
+  // the tag and the pending bit change in the same cycle; a commit written while the
+  // acknowledge is still falling waits in load_owed for its request
+  assign commit_pending = commit_request || (load_owed && committed_valid);
 
   // the committed copy has no reset, so a fabric reset never changes a set that the core is loading
   htf_clock_gate u_committed_clock_gate (
