@@ -12,6 +12,7 @@ export CORE_ASPECT_RATIO = 1.22
 export CORE_MARGIN = 1.08
 export MAX_ROUTING_LAYER = M5
 export TOP_SUPPLY_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M3
 
 # placement
 export PLACE_DENSITY = 0.72

@@ -10,12 +10,17 @@ puts [format "floorplan: %.1f um2 of cells, die %.3f x %.3f um" $area [lindex $d
 initialize_floorplan -site $::env(PLACE_SITE) -die_area $die -core_area $core
 source $::env(MAKE_TRACKS)
 
-# inner edge: spine, clock, reset, straps and scan enable, clock in the middle
+# inner edge: clock in the middle, spine, straps, reset and scan enable on either side
 set width [lindex $die 2]
+set middle [expr {$width / 2}]
+set pitch 0.384
 set inner [concat [ports_by_prefix spine_] [ports_by_prefix strap_] rst_n $::scan_enable_port]
 set half [expr {[llength $inner] / 2}]
-set inner [linsert $inner $half clk]
-place_pin_row $inner south M5 [expr {$width / 2}] 0.384
+set west_inner [lrange $inner 0 [expr {$half - 1}]]
+set east_inner [lrange $inner $half end]
+place_pin_row clk south M5 $middle $pitch
+place_pin_row $west_inner south M5 [expr {$middle - $pitch * ([llength $west_inner] + 1) / 2.0}] $pitch
+place_pin_row $east_inner south M5 [expr {$middle + $pitch * ([llength $east_inner] + 1) / 2.0}] $pitch
 
 # scan chains enter and leave at the ends of the inner edge, beside their bands
 set west_scan {}
