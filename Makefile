@@ -26,7 +26,7 @@ export VIEWS_DIR := $(BUILD_DIR)/views
 DB := $(BUILD_DIR)/db
 LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
-BLOCK := flow/$(DESIGN)
+BLOCK := $(BLOCK_DIR)
 
 .PHONY: all synth floorplan place cts grt route eco final gds views image run clean FORCE
 all: gds views image
