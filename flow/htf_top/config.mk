@@ -1,0 +1,49 @@
+export DESIGN_NAME = htf_top
+export VERILOG_FILES = rtl/common/htf_pkg.sv $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv)) \
+  $(wildcard rtl/top/*.sv)
+export FLOW_SDC ?= constraints/htf_top.func.sdc
+export RESET_PORT = rst_n ahb_hresetn
+
+# macros: the hardened tile and the platform's memories
+TILE_VIEWS ?= $(CURDIR)/build/htf_tile/views
+SRAMS = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
+  $(TILE_VIEWS)/htf_tile.lef
+ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/htf_tile_SS.lib
+ADDITIONAL_TYP_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/htf_tile_TT.lib
+ADDITIONAL_FAST_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/htf_tile_FF.lib
+export ADDITIONAL_GDS = $(CURDIR)/build/htf_tile/final/htf_tile.gds
+
+# synthesis
+export NUM_CORES = 8
+
+# floorplan
+# CORE_UTILIZATION is that of the top's own cells over the core less the
+# tiles and the memories with their halos, channels included.
+export CORE_UTILIZATION = 62
+export CORE_MARGIN = 2.16
+export CHANNEL_WIDTH = 4.32
+export MACRO_HALO = 2.0
+export MAX_ROUTING_LAYER = M7
+export TOP_SUPPLY_LAYER = M9
+
+# bumps, 16 um square on a 40 um grid centred on the die
+export BUMP_PITCH = 40
+export BUMP_SIZE = 16
+
+# placement
+export PLACE_DENSITY = 0.84
+export SCAN_CHAINS = 6
+
+# clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 20
+export CTS_MAX_SLEW = 50
+export CLOCK_WIRE_LAYER = M6
+
+# repair, both corners
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100

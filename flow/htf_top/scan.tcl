@@ -1,0 +1,89 @@
+# The clock port that a register's clock pin traces back to, through clock
+# gates and buffers.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set next "NULL"
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {CLK A}} {
+        set next [$pin getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# The top's own chains follow the tiles' on the scan ports. The last one
+# holds the fabric registers and the others the core registers, so that
+# each chain stays in one clock domain. The core chains are kept apart in
+# the west region, the channels and the east region, because a chain that
+# jumped between them would load a register's output with a wire across
+# a tile.
+proc stitch_scan_chains {chains in_port out_port not_last} {
+  set block [ord::get_db_block]
+  set tile_xs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "htf_tile"} {
+      lappend tile_xs [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+  }
+  set array_x0 [tcl::mathfunc::min {*}$tile_xs]
+  set array_x1 [tcl::mathfunc::max {*}$tile_xs]
+  set groups [dict create west {} array {} east {} fabric {}]
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm SI]
+    if {$pin eq "NULL" || [$pin getNet] ne "NULL"} {
+      continue
+    }
+    set x [lindex [inst_centre $inst] 0]
+    if {[clock_source $inst] eq "ahb_hclk"} {
+      set group fabric
+    } elseif {$x < $array_x0} {
+      set group west
+    } elseif {$x < $array_x1} {
+      set group array
+    } else {
+      set group east
+    }
+    dict lappend groups $group $inst
+  }
+
+  # one chain in the channels, the rest of the core chains shared by count
+  set west [llength [dict get $groups west]]
+  set east [llength [dict get $groups east]]
+  set sides [expr {$chains - 2}]
+  set west_chains [expr {max(1, round(double($sides) * $west / ($west + $east)))}]
+  set counts [dict create west $west_chains array 1 east [expr {$sides - $west_chains}] fabric 1]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set ordered {}
+  foreach group {west array east fabric} {
+    lappend ordered {*}[order_chains [dict get $groups $group] [dict get $counts $group] $row_height]
+  }
+
+  set index [expr {[llength [bus_ports $in_port]] - $chains}]
+  foreach chain $ordered {
+    set chain [move_last_allowed $chain $not_last]
+    set net [port_net "$in_port\[$index\]"]
+    foreach inst $chain {
+      [$inst findITerm SI] connect $net
+      set net [output_net $inst]
+    }
+    connect_output_port "$out_port\[$index\]" $net
+    puts "scan: chain $index has [llength $chain] flops, ends at [[lindex $chain end] getName]"
+    incr index
+  }
+}

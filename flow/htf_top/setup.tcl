@@ -1,0 +1,41 @@
+source [file join $::env(BLOCK_DIR) layout.tcl]
+source [file join $::env(BLOCK_DIR) scan.tcl]
+
+# scan
+set ::scan_enable_port scan_en
+set ::scan_in_port scan_in
+set ::scan_out_port scan_out
+set ::scan_not_last {*stage1*}
+
+# The platform gives M8 and M9 no resistance, which the drop analysis
+# needs. The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+# The functional constraints hold scan_en at 0. The layout frees it and
+# gives it the functional budget of the scan ports, so that its buffer
+# tree is built across the die and hold is repaired on the shift paths,
+# which sign-off times in its shift mode.
+proc adjust_constraints {} {
+  set enable [get_ports $::scan_enable_port]
+  unset_case_analysis $enable
+  set edge [at_mean_arrival clk]
+  set_input_delay {*}$edge -max 100 $enable
+  set_input_delay {*}$edge -min 0 $enable
+}
+
+# instance groups whose placement is reported, as name and pattern
+set ::placement_groups {
+  feeder {u_feeder.*}
+  lanes_west {u_back.g_lane??[0-3]??.*}
+  lanes_east {u_back.g_lane??[4-7]??.*}
+  events {u_back.u_events.*}
+  refit {u_back.u_refit.*}
+  duplicates {u_back.u_dup_filter.*}
+  track_link {u_back.u_track_out.*}
+  config {u_config.*}
+  spine_west {u_spine_west.*}
+  spine_centre {g_spine_centre*}
+  hit_channel {g_hit_channel*}
+  hit_entry {g_hit_entry*}
+}
