@@ -83,23 +83,48 @@ proc port_net {port} {
   return $net
 }
 
-# the RTL ties the scan outputs low, and that tie cell goes
+# Removes a net that nothing reads, with the cells that drive only it and,
+# in turn, their own inputs that are left unread.
+proc remove_unread_net {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set drivers {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      return
+    }
+    set inst [$pin getInst]
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+        return
+      }
+    }
+    lappend drivers $inst
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_unread_net $input
+  }
+}
+
+# The RTL ties the scan outputs low. That tie and its port buffer go, so
+# that no second driver is left on a net of the port's name.
 proc connect_output_port {port net} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set old [$bterm getNet]
   $bterm disconnect
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    set pins [$old getITerms]
-    if {[llength $pins] == 1} {
-      set driver [[lindex $pins 0] getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-        set pins {}
-      }
-    }
-    if {![llength $pins]} {
-      odb::dbNet_destroy $old
-    }
+  if {$old ne "NULL"} {
+    remove_unread_net $old
   }
   $bterm connect $net
 }

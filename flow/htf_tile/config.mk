@@ -15,7 +15,7 @@ export TOP_SUPPLY_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M3
 
 # placement
-export PLACE_DENSITY = 0.72
+export PLACE_DENSITY = 0.70
 export SCAN_CHAINS = 4
 
 # clock tree

@@ -13,7 +13,7 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # straps, which carry the block pins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.952 -offset 1.5 \
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 11.904 -offset 1.5 \
   -extend_to_core_ring
 
 add_pdn_connect -grid tile -layers {M1 M2}
