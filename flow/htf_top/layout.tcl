@@ -31,6 +31,10 @@ proc clip_box {box limit} {
   list [expr {max($x0, $lx0)}] [expr {max($y0, $ly0)}] [expr {min($x1, $lx1)}] [expr {min($y1, $ly1)}]
 }
 
+proc box_centre {box} {
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc box_area {box} {
   lassign $box x0 y0 x1 y1
   expr {max(0.0, $x1 - $x0) * max(0.0, $y1 - $y0)}

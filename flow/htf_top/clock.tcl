@@ -1,0 +1,241 @@
+source $::env(FLOW_DIR)/lib/floorplan.tcl
+
+# Buffers of the trunk, the tile tree and the region branches are placed
+# by hand and joined in a chain. Each takes the net of the one before it.
+proc clock_buffer {name master location input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  $inst setLocation [expr {[dbu [lindex $location 0]] - $width / 2}] \
+    [expr {[dbu [lindex $location 1]] - $height / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc move_pins {pins net} {
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set trunk_cell [$db findMaster $::env(CTS_ROOT_BUF)]
+
+# geometry of the array
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "htf_tile"} {
+    lappend tiles $inst
+  }
+}
+set tile_width [microns [[[lindex $tiles 0] getMaster] getWidth]]
+set tile_height [microns [[[lindex $tiles 0] getMaster] getHeight]]
+set tile_xs [lsort -real -unique [lmap inst $tiles { microns [[$inst getBBox] xMin] }]]
+set tile_ys [lsort -real -unique [lmap inst $tiles { microns [[$inst getBBox] yMin] }]]
+set array_x0 [lindex $tile_xs 0]
+set array_x1 [expr {[lindex $tile_xs end] + $tile_width}]
+set centre_x [expr {($array_x0 + $array_x1) / 2.0}]
+set channel_y0 [expr {[lindex $tile_ys 0] + $tile_height}]
+set channel_y1 [lindex $tile_ys end]
+set centre_y [expr {($channel_y0 + $channel_y1) / 2.0}]
+set gap_x [lmap left [lrange $tile_xs 0 end-1] right [lrange $tile_xs 1 end] {
+  expr {($left + $tile_width + $right) / 2.0}
+}]
+
+# clock gates
+# A gate whose registers spread over more than one cell of a 100 um grid
+# gets a copy for each further cell, since one tree across the die behind
+# a gate would clock its registers some 300 ps after the others.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set cells [dict create]
+  foreach pin [$output getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [box_centre [[$pin getInst] getBBox]] x y
+      dict lappend cells [list [expr {int($x / 100.0)}] [expr {int($y / 100.0)}]] $pin
+    }
+  }
+  set order {}
+  dict for {cell pins} $cells {
+    lappend order $cell [llength $pins]
+  }
+  set order [lsort -integer -decreasing -stride 2 -index 1 $order]
+  foreach {cell count} [lrange $order 2 end] {
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_[incr copies]"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$copy getName]_net"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    $copy setPlacementStatus PLACED
+    move_pins [dict get $cells $cell] $net
+  }
+}
+puts "clock: $copies copies of clock gates"
+
+# every gate moves to the middle of its registers, where its tree starts
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set points {}
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend points [box_centre [[$pin getInst] getBBox]]
+    }
+  }
+  if {[llength $points]} {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    $inst setLocation [dbu $x] [dbu $y]
+  }
+}
+detailed_placement
+
+# the sinks of the core clock, sorted to their branches
+set clock_net [[$block findBTerm clk] getNet]
+set tile_pins {}
+set sram_pins {}
+set west_sinks {}
+set east_sinks {}
+foreach pin [$clock_net getITerms] {
+  set inst [$pin getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "htf_tile"} {
+    lappend tile_pins $pin
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend sram_pins $pin
+  } elseif {[lindex [box_centre [$inst getBBox]] 0] < $centre_x} {
+    lappend west_sinks $pin
+  } else {
+    lappend east_sinks $pin
+  }
+}
+
+# the memories join the register tree once it is built
+foreach pin $sram_pins {
+  $pin disconnect
+}
+
+# trunk
+# It climbs from the clk pin at the southwest corner east of the hit
+# memory there, turns east on the centre line, crosses the lane between
+# the stub buffers and runs along the centre channel to the array centre.
+set climb_x [expr {$array_x0 / 3.0}]
+set trunk_points [list [list $climb_x 3.0] [list $climb_x 45.0] [list $climb_x $centre_y] \
+  [list [expr {$array_x0 + 10.0}] $centre_y] [list [expr {($array_x0 + 10.0 + $centre_x) / 2.0}] $centre_y] \
+  [list $centre_x $centre_y]]
+set net $clock_net
+set index 0
+foreach point $trunk_points {
+  set net [clock_buffer clock_trunk_$index $trunk_cell $point $net]
+  incr index
+}
+set trunk_end $net
+
+# tile tree
+# The first level stands in the outer vertical channels beside the
+# centre line, the second at the middle of each array column, and each of
+# those drives the clock pins of the two tiles of its column.
+foreach side {0 1} gap [list [lindex $gap_x 0] [lindex $gap_x 2]] {
+  set first [clock_buffer clock_tile_$side $trunk_cell [list $gap [expr {$channel_y0 - 1.5}]] \
+    $trunk_end]
+  foreach column [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
+    set pins {}
+    foreach pin $tile_pins {
+      regexp {g_tile\\?\[(\d+)\\?\]} [[$pin getInst] getName] -> index
+      if {$index / 2 == $column} {
+        lappend pins $pin
+      }
+    }
+    set pin_x [lindex [box_centre [[lindex $pins 0] getBBox]] 0]
+    set second [clock_buffer clock_column_$column $trunk_cell [list $pin_x $centre_y] $first]
+    move_pins $pins $second
+  }
+}
+
+# region branches
+# Each runs from the trunk's end along the centre channel to a tap at the
+# edge of its region, a row pair above the trunk, and the tree builder
+# builds the region's tree below the tap. The branches are balanced at the
+# registers: the west tree, which must pass the stub buffers, is some
+# 65 ps slower than the east one, so its branch has one buffer for the
+# east branch's three.
+set taps {}
+set branch_y [expr {$centre_y + 1.08}]
+set reach [expr {$centre_x - $array_x0 - 10.0}]
+foreach side {west east} sign {-1 1} sinks [list $west_sinks $east_sinks] buffers {1 3} {
+  set net $trunk_end
+  for {set step 1} {$step <= $buffers} {incr step} {
+    set x [expr {$centre_x + $sign * $reach * $step / $buffers}]
+    set net [clock_buffer clock_${side}_$step $trunk_cell [list $x $branch_y] $net]
+  }
+  move_pins $sinks $net
+  lappend taps $net
+}
+
+# The trees behind the gates are built first. The region trees, built
+# next, count their delay and feed the gates early enough to balance them.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $gated_nets -root_buf $::env(CTS_ROOT_BUF) \
+  -buf_list $::env(CTS_BUF_LIST) {*}[setting CTS_TOOL_ARGS]
+set tree_nets [concat [lmap net $taps { $net getName }] ahb_hclk]
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $::env(CTS_ROOT_BUF) \
+  -buf_list $::env(CTS_BUF_LIST) {*}[setting CTS_TOOL_ARGS]
+
+# Each memory takes the clock from the nearest leaf buffer of the register
+# tree, so that it is clocked with the registers around it rather than on
+# a tree of its own.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set registers 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    } elseif {[[$pin getMTerm] getName] eq "CLK" && [[$pin getInst] findITerm SI] ne "NULL"} {
+      incr registers
+    }
+  }
+  if {$driver ne "" && $registers && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend leaves [list {*}[box_centre [$driver getBBox]] $net]
+  }
+}
+foreach pin $sram_pins {
+  lassign [box_centre [$pin getBBox]] x y
+  set best ""
+  set distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y net
+    set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $length < $distance} {
+      set best $net
+      set distance $length
+    }
+  }
+  $pin connect $best
+  puts [format "clock: %s on %s, %.1f um away" [[$pin getInst] getName] [$best getName] $distance]
+}
