@@ -125,8 +125,6 @@ module htf_refit
   always_ff @(posedge clk) begin
     rterm0 <= pre_rterm;
     phi0 <= pre_phi[1];
-    angle[0] <= pre_first[1] ? init_angle : angle[STAGES-1];
-    curvature[0] <= pre_first[1] ? init_curvature : curvature[STAGES-1];
   end
 
   // stage 1: K * rterm as three partial products, phi - A
@@ -198,18 +196,18 @@ module htf_refit
     curvature_step6 <= curvature_product[8 +: FIT_WIDTH];
   end
 
-  // state carried beside the arithmetic
+  // fit state: loaded at stage 0, carried beside the arithmetic, updated at stage 7
   always_ff @(posedge clk) begin
+    angle[0] <= pre_first[1] ? init_angle : angle[STAGES-1];
+    curvature[0] <= pre_first[1] ? init_curvature : curvature[STAGES-1];
+
     for (int s = 1; s < STAGES - 1; s++) begin
       angle[s] <= angle[s-1];
       curvature[s] <= curvature[s-1];
     end
-  end
 
-  // stage 7: new state
-  always_ff @(posedge clk) begin
-    angle[7] <= angle[6] + angle_step6;
-    curvature[7] <= curvature[6] - curvature_step6;
+    angle[STAGES-1] <= angle[STAGES-2] + angle_step6;
+    curvature[STAGES-1] <= curvature[STAGES-2] - curvature_step6;
   end
 
   // outputs
