@@ -1,0 +1,53 @@
+# project targets: continuous integration and the full sign-off
+
+LEVELS := htf_tile htf_top
+SIGNOFF ?= signoff
+CI_DIR := build/ci
+
+.PHONY: ci ci-function ci-flow ci-layout ci-early ci-checks ci-equiv signoff signoff-clean record
+
+# function: lock, design description, testbench, coverage and mutants on the RTL
+ci-function:
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml \
+	  --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$(level)-function &&) true
+
+# flow at full size, tile first, since the top reads its views
+ci-flow:
+	$(MAKE) DESIGN=htf_tile all handoff
+	$(MAKE) DESIGN=htf_top all handoff
+
+# what the flow must not leave behind, unless signoff/pending lists it
+ci-layout:
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml \
+	  --only constrained,sdc,exceptions,macros,grid,placement,routing,slack --out $(CI_DIR)/$(level)-layout &&) true
+
+# constraints and taps on each placed level
+ci-early:
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml \
+	  --early build/$(level)/db/3_place.def --out $(CI_DIR)/$(level)-early &&) true
+
+# own checks: each on its bad input, then the floorplan and scan targets of both levels
+ci-checks:
+	$(MAKE) -f Makefile -f checks.mk check-bad
+	$(foreach level,$(LEVELS),$(MAKE) -f Makefile -f checks.mk DESIGN=$(level) check-floorplan check-slvt &&) true
+	$(MAKE) -f Makefile -f checks.mk check-reset
+
+ci-equiv:
+	$(foreach level,$(LEVELS),$(MAKE) DESIGN=$(level) equiv &&) true
+
+ci: ci-function ci-flow ci-early ci-layout ci-checks ci-equiv
+	@echo "ci: every step passed"
+
+# full sign-off from a clean build, tile before top
+signoff-clean:
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff
+
+signoff: signoff-clean ci-flow
+	$(SIGNOFF) run signoff/htf_tile.toml
+	$(MAKE) -f Makefile -f checks.mk DESIGN=htf_tile checks
+	$(SIGNOFF) run signoff/htf_top.toml
+	$(MAKE) -f Makefile -f checks.mk DESIGN=htf_top checks
+
+# renews runs/signoff.csv from whole runs of both levels
+record:
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --record &&) true
