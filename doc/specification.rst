@@ -203,8 +203,8 @@ Events move through four stages, each one event apart.
 1. Link. The feeder accepts stub words into one of two stub buffers,
    alternating. It keeps the first 256 stubs of an event, and drops and
    counts the rest (saturating at 511) while still accepting words until
-   ``stub_last``. The event takes its configuration when its first word is
-   accepted.
+   ``stub_last``. The event takes the configuration that the core holds in
+   the cycle after its first word is accepted.
 2. Passes. For the oldest complete event, once every tile has received the
    end of the previous event, the feeder sends a clear and then pass 1, one
    stub a cycle. Pass 2 starts only when every tile's trailer of the previous
@@ -266,7 +266,8 @@ Software writes the curvature step and the eight gain pairs, and then sets
 copy, which only a commit writes, and passes the copy to the core by a
 request and acknowledge handshake. The core acknowledges once it has loaded
 the set, and ``COMMIT_PENDING`` then clears. The new set applies to every
-event whose first word is accepted after the core loaded it. Each event
+event whose first word is accepted after the core loaded it, and to an event
+whose first word is accepted in the very cycle of the load. Each event
 carries its own copy of the step and the gains from its first word to its
 trailer, so any number of commits can take place while events are in flight,
 and each event is processed with one set throughout. The trailer reports the

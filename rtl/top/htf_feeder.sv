@@ -86,7 +86,13 @@ module htf_feeder
     end
   end
 
-  // configuration per buffer, taken with the first word
+  logic in_valid;
+  logic in_last;
+  logic in_first;
+  logic in_buffer;
+  logic [STORED_WIDTH-1:0] in_word;
+
+  // configuration per buffer, taken as the first word leaves the input register
   for (genvar b = 0; b < 2; b++) begin : g_config
     logic capture;
     logic gated_clk;
@@ -94,7 +100,7 @@ module htf_feeder
     logic [GAINS_WIDTH-1:0] gains;
     logic [CONFIG_TAG_WIDTH-1:0] tag;
 
-    assign capture = accept && !ready_open && ready_buffer == 1'(b);
+    assign capture = in_valid && in_first && in_buffer == 1'(b);
 
     htf_clock_gate u_clock_gate (
       .clk(clk),
@@ -111,12 +117,6 @@ module htf_feeder
   end
 
   // input register
-  logic in_valid;
-  logic in_last;
-  logic in_first;
-  logic in_buffer;
-  logic [STORED_WIDTH-1:0] in_word;
-
   always_ff @(posedge clk) begin
     if (!rst_n) in_valid <= 1'b0;
     else in_valid <= accept;
@@ -185,7 +185,9 @@ module htf_feeder
     link_buffer <= in_buffer;
     link_addr <= in_first ? 8'd0 : link_kept[7:0];
     link_word <= in_word;
-    link_step <= in_buffer ? g_config[1].step : g_config[0].step;
+    // the buffer's copy is written at this same edge for a first word
+    if (in_first) link_step <= cfg_step;
+    else link_step <= in_buffer ? g_config[1].step : g_config[0].step;
   end
 
   // partial products, split on the step so that each stage stays shallow

@@ -68,14 +68,24 @@ module htf_refit
     else pre_valid <= {pre_valid[0], in_valid};
   end
 
+  // local copy of the event's step, which crosses the east region; the step
+  // changes only as the lanes start an event, well before its first record
+  logic [STEP_WIDTH-1:0] step_near;
+
+  always_ff @(posedge clk) begin
+    step_near <= step;
+  end
+
+  step_settled: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> step_near == step);
+
   always_ff @(posedge clk) begin
     pre_meta[0] <= {in_lane, in_entry, in_half, in_last, in_count, in_cell};
     pre_first[0] <= in_first;
     pre_cell[0] <= in_cell;
     pre_phi[0] <= in_phi;
     pre_ordinal[0] <= in_ordinal;
-    step_low <= in_r * step[4:0];
-    step_high <= in_r * step[9:5];
+    step_low <= in_r * step_near[4:0];
+    step_high <= in_r * step_near[9:5];
 
     pre_meta[1] <= pre_meta[0];
     pre_first[1] <= pre_first[0];

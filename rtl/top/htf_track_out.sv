@@ -86,41 +86,42 @@ module htf_track_out
 
   // output queue
   // Three words cover a read in flight while the head waits, so the read
-  // does not depend on track_ready in the same cycle.
+  // does not depend on track_ready in the same cycle. The words stay where
+  // they are written and a head pointer moves, so track_ready reaches only
+  // the pointers and the count, not the 64 data bits.
   logic [1:0] queue_count;
   logic [63:0] queue_data [3];
   logic [2:0] queue_last;
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
   logic in_flight;
   logic flight_last;
   logic pop;
-  logic [1:0] push_index;
 
   assign read_enable = occupied != '0 && {1'b0, queue_count} + in_flight < 3'd3;
   assign pop = track_valid && track_ready;
-  assign push_index = queue_count - pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= 1'b0;
       queue_count <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
       track_valid <= 1'b0;
     end else begin
       in_flight <= read_enable;
       queue_count <= queue_count + in_flight - pop;
       track_valid <= queue_count + in_flight - pop != 2'd0;
+      if (pop) queue_head <= queue_head == 2'd2 ? 2'd0 : queue_head + 2'd1;
+      if (in_flight) queue_tail <= queue_tail == 2'd2 ? 2'd0 : queue_tail + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     flight_last <= last_flag[read_pointer[5:0]];
 
-    if (pop) begin
-      queue_data[0] <= queue_data[1];
-      queue_data[1] <= queue_data[2];
-    end
-
     if (in_flight) begin
-      queue_data[push_index] <= read_data;
+      queue_data[queue_tail] <= read_data;
     end
   end
 
@@ -128,18 +129,12 @@ module htf_track_out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_last <= '0;
-    end else begin
-      if (pop) begin
-        queue_last[1:0] <= queue_last[2:1];
-      end
-
-      if (in_flight) begin
-        queue_last[push_index] <= flight_last;
-      end
+    end else if (in_flight) begin
+      queue_last[queue_tail] <= flight_last;
     end
   end
 
-  assign track_data = queue_data[0];
-  assign track_last = queue_last[0];
+  assign track_data = queue_data[queue_head];
+  assign track_last = queue_last[queue_head];
 
 endmodule
