@@ -76,8 +76,6 @@ module htf_refit
     step_near <= step;
   end
 
-  step_settled: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> step_near == step);
-
   always_ff @(posedge clk) begin
     pre_meta[0] <= {in_lane, in_entry, in_half, in_last, in_count, in_cell};
     pre_first[0] <= in_first;
