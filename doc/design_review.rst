@@ -25,9 +25,7 @@ earlier one, both rows name it.
        take every track-buffer entry and leave none for the trailer.
      - An event barrier between the lanes, and one track-buffer entry held
        back for the trailer. DR-13 made the barrier stricter.
-     - Testbench run: lanes with unequal loads and ``track_ready`` held low
-       in the middle of an event, tracks checked per event against the
-       model.
+     - ``+test=backpressure`` (one lane full, the others empty, a stalled track link)
    * - DR-02
      - high
      - Gains loaded at the start of pass 1 change during the refit of event
@@ -38,9 +36,7 @@ earlier one, both rows name it.
      - A set takes effect only through a commit, and an event keeps one set
        from its first accepted word. The two gain banks of the first fix
        were replaced under DR-14.
-     - Testbench run: commits during the link, pass 1, pass 2 and lane
-       phases of an event, each event checked with the set that the
-       specification assigns to it.
+     - ``+test=config`` (commits in every phase of an event)
    * - DR-03
      - high
      - A core reset alone clears the core copy of the set while the fabric
@@ -52,9 +48,7 @@ earlier one, both rows name it.
        rises. Accesses to core registers during a core reset, or whose
        handshake was in flight, end with an ERROR response. DR-15 fixed
        which set is loaded.
-     - Testbench run: a core reset alone in mid-traffic, then events
-       checked against the committed set, with AHB accesses during the
-       reset and in the first cycle after it.
+     - ``+test=core_reset`` (core reset alone in mid-traffic, accesses in the reset window and the first cycle after it)
    * - DR-04
      - medium
      - A core reset in the middle of an event while the source keeps
@@ -65,9 +59,7 @@ earlier one, both rows name it.
        reset the feeder drops and counts words up to and including the
        first ``stub_last``, and the first track word is a trailer marked
        aborted.
-     - Testbench runs: a core reset at several cycles of an event at the
-       minimum reset length, and a transfer in the first cycle after the
-       reset.
+     - ``+test=core_reset`` and ``+test=resets`` (core reset at several cycles of an event, at the minimum length)
    * - DR-05
      - medium
      - Global column 20 with ``rterm`` 300 and ``phi`` 10,000 has edges at
@@ -76,8 +68,7 @@ earlier one, both rows name it.
        with one write port loses one of them without counting it.
      - Each column FIFO takes two writes a cycle, lower bin first, and
        counts every record that it drops.
-     - Testbench run: a boundary stub on two flagged cells with the FIFO
-       empty, with one free entry and full.
+     - ``+test=bins`` (boundary stub with the FIFO empty, one entry free and full)
    * - DR-06
      - medium
      - With ``COLUMNS_PER_TILE`` at 2 and a fixed offset, columns 0 to 15
@@ -86,8 +77,7 @@ earlier one, both rows name it.
      - The offset is ``4 * COLUMNS_PER_TILE`` in the feeder, the tiles,
        duplicate removal and the model. The specification gives the step
        and the ``rterm`` bound for each allowed value.
-     - Model and testbench run at the chosen value, with tracks of both
-       charges.
+     - ``+test=workload`` and ``+test=random`` fail without tracks of both charges
    * - DR-07
      - high
      - The east region (40 um by 166 um) has room for 2,578 um2 of cells at
@@ -146,9 +136,7 @@ earlier one, both rows name it.
      - Pass 2 of an event starts only once every tile's trailer of the
        previous event has reached its hit store (``trailers_done``). For
        full events the wait is hidden behind pass 1.
-     - Testbench run: a full event that leaves every column FIFO loaded at
-       the end of pass 2, followed at once by a five-stub event, with
-       records and drop counts checked per event.
+     - ``+test=backpressure`` (short events right after full ones)
    * - DR-13
      - high
      - The barrier of DR-01 lets tracks of N+1 out before the trailer of N.
@@ -161,9 +149,7 @@ earlier one, both rows name it.
        held for the trailer. No lane starts N+1 until every lane has
        finished N and the trailer of N is written, about 540 cycles into a
        full event.
-     - Testbench run: lane 0 with one 64-record candidate and the other
-       lanes with 16 candidates of 4 records, back to back, tracks checked
-       per event and the event interval measured.
+     - ``+test=backpressure`` (one 64-record lane, stalled link) and the workload interval of 533 cycles
    * - DR-14
      - high
      - Two gain banks selected by a one-bit tag hold only two sets, but
@@ -172,8 +158,7 @@ earlier one, both rows name it.
      - Each event carries its own copy of the step and the gains from its
        first word to its trailer, and the trailer reports the 4-bit tag of
        the set.
-     - Testbench run: three commits while one event is in the block, each
-       event checked with its set and its trailer tag.
+     - ``+test=config`` fails unless three sets were live at once
    * - DR-15
      - medium
      - A core reset can load a set that was never committed, because the
@@ -182,7 +167,4 @@ earlier one, both rows name it.
      - A committed copy in the fabric domain is written only by a commit
        and is marked invalid by a fabric reset. After a core reset the core
        holds ``stub_ready`` low until it has loaded a valid committed copy.
-     - Testbench run: a core reset while the working registers are half
-       written and a core reset after a fabric reset, with ``stub_ready``
-       checked low until a commit and the events checked against the
-       committed set.
+     - ``+test=core_reset`` (working registers written but not committed) and ``+test=fabric_reset``
