@@ -1,0 +1,111 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Slack is the worst setup
+slack at SS and the worst hold slack at FF, both with 5% OCV, in ps. Area is
+the standard-cell area of the level without fill. A record of each run that
+decided something follows the table.
+
+=================  ========  ==================  =========  ===========  =======  ========  =====  ==========
+run                level     stage reached       WNS        TNS          hold FF  overflow  DRC    area (um2)
+=================  ========  ==================  =========  ===========  =======  ========  =====  ==========
+tile-flow-0        htf_tile  GDS                 +9.1 grt   0            +10.0    n/m       0      n/m
+tile-flow-1        htf_tile  GDS                 +14.8      0            +8.7     n/m       0      3,794
+tile-flow-2        htf_tile  GDS                 +19.3      0            +6.3     5 edges   0      3,826
+tile-flow-3        htf_tile  GDS                 +14.9      0            +8.6     0         0      3,850
+tile-flow-4        htf_tile  GDS                 +15.7      0            +7.2     6 edges   0      n/m
+tile-flow-5        htf_tile  GDS                 +15.3      0            +9.1     1 edge    0      n/m
+tile-flow-6        htf_tile  GDS                 +28.1      0            +8.5     0         0      3,785
+tile-signoff-1     htf_tile  whole sign-off      +24.1      0            +8.4     0         0      3,850
+tile-signoff-2     htf_tile  whole sign-off      +36.2      0            +7.5     0         0      3,785
+top-flow-1         htf_top   clock tree          -160.0     -63,650      +7.6     n/m       n/m    n/m
+top-flow-2         htf_top   global route        -115.3     -11,964      +4.4     0         n/m    10,180
+=================  ========  ==================  =========  ===========  =======  ========  =====  ==========
+
+``n/m`` marks a figure that the run did not measure. The tile's flow runs
+report the flow's own timing after extraction; the sign-off runs report
+sign-off's.
+
+tile-flow-0 to tile-flow-6
+--------------------------
+
+The first tile runs took the committed RTL (18,726 cells, 5,975 registers)
+to GDS at a die of 67.392 x 82.08 um, sized from the synthesized area at 68%
+with each flop counted at its scan flop's size. Timing met from the first
+run, so the runs went to the clock pin and routing. Moving the clock pin to
+the middle of the inner edge (run 2) left 5 overflowing edges at global
+route. Letting the clock route from M3 (run 3) cleared them. Denser M5
+supply straps (run 5) left one edge over, and a placement density of 0.70
+(run 6) cleared it and gave the best slack. SLVT clock buffers brought the
+insertion to about 200 ps but left two overflowing edges, and were not kept.
+
+The columns are placed as blocks rather than as vertical strips. Fences
+failed (GPL-0303) because flat synthesis names only the registers, so the
+unnamed logic had no room outside them. Timing meets without them.
+
+tile-signoff-1
+--------------
+
+The first whole sign-off of the tile failed three checks
+(``excerpts/tile-signoff-1.txt``):
+
+.. code-block:: none
+
+   FAIL  structure    fail drivers: 4 nets with drivers that can fight ... scan_out[0] ...
+   FAIL  gatesim      fail synth/test=workload: fails from seed3: BENCH FAIL event 192 (trailer 1, cycle 2)
+   ERROR record       runs/signoff.csv has no row for htf_tile
+
+The chain stitch connected each chain's last flop to ``scan_out`` without
+removing the tie cell that the RTL gives it, which was fixed in the stitch
+script. From a random start the reset synchronizer can hold 1 for two
+edges, so the core ran on random state for two cycles and the testbench
+read a random word as a trailer. The testbench now judges the link ports
+only once the first core reset has acted, which is when the specification
+defines them. Everything else passed, among it slack (+24 ps), clocks
+(23 ps of skew), IR drop (0.33%), DRC and LVS.
+
+tile-signoff-2
+--------------
+
+The second whole run gave ``SIGNOFF PASS htf_tile`` with 26 checks passed
+and the rest not applicable (``excerpts/tile-signoff-2.txt``), and recorded
+``runs/signoff.csv``. It started at commit ``7e93136``. The testbench of the
+tile runs through the top, and its runs used the top RTL of ``de114a3``.
+
+==================  ============  ============
+figure              signoff-1     signoff-2
+==================  ============  ============
+setup slack SS      +24.1 ps      +36.2 ps
+hold slack FF       +8.4 ps       +7.5 ps
+gatesim             0 of 22       22 of 22
+structure           5 of 6        6 of 6
+power               7.84 mW       7.92 mW
+IR drop             0.33%         0.33%
+==================  ============  ============
+
+top-flow-1 and top-flow-2
+-------------------------
+
+The top was placed on a die of 390.96 x 172.8 um (2.26 to 1) with the tiles
+in a 4 x 2 array, 4.32 um channels and the eight hit memories at the corners
+of the west and east regions. After placement the top's cells take 67.6% of
+the area left after tiles, macros and halos, with the regions at 81% (west)
+and 85% (east) and the channels at 12%, against the start target of 62%.
+
+In top-flow-1 the worst paths after the clock tree started at ``scan_en``,
+which the layout flow times as a data input to repair shift hold. In
+top-flow-2 global routing left three groups of setup misses at SS:
+
+.. code-block:: none
+
+   u_back.u_events.lane_step[4] -> u_back.u_refit.step_low[14]      -115.25
+   stub_valid (port)            -> u_feeder.g_config[0].u_clock_gate  -92.91
+   track_ready (port)           -> u_back.u_track_out.queue_data[0]   -92.19
+
+The port paths lost about 140 ps to the clock gate and queue registers
+being clocked ahead of the mean arrival, and the rest to fanout: the port
+reached the enable of a clock gate and the 64 data bits of the output queue.
+The RTL fix (``de114a3``) takes the configuration copy one cycle later from
+the input register, moves a head pointer in the output queue instead of its
+words, and keeps a local copy of the step in the refit. The testbench passes
+every run on the changed RTL. The next top run measures the effect.
