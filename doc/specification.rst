@@ -17,7 +17,12 @@ Sizes
 
 The sizing parameter ``COLUMNS_PER_TILE`` is set in ``htf_pkg`` and nowhere
 else. It is 4, so the array has 32 columns of 64 angle bins, and each tile
-holds 4 columns, or 256 cells.
+holds 4 columns, or 256 cells. The first synthesis gave 18,726 cells a tile
+(5,975 registers), well below the planned 34,000, so the parameter stays at
+its largest allowed value and the planned size of a tile is taken as about
+19,000 cells. The top's own logic synthesized to 56,223 cells (14,984
+registers) against its estimate of 33,000, most of them in the candidate
+tables, the refit and the track buffer.
 
 ================================  =====================================
 item                              value
