@@ -5,9 +5,6 @@ CHECK_CORES ?= 4
 CHECK_MAKE ?= $(MAKE)
 YOSYS ?= yosys
 
-# four-state simulation of a file list with a top module
-SIM_FOUR_STATE ?= $(SIM_RUN) sim --seed 1 -f $(1) --top $(2)
-
 .PHONY: checks check-floorplan check-reset check-slvt check-cell-update check-clock check-scan check-bad
 checks: check-floorplan check-reset check-slvt check-cell-update check-clock check-scan
 
