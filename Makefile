@@ -28,27 +28,27 @@ LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 BLOCK := $(BLOCK_DIR)
 
-.PHONY: all synth floorplan place cts grt route eco final gds views image run clean FORCE
-all: gds views image
+.PHONY: all synth floorplan place cts grt route eco final gds views handoff image run clean FORCE
+all: gds views image $(DB)/3_place.def
 
 # A stage runs again when the content of its inputs or its settings change.
 # Its stamp holds their hash and is rewritten only when that changes.
 COMMON_VARS := DESIGN_NAME NUM_CORES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS
-LAYOUT_VARS := $(COMMON_VARS) CORNERS SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER \
+LAYOUT_VARS := $(COMMON_VARS) LAYOUT_RUN CORNERS SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT CLOCK_WIRE_LAYER SET_RC_TCL \
   LAYOUT_TOOL_TCL
 LAYOUT_FILES := $(wildcard flow/lib/*.tcl) $(BLOCK)/setup.tcl
 
 # $(1) stage, $(2) files, $(3) settings
 define stamp
-$(STAMPS)/$(1): $(2) $(FLOW_SDC) tools/tools.mk FORCE
-	@printf '%s\n' $(foreach var,$(3),'$(var)=$($(var))') | scripts/stamp.sh $$@ $(FLOW_SDC) tools/tools.mk $(2)
+$(STAMPS)/$(1): $(2) $(FLOW_SDC) FORCE
+	@printf '%s\n' $(foreach var,$(3),'$(var)=$($(var))') | scripts/stamp.sh $$@ $(FLOW_SDC) $(2)
 endef
 
 layout = mkdir -p $(DB) $(LOGS) && $(3) $(LAYOUT_RUN) flow/steps/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 
 # synthesis
-$(eval $(call stamp,synth,$(VERILOG_FILES) tools/synth.tcl,$(COMMON_VARS) RESET_PORT SYNTH_LIB_FILES TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT CLOCK_GATE_CELL))
+$(eval $(call stamp,synth,$(VERILOG_FILES) tools/synth.tcl,$(COMMON_VARS) SYNTH_RUN RESET_PORT SYNTH_LIB_FILES TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT CLOCK_GATE_CELL))
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	mkdir -p $(SYNTH_DIR) $(LOGS)
 	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
@@ -62,9 +62,10 @@ floorplan: $(DB)/2_floorplan.odb
 
 # placement, scan chains and repair
 $(eval $(call stamp,place,$(DB)/2_floorplan.odb flow/steps/place.tcl scripts/scan_stitch.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) PLACE_DENSITY SCAN_CHAINS SETUP_SLACK_MARGIN TNS_END_PERCENT))
-$(DB)/3_place.odb: $(STAMPS)/place
+# the DEF is for sign-off's early check, which cannot read the database
+$(DB)/3_place.odb $(DB)/3_place.def &: $(STAMPS)/place
 	$(call layout,place,3_place)
-place: $(DB)/3_place.odb
+place: $(DB)/3_place.odb $(DB)/3_place.def
 
 # clock tree and repair at both corners
 $(eval $(call stamp,cts,$(DB)/3_place.odb flow/steps/cts.tcl $(BLOCK)/clock.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_MAX_SLEW CTS_TOOL_ARGS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
@@ -91,7 +92,7 @@ eco: $(DB)/5_3_eco.odb
 
 # final database, DEF and netlist
 $(eval $(call stamp,final,$(DB)/5_3_eco.odb flow/steps/final.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) RCX_RULES PHYSICAL_CELLS))
-$(FINAL_DIR)/$(DESIGN_NAME).def: $(STAMPS)/final
+$(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v &: $(STAMPS)/final
 	mkdir -p $(FINAL_DIR)
 	$(call layout,final,6_final)
 final: $(FINAL_DIR)/$(DESIGN_NAME).def
@@ -107,7 +108,8 @@ $(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).def $(BUILD_DIR)/kl
 gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
 
 # views for the level above, a session for each corner
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FINAL_DIR)/$(DESIGN_NAME).def flow/steps/abstract.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).pins.tcl &: $(FINAL_DIR)/$(DESIGN_NAME).def \
+  flow/steps/abstract.tcl
 	mkdir -p $(VIEWS_DIR)
 	$(call layout,abstract,7_abstract)
 # views are timed without the driving cell, which would count into every arc
@@ -115,9 +117,22 @@ VIEW_SDC := $(VIEWS_DIR)/$(DESIGN_NAME).views.sdc
 $(VIEW_SDC): $(FLOW_SDC)
 	mkdir -p $(VIEWS_DIR)
 	grep -v set_driving_cell $< > $@
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DIR)/$(DESIGN_NAME).def $(VIEW_SDC) flow/steps/timing_view.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(FINAL_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_DIR)/$(DESIGN_NAME).def $(VIEW_SDC) \
+  flow/steps/timing_view.tcl
 	$(call layout,timing_view,7_view_$*,VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC))
 views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+# what the level above and the chip take
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_FILES = $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/$(DESIGN_NAME).v \
+  $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).pins.tcl \
+  $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+  $(foreach corner,SS FF,$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+  $(wildcard constraints/$(DESIGN_NAME).*.sdc)
+handoff: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_FILES) $(HANDOFF_DIR)
 
 # picture of the routed block
 $(FINAL_DIR)/$(DESIGN_NAME).png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/steps/image.tcl
@@ -127,6 +142,16 @@ image: $(FINAL_DIR)/$(DESIGN_NAME).png
 # a script of one's own in a layout session with the flow's settings
 run:
 	$(LAYOUT_RUN) $(SCRIPT)
+
+# equivalence of the final netlist with the RTL: clocks and macros of the
+# design description, scan held off and its outputs left out
+design_field = $(shell $(PYTHON) -c 'import json; design = json.load(open("designs/$(DESIGN).json")); print(*$(1))')
+EQUIV_CLOCKS = $(call design_field,[clock["port"] for clock in design["clocks"]])
+EQUIV_BOXES = $(call design_field,design["macros"])
+EQUIV_HELD = scan_en=0
+EQUIV_UNCOMPARED = scan_out
+include tools/equiv.mk
+include project.mk
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -22,3 +22,4 @@ estimate_parasitics -placement
 report_stage 3_place
 report_groups $::placement_groups [build_path reports 3_place.groups.rpt]
 save_stage 3_place
+write_def [build_path db 3_place.def]
