@@ -1,7 +1,5 @@
 source $::env(FLOW_DIR)/lib/floorplan.tcl
 
-# Buffers of the trunk, the tile tree and the region branches are placed
-# by hand and joined in a chain. Each takes the net of the one before it.
 proc clock_buffer {name master location input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
@@ -50,9 +48,8 @@ set gap_x [lmap left [lrange $tile_xs 0 end-1] right [lrange $tile_xs 1 end] {
 }]
 
 # clock gates
-# A gate whose registers spread over more than one cell of a 100 um grid
-# gets a copy for each further cell, since one tree across the die behind
-# a gate would clock its registers some 300 ps after the others.
+# a gate gets a copy for each further 100 um cell that holds some of its
+# registers. one tree behind a gate across the die came 300 ps late.
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -88,7 +85,7 @@ foreach gate $gates {
 }
 puts "clock: $copies copies of clock gates"
 
-# every gate moves to the middle of its registers, where its tree starts
+# gates to the middle of their registers
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -107,7 +104,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# the sinks of the core clock, sorted to their branches
+# sinks by branch
 set clock_net [[$block findBTerm clk] getNet]
 set tile_pins {}
 set sram_pins {}
@@ -127,15 +124,12 @@ foreach pin [$clock_net getITerms] {
   }
 }
 
-# the memories join the register tree once it is built
+# memories join the register tree after it is built
 foreach pin $sram_pins {
   $pin disconnect
 }
 
 # trunk
-# It climbs from the clk pin at the southwest corner east of the hit
-# memory there, turns east on the centre line, crosses the lane between
-# the stub buffers and runs along the centre channel to the array centre.
 set climb_x [expr {$array_x0 / 3.0}]
 set trunk_points [list [list $climb_x 3.0] [list $climb_x 45.0] [list $climb_x $centre_y] \
   [list [expr {$array_x0 + 10.0}] $centre_y] [list [expr {($array_x0 + 10.0 + $centre_x) / 2.0}] $centre_y] \
@@ -149,9 +143,6 @@ foreach point $trunk_points {
 set trunk_end $net
 
 # tile tree
-# The first level stands in the outer vertical channels beside the
-# centre line, the second at the middle of each array column, and each of
-# those drives the clock pins of the two tiles of its column.
 foreach side {0 1} gap [list [lindex $gap_x 0] [lindex $gap_x 2]] {
   set first [clock_buffer clock_tile_$side $trunk_cell [list $gap [expr {$channel_y0 - 1.5}]] \
     $trunk_end]
@@ -170,12 +161,8 @@ foreach side {0 1} gap [list [lindex $gap_x 0] [lindex $gap_x 2]] {
 }
 
 # region branches
-# Each runs from the trunk's end along the centre channel to a tap at the
-# edge of its region, a row pair above the trunk, and the tree builder
-# builds the region's tree below the tap. The branches are balanced at the
-# registers: the west tree, which must pass the stub buffers, is some
-# 65 ps slower than the east one, so its branch has one buffer for the
-# east branch's three.
+# the west tree, which must pass the stub buffers, is some 65 ps slower
+# than the east one, so its branch has one buffer for the east's three
 set taps {}
 set branch_y [expr {$centre_y + 1.08}]
 set reach [expr {$centre_x - $array_x0 - 10.0}]
@@ -189,8 +176,8 @@ foreach side {west east} sign {-1 1} sinks [list $west_sinks $east_sinks] buffer
   lappend taps $net
 }
 
-# The trees behind the gates are built first. The region trees, built
-# next, count their delay and feed the gates early enough to balance them.
+# the trees behind the gates are built first, so that the region trees
+# count their delay and feed the gates early enough.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -203,9 +190,7 @@ set tree_nets [concat [lmap net $taps { $net getName }] ahb_hclk]
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $::env(CTS_ROOT_BUF) \
   -buf_list $::env(CTS_BUF_LIST) {*}[setting CTS_TOOL_ARGS]
 
-# Each memory takes the clock from the nearest leaf buffer of the register
-# tree, so that it is clocked with the registers around it rather than on
-# a tree of its own.
+# nearest register leaf for each memory
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -239,3 +224,6 @@ foreach pin $sram_pins {
   $pin connect $best
   puts [format "clock: %s on %s, %.1f um away" [[$pin getInst] getName] [$best getName] $distance]
 }
+
+# supplies of the new buffers and gate copies
+global_connect

@@ -4,7 +4,7 @@ export VERILOG_FILES = rtl/common/htf_pkg.sv $(filter-out %_pkg.sv,$(wildcard rt
 export FLOW_SDC ?= constraints/htf_top.func.sdc
 export RESET_PORT = rst_n ahb_hresetn
 
-# macros: the hardened tile and the platform's memories
+# macros
 TILE_VIEWS ?= $(CURDIR)/build/htf_tile/views
 SRAMS = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
@@ -19,16 +19,17 @@ export ADDITIONAL_GDS = $(CURDIR)/build/htf_tile/final/htf_tile.gds
 export NUM_CORES = 8
 
 # floorplan
-# CORE_UTILIZATION is that of the top's own cells over the core less the
-# tiles and the memories with their halos, channels included.
+# CORE_UTILIZATION: top cells over the core less tiles, memories and halos
 export CORE_UTILIZATION = 62
 export CORE_MARGIN = 2.16
 export CHANNEL_WIDTH = 4.32
+export CENTRE_CHANNEL_WIDTH = 6.48
 export MACRO_HALO = 2.0
 export MAX_ROUTING_LAYER = M7
+export ROUTING_LAYER_ADJUSTMENT = 0.2
 export TOP_SUPPLY_LAYER = M9
 
-# bumps, 16 um square on a 40 um grid centred on the die
+# bumps, centred on the die
 export BUMP_PITCH = 40
 export BUMP_SIZE = 16
 

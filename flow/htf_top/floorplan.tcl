@@ -1,6 +1,5 @@
-# The flops are swapped to their scan twins here rather than after this
-# script, because a swap makes new instances and the pipeline registers
-# placed below would lose their places.
+# swap now, since the swap makes new instances and the pipeline registers
+# fixed below would lose their places
 swap_scan_flops $::scan_enable_port
 
 # cell area of each region
@@ -26,8 +25,8 @@ foreach inst [$block getInsts] {
   dict set area $part [expr {[dict get $area $part] + [master_area $master]}]
 }
 
-# Synthesis leaves gates without their module's name, so they are shared
-# between the regions in proportion to the named cells of each.
+# gates lose their module's name in synthesis, so they are shared out
+# in proportion to the registers
 set west_share [expr {[dict get $area west] / ([dict get $area west] + [dict get $area east])}]
 set west_cells [expr {[dict get $area west] + $west_share * [dict get $area flat]}]
 set east_cells [expr {[dict get $area east] + (1 - $west_share) * [dict get $area flat]}]
@@ -39,14 +38,12 @@ set tile [$db findMaster htf_tile]
 set tile_width [microns [$tile getWidth]]
 set tile_height [microns [$tile getHeight]]
 set channel $::env(CHANNEL_WIDTH)
+set centre_channel $::env(CENTRE_CHANNEL_WIDTH)
 set array_width [expr {4 * $tile_width + 3 * $channel}]
-set core_height [expr {2 * $tile_height + $channel}]
-set channel_area [expr {$channel * ($array_width + 3 * 2 * $tile_height)}]
+set core_height [expr {2 * $tile_height + $centre_channel}]
+set channel_area [expr {$centre_channel * $array_width + $channel * 3 * 2 * $tile_height}]
 
-# memories with their halos
-# A hit memory stands on the south or north edge of the core, and those
-# of the outer tiles also on the west or east edge, where the halo falls
-# outside the core.
+# memories with their halos, less the sides on the core edge
 set halo $::env(MACRO_HALO)
 set srams {}
 set sram_area [dict create west 0.0 east 0.0]
@@ -71,8 +68,7 @@ foreach inst [$block getInsts] {
   dict set sram_area $part [expr {[dict get $sram_area $part] + $outline}]
 }
 
-# Both regions are filled to the same utilization, chosen so that the
-# top's cells fill CORE_UTILIZATION of the free area, channels included.
+# region widths
 set free [expr {$cells / ($::env(CORE_UTILIZATION) / 100.0)}]
 set region_free [expr {$free - $channel_area}]
 set west_free [expr {$region_free * $west_cells / ($west_cells + $east_cells)}]
@@ -81,8 +77,6 @@ set west_width [snap_up [expr {($west_free + [dict get $sram_area west]) / $core
 set east_width [snap_up [expr {($east_free + [dict get $sram_area east]) / $core_height}] 0.432]
 
 # outline
-# The margin is a multiple of 2.16 um, so every tile lies on the site,
-# row and track grids in any orientation.
 set margin $::env(CORE_MARGIN)
 set core_x0 $margin
 set core_y0 $margin
@@ -92,7 +86,7 @@ set core_x1 [expr {$array_x1 + $east_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_width [expr {$core_x1 + $margin}]
 set die_height [expr {$core_y1 + $margin}]
-set centre_y [expr {$core_y0 + $tile_height + $channel / 2.0}]
+set centre_y [expr {$core_y0 + $tile_height + $centre_channel / 2.0}]
 puts [format "floorplan: %.1f um2 of cells (west %.1f, east %.1f, channels %.1f)" \
   $cells $west_cells $east_cells [dict get $area channel]]
 puts [format "floorplan: die %.3f x %.3f um, west %.3f um, array %.3f um, east %.3f um" \
@@ -102,8 +96,8 @@ initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $die_width $di
 source $::env(MAKE_TRACKS)
 
 # tiles
-# Each quadrant is mirrored so that the inner edge (south at R0) faces the
-# centre channel and the hit edge (west at R0) faces its own region.
+# place_macro moves a mirrored tile by half a track (0.024 um), because
+# the tile's pins lie 0.012 um off its origin and would miss the tracks
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "htf_tile"} {
     continue
@@ -112,15 +106,13 @@ foreach inst [$block getInsts] {
   set column [expr {$index / 2}]
   set row [expr {$index % 2}]
   set x [expr {$array_x0 + $column * ($tile_width + $channel)}]
-  set y [expr {$core_y0 + $row * ($tile_height + $channel)}]
+  set y [expr {$core_y0 + $row * ($tile_height + $centre_channel)}]
   set orient [lindex {{MX R0} {MX R0} {R180 MY} {R180 MY}} $column $row]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   odb::dbBox_create $inst 0 [dbu 0.1] 0 [dbu 0.1]
 }
 
 # stub buffers
-# They stand on either side of the centre channel line, pins to the west
-# towards the feeder, with the channel's width as a lane between them.
 set stub_srams {}
 foreach inst $srams {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -134,12 +126,9 @@ set stub_x [snap_down [expr {$array_x0 - 4.4 - $stub_width}] 0.432]
 place_macro -macro_name [[lindex $stub_srams 0] getName] -orientation R0 -exact \
   -location [list $stub_x [expr {$core_y0 + $tile_height - $stub_height}]]
 place_macro -macro_name [[lindex $stub_srams 1] getName] -orientation R0 -exact \
-  -location [list $stub_x [expr {$core_y0 + $tile_height + $channel}]]
+  -location [list $stub_x [expr {$core_y0 + $tile_height + $centre_channel}]]
 
 # hit memories
-# Lane n serves tile n, so its memory lies on the tile's row, along the
-# south or north edge. Its pins face the array and its store and lane lie
-# between, the nearer column's memory half way across the region.
 foreach inst $srams {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
@@ -165,7 +154,7 @@ foreach inst $srams {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
-# track buffer, on the centre line, pins east towards the track link
+# track buffer
 foreach inst $srams {
   set master [$inst getMaster]
   if {[$master getName] ne "fakeregfile_64x64"} {
@@ -179,20 +168,17 @@ foreach inst $srams {
 }
 
 # halos
-# Rows are cut around each macro by the halo that it carries, the tiles'
-# being only wide enough in y to drop a row whose rail would lie on their
-# M1 and M2 obstructions. The rows are cut before the registers are
-# placed, since a row that holds a placed cell is no longer cut.
+# the tiles get 0.1 um in y only, which drops a row whose rail would lie
+# on their M1 and M2 obstructions. rows are cut before the registers are
+# placed, because a row that holds a placed cell is no longer cut.
 foreach inst $srams {
   odb::dbBox_create $inst {*}[lrepeat 4 [dbu $halo]]
 }
 cut_rows -endcap_master $::env(TAP_CELL_NAME)
 
 # spine registers
-# Cycle 2 sits at the west end of the centre channel and each cycle 3
-# stage where the channel crosses the vertical channel of its two columns.
 set channel_y0 [expr {$core_y0 + $tile_height}]
-set channel_y1 [expr {$channel_y0 + $channel}]
+set channel_y1 [expr {$channel_y0 + $centre_channel}]
 set register_boxes {}
 set gap_x [lmap gap {0 1 2} {
   expr {$array_x0 + ($gap + 1) * $tile_width + $gap * $channel + $channel / 2.0}
@@ -206,15 +192,11 @@ foreach stage {0 1} gap {0 2} {
 }
 
 # hit bus registers
-# The hit pins of a tile span the middle of its hit edge. The buses of the
-# inner tiles are registered in the vertical channel beside those pins,
-# and every bus again where it enters its region, in the span of its pins
-# that the stub buffers leave free.
 set hit_middle [expr {$tile_height / 2.0}]
 foreach index {2 3 4 5} {
   set row [expr {$index % 2}]
   set x [lindex $gap_x [expr {$index < 4 ? 0 : 2}]]
-  set y [expr {$core_y0 + $row * ($tile_height + $channel) + $hit_middle}]
+  set y [expr {$core_y0 + $row * ($tile_height + $centre_channel) + $hit_middle}]
   lappend register_boxes [place_registers "g_hit_channel?${index}?.*" \
     [list [expr {$x - $channel / 2.0}] [expr {$y - 5.0}] [expr {$x + $channel / 2.0}] [expr {$y + 5.0}]]]
 }
@@ -222,28 +204,25 @@ foreach index {0 1 2 3 4 5 6 7} {
   set row [expr {$index % 2}]
   set column [expr {$index / 2}]
   set outer [expr {$column == 0 || $column == 3}]
-  set tile_y [expr {$core_y0 + $row * ($tile_height + $channel)}]
+  set tile_y [expr {$core_y0 + $row * ($tile_height + $centre_channel)}]
   set y [expr {$tile_y + ($row ? $tile_height - 36.0 + 6.0 * $outer : 30.0 - 6.0 * $outer)}]
   if {$index < 4} {
-    set box [list [expr {$array_x0 - 6.48}] $y $array_x0 [expr {$y + 6.0}]]
+    set box [list [expr {$array_x0 - 12.96}] $y $array_x0 [expr {$y + 6.0}]]
   } else {
-    set box [list $array_x1 $y [expr {$array_x1 + 6.48}] [expr {$y + 6.0}]]
+    set box [list $array_x1 $y [expr {$array_x1 + 12.96}] [expr {$y + 6.0}]]
   }
   place_registers "g_hit_entry?${index}?.*" $box
 }
 
 # west record bus
-# Its register stands at the east end of the centre channel, in front of
-# the refit, so that the bus crosses the array in the cycle of the lanes'
-# merge and not in that of the refit's multiplier.
+# its register stands in front of the refit, so that the bus crosses the
+# array in the cycle of the lanes' merge and not in that of the multiplier
 place_registers u_back.u_west_bus.* [list $array_x1 [expr {$centre_y - 5.0}] \
   [expr {$array_x1 + 6.48}] [expr {$centre_y + 5.0}]]
 
 # channels
-# Soft blockages keep the placer's own cells out of the channels, which
-# hold only the pipeline registers and the repeaters. Each register group
-# is left a window 1 um longer at both ends for the gates at its inputs
-# and outputs, which would otherwise be placed in a region far away.
+# each register group keeps a window 1 um longer at both ends, or the
+# gates at its inputs and outputs are placed in a region far away
 set channel_boxes [list [list $array_x0 $channel_y0 $array_x1 $channel_y1]]
 for {set gap 0} {$gap < 3} {incr gap} {
   set x [expr {$array_x0 + ($gap + 1) * $tile_width + $gap * $channel}]
@@ -257,8 +236,6 @@ foreach box $channel_boxes {
 }
 
 # pins
-# The ports on the west and east edges are on M6 and those on the north
-# and south edges on M7, at the track nearest the place given.
 place_pin_row {clk rst_n} west M6 2.192 0.384
 place_pin_row [concat [bus_ports stub_data] stub_valid stub_last stub_ready] west M6 $centre_y 0.384
 place_pin_row [concat [bus_ports track_data] track_valid track_last track_ready] east M6 \

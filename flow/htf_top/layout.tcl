@@ -40,7 +40,6 @@ proc box_area {box} {
   expr {max(0.0, $x1 - $x0) * max(0.0, $y1 - $y0)}
 }
 
-# stub buffers and the memories of lanes 0 to 3 are in the west region
 proc sram_side {inst} {
   set master [[$inst getMaster] getName]
   if {$master eq "fakeram_256x64"} {
@@ -52,7 +51,6 @@ proc sram_side {inst} {
   return east
 }
 
-# ports of a bus from bit 0, or the single port of that name
 proc bus_ports {name} {
   set bits {}
   foreach port [get_ports -quiet "${name}*"] {
@@ -67,9 +65,7 @@ proc bus_ports {name} {
   lmap bit [lsort -integer $bits] { string cat $name "\[$bit\]" }
 }
 
-# Packs the registers whose names match into the rows inside the box, in
-# name order and one site apart, and fixes them there. Room is left at the
-# ends of each row for the end caps.
+# registers packed into the rows of a box in name order, clear of end caps
 proc place_registers {pattern box} {
   set block [ord::get_db_block]
   set insts {}
@@ -116,9 +112,7 @@ proc place_registers {pattern box} {
   return $box
 }
 
-# Pieces of a channel box that lie outside the windows, each window being
-# a box lengthened by the margin along the channel. A channel runs along
-# its longer side.
+# a channel box less windows lengthened by the margin
 proc subtract_windows {box windows margin} {
   lassign $box x0 y0 x1 y1
   set axis [expr {$x1 - $x0 > $y1 - $y0 ? 0 : 1}]
@@ -153,9 +147,7 @@ proc subtract_windows {box windows margin} {
   }
 }
 
-# Utilization of the top's own cells over the area left free by the tiles
-# and the memories with their halos, for the whole core and each region.
-# A cell counts in the part that holds its centre.
+# cells over the area that tiles, memories and halos leave free
 proc report_top_utilization {{file ""}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -188,7 +180,7 @@ proc report_top_utilization {{file ""}} {
     array [list $array_x0 $core_y0 $array_x1 $core_y1] \
     east [list $array_x1 $core_y0 $core_x1 $core_y1]]
 
-  # free area of each part
+  # free area
   set free [dict create]
   dict for {part box} $parts {
     dict set free $part [box_area $box]
@@ -254,7 +246,7 @@ proc report_top_utilization {{file ""}} {
   lappend lines [format "die %.3f x %.3f um, %.4f mm2, width over height %.2f" $die_width \
     $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
 
-  # channels between tile outlines
+  # channel widths
   set gaps {}
   foreach x [lrange $tile_xs 1 end] previous [lrange $tile_xs 0 end-1] {
     lappend gaps [format %.3f [expr {$x - $previous - $tile_width}]]

@@ -1,5 +1,3 @@
-# The clock port that a register's clock pin traces back to, through clock
-# gates and buffers.
 proc clock_source {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
@@ -27,12 +25,10 @@ proc clock_source {inst} {
   return ""
 }
 
-# The top's own chains follow the tiles' on the scan ports. The last one
-# holds the fabric registers and the others the core registers, so that
-# each chain stays in one clock domain. The core chains are kept apart in
-# the west region, the channels and the east region, because a chain that
-# jumped between them would load a register's output with a wire across
-# a tile.
+# the top's chains follow the tiles' on the ports, the fabric chain last.
+# the core chains keep to the west region, the channels or the east region,
+# because a chain that jumps between them loads a register's output with a
+# wire across a tile.
 proc stitch_scan_chains {chains in_port out_port not_last} {
   set block [ord::get_db_block]
   set tile_xs {}

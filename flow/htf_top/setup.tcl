@@ -7,24 +7,24 @@ set ::scan_in_port scan_in
 set ::scan_out_port scan_out
 set ::scan_not_last {*stage1*}
 
-# The platform gives M8 and M9 no resistance, which the drop analysis
-# needs. The values are those of the extraction rules.
+# the platform gives M8 and M9 no resistance, so the extraction rules' values
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
-# The functional constraints hold scan_en at 0. The layout frees it and
-# gives it the functional budget of the scan ports, so that its buffer
-# tree is built across the die and hold is repaired on the shift paths,
-# which sign-off times in its shift mode.
+# scan_en is freed so that its tree is built and hold is repaired on the
+# shift paths. Its setup gets eight core cycles, well inside the 10 ns of
+# shift mode, because at one cycle its tree across the die led the repair.
 proc adjust_constraints {} {
   set enable [get_ports $::scan_enable_port]
   unset_case_analysis $enable
   set edge [at_mean_arrival clk]
   set_input_delay {*}$edge -max 100 $enable
   set_input_delay {*}$edge -min 0 $enable
+  set_multicycle_path -setup 8 -from $enable
+  set_multicycle_path -hold 7 -from $enable
 }
 
-# instance groups whose placement is reported, as name and pattern
+# placement groups
 set ::placement_groups {
   feeder {u_feeder.*}
   lanes_west {u_back.g_lane??[0-3]??.*}
