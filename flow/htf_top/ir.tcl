@@ -29,7 +29,7 @@ set columns [expr {int((2 * $die_x - $size) / $pitch) + 1}]
 set rows [expr {int((2 * $die_y - $size) / $pitch) + 1}]
 set x0 [expr {$die_x - ($columns - 1) * $pitch / 2.0}]
 set y0 [expr {$die_y - ($rows - 1) * $pitch / 2.0}]
-set voltage [dict create VDD 0.63 VSS 0.0]
+set voltage [dict create VDD [dict get {slow 0.63 typ 0.7 fast 0.77} $corner] VSS 0.0]
 foreach net {VDD VSS} parity {0 1} {
   set file [build_path reports $stage.bumps.$net]
   set out [open $file w]
