@@ -20,6 +20,7 @@ tile-signoff-1     htf_tile  whole sign-off      +24.1      0            +8.4   
 tile-signoff-2     htf_tile  whole sign-off      +36.2      0            +7.5     0         0      3,785
 top-flow-1         htf_top   clock tree          -160.0     -63,650      +7.6     n/m       n/m    n/m
 top-flow-2         htf_top   global route        -115.3     -11,964      +4.4     0         n/m    10,180
+top-flow-3         htf_top   global route        +8.9       0            +10.0    27 edges  n/m    10,237
 =================  ========  ==================  =========  ===========  =======  ========  =====  ==========
 
 ``n/m`` marks a figure that the run did not measure. The tile's flow runs
@@ -109,3 +110,30 @@ The RTL fix (``de114a3``) takes the configuration copy one cycle later from
 the input register, moves a head pointer in the output queue instead of its
 words, and keeps a local copy of the step in the refit. The testbench passes
 every run on the changed RTL. The next top run measures the effect.
+
+top-flow-3
+----------
+
+With the RTL of ``c3af124`` and a centre channel widened to 6.48 um, the
+worst setup slack at SS went from -115 ps to -6.6 ps after placement, +0.2
+ps after the clock tree and +8.9 ps after global routing, with no negative
+slack left and hold at FF at +10 ps. The flow reports its own timing here,
+on estimated parasitics, with ``scan_en`` timed as data so that shift hold
+is repaired; sign-off has not timed this layout.
+
+Global routing still ends with 27 gcell edges over capacity, one track
+each, most of them horizontal near the corners of the west region where the
+hit memories and the lanes of tiles 0 to 3 sit (86.5% of the free area of
+that region is cells). Detailed routing was not started, because the flow's
+rule is to route only with no overflow. The placed top is in
+``htf_top_place.png``.
+
+=================  ==============  ==============
+figure             top-flow-2      top-flow-3
+=================  ==============  ==============
+setup after place  -200 ps         -6.6 ps
+setup after grt    -115.3 ps       +8.9 ps
+TNS after grt      -11,964 ps      0
+hold FF after grt  +4.4 ps         +10.0 ps
+overflow           0               27 edges
+=================  ==============  ==============
