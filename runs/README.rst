@@ -19,7 +19,7 @@ tile-flow-6        htf_tile  GDS                 +28.1      0            +8.5   
 tile-signoff-1     htf_tile  whole sign-off      +24.1      0            +8.4     0         0      3,850
 tile-signoff-2     htf_tile  whole sign-off      +36.2      0            +7.5     0         0      3,785
 top-flow-1         htf_top   clock tree          -160.0     -63,650      +7.6     n/m       n/m    n/m
-top-flow-2         htf_top   global route        -115.3     -11,964      +4.4     0         n/m    10,180
+top-flow-2         htf_top   global route        -115.3     -11,964      +4.4     n/m       n/m    10,180
 top-flow-3         htf_top   global route        +8.9       0            +10.0    27 edges  n/m    10,237
 =================  ========  ==================  =========  ===========  =======  ========  =====  ==========
 
@@ -135,5 +135,5 @@ setup after place  -200 ps         -6.6 ps
 setup after grt    -115.3 ps       +8.9 ps
 TNS after grt      -11,964 ps      0
 hold FF after grt  +4.4 ps         +10.0 ps
-overflow           0               27 edges
+overflow           n/m             27 edges
 =================  ==============  ==============
