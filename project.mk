@@ -32,9 +32,14 @@ ci-early:
 	  --early build/$(level)/db/3_place.def --out $(CI_DIR)/$(level)-early &&) true
 
 # own checks: each on its bad input, then the floorplan and scan targets of both levels
+# a failing own check passes CI only while signoff/pending lists it under
+# the key CHECK-LEVEL, and it is still run and printed
+listed_check = $(MAKE) -f Makefile -f checks.mk DESIGN=$(2) $(1) || \
+  { grep -q '^$(1)-$(2) ' signoff/pending && echo "$(1) on $(2): listed in signoff/pending"; }
+
 ci-checks:
 	$(MAKE) -f Makefile -f checks.mk check-bad
-	$(foreach level,$(LEVELS),$(MAKE) -f Makefile -f checks.mk DESIGN=$(level) check-floorplan check-slvt &&) true
+	$(foreach level,$(LEVELS),$(foreach check,check-floorplan check-slvt,($(call listed_check,$(check),$(level))) &&)) true
 	$(MAKE) -f Makefile -f checks.mk check-reset
 
 ci-equiv:
