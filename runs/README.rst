@@ -114,7 +114,8 @@ every run on the changed RTL. The next top run measures the effect.
 top-flow-3
 ----------
 
-With the RTL of ``c3af124`` and a centre channel widened to 6.48 um, the
+With the RTL of ``c3af124``, a die of 386.64 x 174.96 um (2.21 to 1) and a
+centre channel widened to 6.48 um, the
 worst setup slack at SS went from -115 ps to -6.6 ps after placement, +0.2
 ps after the clock tree and +8.9 ps after global routing, with no negative
 slack left and hold at FF at +10 ps. The flow reports its own timing here,
@@ -124,7 +125,7 @@ is repaired; sign-off has not timed this layout.
 Global routing still ends with 27 gcell edges over capacity, one track
 each, most of them horizontal near the corners of the west region where the
 hit memories and the lanes of tiles 0 to 3 sit (86.5% of the free area of
-that region is cells). Detailed routing was not started, because the flow's
+that region is cells, and 88.1% of the east region). Detailed routing was not started, because the flow's
 rule is to route only with no overflow. The placed top is in
 ``htf_top_place.png``.
 

@@ -36,7 +36,7 @@ from run top-flow-3.
 | skew across the hierarchy | 120 ps | 47 ps SS, 28 ps FF (tile alone, with derates) | open | own clock check |
 | SLVT share of cells | 25% | 4.2% | 6.1% (synthesis) | own check |
 | utilization at start | tile 68%, top 62% | 68% floorplan, 74% routed | 67.5% after placement | tile-signoff-2, top-flow-3 |
-| outline | about 2 to 1 | - | 390.96 x 172.8 um, 2.26 | top-flow-3 |
+| outline | about 2 to 1 | - | 386.64 x 174.96 um, 2.21 | top-flow-3 |
 | channels between tiles | 10 um | - | 4.32 um vertical, 6.48 um centre | top-flow-3 |
 | static IR drop | tile 1%, top 2% | 0.33% | open | tile-signoff-2 |
 | routing layers | tile M1-M5, top M1-M7 | M1-M5 | M1-M7 set, not routed | tile-signoff-2 |
