@@ -205,3 +205,13 @@ top        M1 to M7            M1 to M7, with M8 and M9 for the
 No signal or clock net of the top uses M8 or M9. The power grid is
 described in :doc:`power`, the clock tree in :doc:`clocking`, and the pin
 order at the die edge in :doc:`integration`.
+
+Measured floorplan
+------------------
+
+The first placed top, sized from the synthesized areas, measures 386.64 x
+174.96 um (2.21 to 1), with 4.32 um vertical channels and a 6.48 um centre
+channel. Its own cells fill 67.5% of the area left after tiles, macros and
+halos, with the west and east regions at 86.5% and 88.1% and the channels at
+11.4%. The tile measures 67.392 x 82.08 um. The figures come from the run
+records in ``runs/README.rst``.

@@ -80,7 +80,10 @@ make signoff                  # clean rebuild of both levels and the whole sign-
 `make ci` runs sign-off's function checks on the RTL of both levels, the
 flow at full size, sign-off's early and layout checks on what the flow
 built, the project's own checks and the equivalence proof of each level's
-final netlist. `.ci/run` calls it.
+final netlist. `.ci/run` calls it. Until the top first routes, CI takes the
+top to global routing and holds it to the early checks, and a failing own
+check passes CI only while `signoff/pending` lists it under the key
+`CHECK-LEVEL`.
 
 ## Open items
 
