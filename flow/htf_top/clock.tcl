@@ -161,12 +161,12 @@ foreach side {0 1} gap [list [lindex $gap_x 0] [lindex $gap_x 2]] {
 }
 
 # region branches
-# the west tree, which must pass the stub buffers, is some 65 ps slower
-# than the east one, so its branch has one buffer for the east's three
+# the west tree, which must pass the stub buffers, was 30 to 70 ps slower
+# than the east one, so its branch has two buffers for the east's three
 set taps {}
 set branch_y [expr {$centre_y + 1.08}]
 set reach [expr {$centre_x - $array_x0 - 10.0}]
-foreach side {west east} sign {-1 1} sinks [list $west_sinks $east_sinks] buffers {1 3} {
+foreach side {west east} sign {-1 1} sinks [list $west_sinks $east_sinks] buffers {2 3} {
   set net $trunk_end
   for {set step 1} {$step <= $buffers} {incr step} {
     set x [expr {$centre_x + $sign * $reach * $step / $buffers}]

@@ -109,7 +109,7 @@ foreach inst [$block getInsts] {
   set y [expr {$core_y0 + $row * ($tile_height + $centre_channel)}]
   set orient [lindex {{MX R0} {MX R0} {R180 MY} {R180 MY}} $column $row]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-  odb::dbBox_create $inst 0 [dbu 0.1] 0 [dbu 0.1]
+  odb::dbBox_create $inst [dbu 0.054] [dbu 0.1] [dbu 0.054] [dbu 0.1]
 }
 
 # stub buffers
@@ -168,9 +168,10 @@ foreach inst $srams {
 }
 
 # halos
-# the tiles get 0.1 um in y only, which drops a row whose rail would lie
-# on their M1 and M2 obstructions. rows are cut before the registers are
-# placed, because a row that holds a placed cell is no longer cut.
+# a tile keeps one site in x and 0.1 um in y free of rows, so that no rail
+# or end cap touches its M1 and M2 obstructions. rows are cut before the
+# registers are placed, because a row that holds a placed cell is no
+# longer cut.
 foreach inst $srams {
   odb::dbBox_create $inst {*}[lrepeat 4 [dbu $halo]]
 }
