@@ -18,6 +18,7 @@ tile-flow-5        htf_tile  GDS                 +15.3      0            +9.1   
 tile-flow-6        htf_tile  GDS                 +28.1      0            +8.5     0         0      3,785
 tile-signoff-1     htf_tile  whole sign-off      +24.1      0            +8.4     0         0      3,850
 tile-signoff-2     htf_tile  whole sign-off      +36.2      0            +7.5     0         0      3,785
+tile-signoff-3     htf_tile  whole sign-off      +36.2      0            +7.5     0         0      3,785
 top-flow-1         htf_top   clock tree          -160.0     -63,650      +7.6     n/m       n/m    n/m
 top-flow-2         htf_top   global route        -115.3     -11,964      +4.4     n/m       n/m    10,180
 top-flow-3         htf_top   global route        +8.9       0            +10.0    27 edges  n/m    10,237
@@ -138,3 +139,13 @@ TNS after grt      -11,964 ps      0
 hold FF after grt  +4.4 ps         +10.0 ps
 overflow           n/m             27 edges
 =================  ==============  ==============
+
+tile-signoff-3
+--------------
+
+The tile was rebuilt from placement with the flow of ``d663032`` (the placed
+DEF and the hand-off views added) and a third whole run again gave
+``SIGNOFF PASS htf_tile``, with the same figures as tile-signoff-2
+(``excerpts/tile-signoff-3.txt``). The equivalence proof of its final
+netlist against the RTL ended EQUIVALENT, and its early check passed on the
+placed DEF.

@@ -22,27 +22,26 @@ and no whole sign-off run, and its column below is mostly open. Open items stand
 ## Targets and results
 
 Figures name their run; the runs are described in `runs/README.rst`. The
-tile's figures come from run tile-signoff-2 (commit `7e93136`, layout of
-`11e0aea`), the own checks of the tile from the same layout, and the top's
+tile's figures come from run tile-signoff-3 (flow of commit `d663032`), the own checks of the tile from the same layout, and the top's
 from run top-flow-3.
 
 | target | limit | `htf_tile` | `htf_top` | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | not run | tile-signoff-2 |
-| core clock setup, SS 0.63 V 100 C, 5% OCV | 678 ps, slack >= 0 | +36.2 ps | +8.9 ps at global route (flow estimate) | tile-signoff-2, top-flow-3 |
-| hold at FF | slack >= 0 | +7.5 ps | +10.0 ps at global route (flow estimate) | tile-signoff-2, top-flow-3 |
+| sign-off verdict | SIGNOFF PASS | PASS | not run | tile-signoff-3 |
+| core clock setup, SS 0.63 V 100 C, 5% OCV | 678 ps, slack >= 0 | +36.2 ps | +8.9 ps at global route (flow estimate) | tile-signoff-3, top-flow-3 |
+| hold at FF | slack >= 0 | +7.5 ps | +10.0 ps at global route (flow estimate) | tile-signoff-3, top-flow-3 |
 | event interval, 256-stub events | 640 cycles | 533 | 533 | testbench `+test=workload` |
 | core clock insertion to any flop | 646 ps | 255 ps SS, 148 ps FF (tile alone, estimated parasitics) | open | own clock check |
 | skew across the hierarchy | 120 ps | 47 ps SS, 28 ps FF (tile alone, with derates) | open | own clock check |
 | SLVT share of cells | 25% | 4.2% | 6.1% (synthesis) | own check |
-| utilization at start | tile 68%, top 62% | 68% floorplan, 74% routed | 67.5% after placement | tile-signoff-2, top-flow-3 |
+| utilization at start | tile 68%, top 62% | 68% floorplan, 74% routed | 67.5% after placement | tile-signoff-3, top-flow-3 |
 | outline | about 2 to 1 | - | 386.64 x 174.96 um, 2.21 | top-flow-3 |
 | channels between tiles | 10 um | - | 4.32 um vertical, 6.48 um centre | top-flow-3 |
-| static IR drop | tile 1%, top 2% | 0.33% | open | tile-signoff-2 |
-| routing layers | tile M1-M5, top M1-M7 | M1-M5 | M1-M7 set, not routed | tile-signoff-2 |
+| static IR drop | tile 1%, top 2% | 0.33% | open | tile-signoff-3 |
+| routing layers | tile M1-M5, top M1-M7 | M1-M5 | M1-M7 set, not routed | tile-signoff-3 |
 | worst cell-update path | slack >= 0 | +61.1 ps, 12 cells, all RVT | - | own cell-update check |
 | cells | planned 34,000 a tile, 33,000 own at the top | 18,726 | 56,204 synthesized, 66,117 placed | synthesis, top-flow-3 |
-| power (workload) | - | 7.92 mW | open | tile-signoff-2 |
+| power (workload) | - | 7.92 mW | open | tile-signoff-3 |
 
 The SRAM macros have a typical Liberty view only, so every top figure that
 rests on them is an estimate.
