@@ -22,6 +22,7 @@ tile-signoff-3     htf_tile  whole sign-off      +36.2      0            +7.5   
 top-flow-1         htf_top   clock tree          -160.0     -63,650      +7.6     n/m       n/m    n/m
 top-flow-2         htf_top   global route        -115.3     -11,964      +4.4     n/m       n/m    10,180
 top-flow-3         htf_top   global route        +8.9       0            +10.0    27 edges  n/m    10,237
+top-flow-4         htf_top   detailed route      -0.3       -0.3         +9.6     25 edges  0      10,921
 =================  ========  ==================  =========  ===========  =======  ========  =====  ==========
 
 ``n/m`` marks a figure that the run did not measure. The tile's flow runs
@@ -149,3 +150,19 @@ DEF and the hand-off views added) and a third whole run again gave
 (``excerpts/tile-signoff-3.txt``). The equivalence proof of its final
 netlist against the RTL ended EQUIVALENT, and its early check passed on the
 placed DEF.
+
+top-flow-4
+----------
+
+Keeping the standard-cell rows one site clear of the tiles removed about
+4,900 shorts that the first detailed route left between rails and the tiles'
+obstructions, and a second buffer in the west clock branch balanced the
+regions (``cb2740d``). The top then routed with no router DRC violation. Its
+setup at SS reads -0.3 ps on placement-stage estimates, hold is +8.3 ps at SS
+and +9.6 ps at FF, and global routing still ended 25 tracks over the derated
+capacity. Clock arrivals at SS reach 538 to 636 ps at top registers and 527
+to 590 ps at tile registers, against the 646 ps limit, from late arrivals
+only. The top's own drop script gives 1.99% on VDD and 2.08% on VSS at SS
+(2.03% on VSS at TT) against its 2% share, with each memory at 1.5 mW and
+each tile at 6.7 mW. The routed top has not been extracted, streamed to GDS
+or signed off.

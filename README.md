@@ -13,10 +13,10 @@ eight copies of one hardened tile, `htf_tile`, and eleven SRAM macros.
 The placed top is in `runs/htf_top_place.png`.
 
 The design is **not signed off**. The tile is signed off on its own: its
-whole sign-off run gives `SIGNOFF PASS htf_tile`. The top is placed and
-globally routed with positive slack in the flow's own estimate, but global
-routing leaves 27 gcell edges over capacity, so it has no detailed routing
-and no whole sign-off run, and its column below is mostly open. Open items stand in
+whole sign-off run gives `SIGNOFF PASS htf_tile`. The top is detailed-routed with no router DRC violation (run top-flow-4),
+at -0.3 ps setup in the flow's own estimate, but it has not been extracted,
+streamed to GDS or run through sign-off, and its IR drop on VSS reads 2.08%
+against its 2% share, so its column below is mostly open. Open items stand in
 `signoff/pending` with their figures.
 
 ## Targets and results
@@ -28,17 +28,17 @@ from run top-flow-3.
 | target | limit | `htf_tile` | `htf_top` | run |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | not run | tile-signoff-3 |
-| core clock setup, SS 0.63 V 100 C, 5% OCV | 678 ps, slack >= 0 | +36.2 ps | +8.9 ps at global route (flow estimate) | tile-signoff-3, top-flow-3 |
-| hold at FF | slack >= 0 | +7.5 ps | +10.0 ps at global route (flow estimate) | tile-signoff-3, top-flow-3 |
+| core clock setup, SS 0.63 V 100 C, 5% OCV | 678 ps, slack >= 0 | +36.2 ps | -0.3 ps routed (flow estimate) | tile-signoff-3, top-flow-4 |
+| hold at FF | slack >= 0 | +7.5 ps | +9.6 ps routed (flow estimate) | tile-signoff-3, top-flow-4 |
 | event interval, 256-stub events | 640 cycles | 533 | 533 | testbench `+test=workload` |
-| core clock insertion to any flop | 646 ps | 255 ps SS, 148 ps FF (tile alone, estimated parasitics) | open | own clock check |
+| core clock insertion to any flop | 646 ps | 255 ps SS, 148 ps FF (tile alone, estimated parasitics) | 636 ps SS at top registers (late arrivals, top-flow-4) | own clock check |
 | skew across the hierarchy | 120 ps | 47 ps SS, 28 ps FF (tile alone, with derates) | open | own clock check |
 | SLVT share of cells | 25% | 4.2% | 6.1% (synthesis) | own check |
 | utilization at start | tile 68%, top 62% | 68% floorplan, 74% routed | 67.5% after placement | tile-signoff-3, top-flow-3 |
 | outline | about 2 to 1 | - | 386.64 x 174.96 um, 2.21 | top-flow-3 |
 | channels between tiles | 10 um | - | 4.32 um vertical, 6.48 um centre | top-flow-3 |
-| static IR drop | tile 1%, top 2% | 0.33% | open | tile-signoff-3 |
-| routing layers | tile M1-M5, top M1-M7 | M1-M5 | M1-M7 set, not routed | tile-signoff-3 |
+| static IR drop | tile 1%, top 2% | 0.33% | 1.99% VDD, 2.08% VSS (own script, SS) | tile-signoff-3 |
+| routing layers | tile M1-M5, top M1-M7 | M1-M5 | M1-M7, routed | tile-signoff-3 |
 | worst cell-update path | slack >= 0 | +61.1 ps, 12 cells, all RVT | - | own cell-update check |
 | cells | planned 34,000 a tile, 33,000 own at the top | 18,726 | 56,204 synthesized, 66,117 placed | synthesis, top-flow-3 |
 | power (workload) | - | 7.92 mW | open | tile-signoff-3 |
