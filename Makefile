@@ -36,8 +36,8 @@ all: gds views image $(DB)/3_place.def
 COMMON_VARS := DESIGN_NAME NUM_CORES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS
 LAYOUT_VARS := $(COMMON_VARS) LAYOUT_RUN CORNERS SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT CLOCK_WIRE_LAYER SET_RC_TCL \
-  LAYOUT_TOOL_TCL
-LAYOUT_FILES := $(wildcard flow/lib/*.tcl) $(BLOCK)/setup.tcl
+  LAYOUT_TOOL_TCL $(BLOCK_VARS)
+LAYOUT_FILES := $(wildcard flow/lib/*.tcl) $(BLOCK)/setup.tcl $(BLOCK_FILES)
 
 # $(1) stage, $(2) files, $(3) settings
 define stamp
@@ -48,7 +48,7 @@ endef
 layout = mkdir -p $(DB) $(LOGS) && $(3) $(LAYOUT_RUN) flow/steps/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 
 # synthesis
-$(eval $(call stamp,synth,$(VERILOG_FILES) tools/synth.tcl,$(COMMON_VARS) SYNTH_RUN RESET_PORT SYNTH_LIB_FILES TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT CLOCK_GATE_CELL))
+$(eval $(call stamp,synth,$(VERILOG_FILES) tools/synth.tcl $(SYNTH_FILES),$(COMMON_VARS) SYNTH_RUN RESET_PORT SYNTH_LIB_FILES TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT CLOCK_GATE_CELL))
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	mkdir -p $(SYNTH_DIR) $(LOGS)
 	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log

@@ -17,14 +17,14 @@ corner_libs = $(foreach vt,$(VT_NAMES), \
 export SLOW_LIB_FILES = $(call corner_libs,SS) $(ADDITIONAL_SLOW_LIBS)
 export TYP_LIB_FILES = $(call corner_libs,TT) $(ADDITIONAL_TYP_LIBS)
 export FAST_LIB_FILES = $(call corner_libs,FF) $(ADDITIONAL_FAST_LIBS)
-export CORNERS ?= slow fast
+export CORNERS = slow fast
 
 # synthesis reads the slow corner, the sequential library first for its units
 export SYNTH_LIB_FILES = $(filter %SEQ_RVT_SS_nldm_220123.lib,$(SLOW_LIB_FILES)) \
   $(filter-out %SEQ_RVT_SS_nldm_220123.lib,$(SLOW_LIB_FILES))
 
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-export ADDITIONAL_LEFS ?=
+export ADDITIONAL_LEFS =
 export SC_LEF = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(ADDITIONAL_GDS)
@@ -50,7 +50,9 @@ export PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
   DFFL* DFFASR* DHL* DLL* $(ADDITIONAL_DONT_USE)
 
-export MIN_ROUTING_LAYER ?= M2
-export MAX_ROUTING_LAYER ?= M7
-export MIN_CLK_ROUTING_LAYER ?= M4
-export ROUTING_LAYER_ADJUSTMENT ?= 0.25
+# defaults, set again by a level's config.mk where it differs; plain '='
+# so that a value exported by the make of another level does not leak in
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25

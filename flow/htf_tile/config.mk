@@ -1,6 +1,6 @@
 export DESIGN_NAME = htf_tile
 export VERILOG_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("designs/htf_tile.json"))["files"])')
-export FLOW_SDC ?= constraints/htf_tile.func.sdc
+export FLOW_SDC = constraints/htf_tile.func.sdc
 export RESET_PORT = rst_n
 
 # synthesis

@@ -1,7 +1,14 @@
 export DESIGN_NAME = htf_top
 export VERILOG_FILES = rtl/common/htf_pkg.sv $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv)) \
   $(wildcard rtl/top/*.sv)
-export FLOW_SDC ?= constraints/htf_top.func.sdc
+export FLOW_SDC = constraints/htf_top.func.sdc
+
+# files that setup.tcl sources and settings that the block's scripts read,
+# so that a change to them runs the stages again
+TILE_VIEW_FILES = $(TILE_VIEWS)/htf_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/htf_tile_$(corner).lib)
+BLOCK_FILES = $(BLOCK_DIR)/layout.tcl $(BLOCK_DIR)/scan.tcl $(TILE_VIEW_FILES)
+SYNTH_FILES = $(TILE_VIEW_FILES)
+BLOCK_VARS = CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO BUMP_PITCH BUMP_SIZE TILE_VIEWS
 export RESET_PORT = rst_n ahb_hresetn
 
 # macros
