@@ -88,10 +88,12 @@ module htf_track_out
   // Three words cover a read in flight while the head waits, so the read
   // does not depend on track_ready in the same cycle. The words stay where
   // they are written and a head pointer moves, so track_ready reaches only
-  // the pointers and the count, not the 64 data bits.
+  // the pointers and the count, not the 64 data bits. The ring has four
+  // slots so that the 2-bit pointers wrap by themselves and every pointer
+  // value names a slot; at most three of them are full.
   logic [1:0] queue_count;
-  logic [63:0] queue_data [3];
-  logic [2:0] queue_last;
+  logic [63:0] queue_data [4];
+  logic [3:0] queue_last;
   logic [1:0] queue_head;
   logic [1:0] queue_tail;
   logic in_flight;
@@ -112,8 +114,8 @@ module htf_track_out
       in_flight <= read_enable;
       queue_count <= queue_count + in_flight - pop;
       track_valid <= queue_count + in_flight - pop != 2'd0;
-      if (pop) queue_head <= queue_head == 2'd2 ? 2'd0 : queue_head + 2'd1;
-      if (in_flight) queue_tail <= queue_tail == 2'd2 ? 2'd0 : queue_tail + 2'd1;
+      if (pop) queue_head <= queue_head + 2'd1;
+      if (in_flight) queue_tail <= queue_tail + 2'd1;
     end
   end
 
