@@ -191,6 +191,33 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $::env(CTS_ROOT_BUF) \
   -buf_list $::env(CTS_BUF_LIST) {*}[setting CTS_TOOL_ARGS]
 
 # nearest register leaf for each memory
+# A leaf qualifies only if buffers alone lead from it back to the clk port:
+# a leaf behind a clock gate, or of another clock, would stop the memory
+# whenever that gate is off.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -205,7 +232,8 @@ foreach net [$block getNets] {
       incr registers
     }
   }
-  if {$driver ne "" && $registers && [string match BUF* [[$driver getMaster] getName]]} {
+  if {$driver ne "" && $registers && [string match BUF* [[$driver getMaster] getName]] &&
+      [clock_source $net] eq "clk"} {
     lappend leaves [list {*}[box_centre [$driver getBBox]] $net]
   }
 }
@@ -220,6 +248,9 @@ foreach pin $sram_pins {
       set best $net
       set distance $length
     }
+  }
+  if {$best eq ""} {
+    error "clock: no ungated clk leaf for [[$pin getInst] getName]"
   }
   $pin connect $best
   puts [format "clock: %s on %s, %.1f um away" [[$pin getInst] getName] [$best getName] $distance]
