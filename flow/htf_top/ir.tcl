@@ -8,11 +8,11 @@ set block [ord::get_db_block]
 global_connect
 
 # neither view carries a dynamic power: each memory is taken at 1.5 mW and
-# each tile at 0.34 uW a cell
+# each tile at the 7.92 mW of its sign-off run
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "htf_tile"} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [setting TILE_POWER 6.7e-3] -corner $corner
+    set_pdnsim_inst_power -inst [$inst getName] -power [setting TILE_POWER 7.92e-3] -corner $corner
   } elseif {[[$inst getMaster] isBlock]} {
     set_pdnsim_inst_power -inst [$inst getName] -power 1.5e-3 -corner $corner
   }

@@ -15,8 +15,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 1.368 -pitch 2.976 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 2.124 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.2
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.2
+# M8 and M9 carry power only: 1.8 um straps (under the 1.805 um width that
+# asks for double cuts) at 6 um pitch cover 30% of each layer for each net,
+# against 20% at 1.6 on 8, for a drop that came 0.03 points over the top's
+# share with sign-off's tile power not yet counted
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.2
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.2
 
 # the default via arrays above M6 break the V6 spacing and the V8 wire rules
 add_pdn_connect -grid top -layers {M1 M2}
