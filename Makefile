@@ -139,6 +139,18 @@ $(FINAL_DIR)/$(DESIGN_NAME).png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/steps/imag
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/steps/image.tcl 2>&1 | tee $(LOGS)/8_image.log
 image: $(FINAL_DIR)/$(DESIGN_NAME).png
 
+# sign-off's feed points at the top's bumps: the committed file is written
+# by 'make DESIGN=htf_top bumps', and 'bumps-check' fails if it is stale
+BUMPS_TOML := signoff/$(DESIGN_NAME).bumps.toml
+bump_sources = $(PYTHON) scripts/bump_sources.py $(FINAL_DIR)/$(DESIGN_NAME).def $(BUMP_PITCH) $(BUMP_SIZE) \
+  $(TOP_SUPPLY_LAYER) $(1)
+.PHONY: bumps bumps-check
+bumps: $(FINAL_DIR)/$(DESIGN_NAME).def
+	$(call bump_sources,$(BUMPS_TOML))
+bumps-check: $(FINAL_DIR)/$(DESIGN_NAME).def
+	$(call bump_sources,$(BUILD_DIR)/bumps.toml)
+	diff $(BUMPS_TOML) $(BUILD_DIR)/bumps.toml
+
 # a script of one's own in a layout session with the flow's settings
 run:
 	$(LAYOUT_RUN) $(SCRIPT)

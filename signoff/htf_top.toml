@@ -1,4 +1,5 @@
-include = "signoff/htf_top.limits.toml"
+# the bump feed points are written by make DESIGN=htf_top bumps
+include = ["signoff/htf_top.limits.toml", "signoff/htf_top.bumps.toml"]
 design = "designs/htf_top.json"
 
 [files]
