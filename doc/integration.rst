@@ -10,27 +10,34 @@ configures the block over AHB-Lite on the north edge.
 Hand-off views
 --------------
 
-Each level is built with ``make gds views`` and ``DESIGN`` set to its name.
-The views of the tile are needed for flat timing of the top, and its GDS
-is merged into the top's.
+Each level is built with ``make all handoff`` and ``DESIGN`` set to its
+name, the tile first. ``make handoff`` copies what the level above or the
+chip takes into ``build/LEVEL/handoff/``:
 
 =====================  ==============================================
 view                   file (``LEVEL`` is ``htf_top`` or ``htf_tile``)
 =====================  ==============================================
-GDS                    ``build/LEVEL/final/LEVEL.gds``
-LEF abstract           ``build/LEVEL/views/LEVEL.lef``
-Liberty at SS          ``build/LEVEL/views/LEVEL_SS.lib``
-Liberty at FF          ``build/LEVEL/views/LEVEL_FF.lib``
-netlist                ``build/LEVEL/final/LEVEL.v``
-SPEF                   ``build/LEVEL/final/LEVEL.spef``
-SDC                    ``constraints/LEVEL.func.sdc`` and
-                       ``constraints/LEVEL.shift.sdc``
+GDS                    ``LEVEL.gds``
+LEF abstract           ``LEVEL.lef``, with ``LEVEL.pins.tcl`` holding
+                       the pin order
+Liberty at SS, TT, FF  ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,
+                       ``LEVEL_FF.lib``
+netlist                ``LEVEL.v`` (final, with fill and taps left out)
+SPEF at SS and FF      ``LEVEL_SS.spef``, ``LEVEL_FF.spef``
+SDC                    ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``
 =====================  ==============================================
 
-The Liberty views are written one corner at a time from constraints
-without a driving cell on the ports, so the chip's own drivers time them.
-The SPEF of the top covers its own nets. For flat timing the tile's SPEF
-is read once for each of the eight instances ``g_tile[t].u_tile``.
+The Liberty views are written one corner at a time, each in a session of
+its own, from constraints without a driving cell on the ports, so the
+chip's own drivers time them. The SPEF of the top covers its own nets. For
+flat timing the tile's SPEF is read once for each of the eight instances
+``g_tile[t].u_tile``, as ``make -f Makefile -f checks.mk DESIGN=htf_top
+check-clock`` does.
+
+Other files of the flow that an integrator may want stand in
+``build/LEVEL/``: the placed DEF ``db/3_place.def``, read by sign-off's
+early check, the final DEF ``final/LEVEL.def``, and the equivalence job and
+its result under ``equiv/``.
 
 Pins
 ----
