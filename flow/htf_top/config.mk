@@ -21,6 +21,8 @@ ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/htf_tile_SS.lib
 ADDITIONAL_TYP_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/htf_tile_TT.lib
 ADDITIONAL_FAST_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/htf_tile_FF.lib
 export ADDITIONAL_GDS = $(CURDIR)/build/htf_tile/final/htf_tile.gds
+# the kit's memory macros come with a LEF and no layout: they stay empty cells
+export GDS_ALLOW_EMPTY = fake.*
 
 # synthesis
 export NUM_CORES = 8
