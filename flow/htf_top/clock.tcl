@@ -237,6 +237,7 @@ foreach net [$block getNets] {
     lappend leaves [list {*}[box_centre [$driver getBBox]] $net]
   }
 }
+set sram_buffers [dict create]
 foreach pin $sram_pins {
   lassign [box_centre [$pin getBBox]] x y
   set best ""
@@ -252,8 +253,25 @@ foreach pin $sram_pins {
   if {$best eq ""} {
     error "clock: no ungated clk leaf for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts [format "clock: %s on %s, %.1f um away" [[$pin getInst] getName] [$best getName] $distance]
+  # the memory gets a buffer of its own at its pin, fed from the net that
+  # feeds the nearest leaf's driver: hung on the leaf itself, its pin and wire
+  # made that leaf's registers up to 40 ps later than the rest and broke the
+  # skew limit
+  set leaf_driver ""
+  foreach term [$best getITerms] {
+    if {[$term isOutputSignal]} {
+      set leaf_driver [$term getInst]
+    }
+  }
+  set macro [[$pin getInst] getName]
+  if {![dict exists $sram_buffers $macro]} {
+    set name "clock_sram_[dict size $sram_buffers]"
+    set feed [[$leaf_driver findITerm A] getNet]
+    dict set sram_buffers $macro [list $name [clock_buffer $name [$leaf_driver getMaster] [list $x $y] $feed]]
+  }
+  lassign [dict get $sram_buffers $macro] name net
+  $pin connect $net
+  puts [format "clock: %s on %s, fed with %s, %.1f um from it" $macro $name [$best getName] $distance]
 }
 
 # supplies of the new buffers and gate copies
