@@ -142,7 +142,7 @@ image: $(FINAL_DIR)/$(DESIGN_NAME).png
 # sign-off's feed points at the top's bumps: the committed file is written
 # by 'make DESIGN=htf_top bumps', and 'bumps-check' fails if it is stale
 BUMPS_TOML := signoff/$(DESIGN_NAME).bumps.toml
-bump_sources = $(PYTHON) scripts/bump_sources.py $(FINAL_DIR)/$(DESIGN_NAME).def $(BUMP_PITCH) $(BUMP_SIZE) \
+bump_sources = $(PYTHON) scripts/bump_sources.py $(FINAL_DIR)/$(DESIGN_NAME).def $(BUMP_PITCH_X) $(BUMP_PITCH_Y) $(BUMP_SIZE) \
   $(TOP_SUPPLY_LAYER) $(1)
 .PHONY: bumps bumps-check
 bumps: $(FINAL_DIR)/$(DESIGN_NAME).def

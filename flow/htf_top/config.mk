@@ -8,7 +8,7 @@ export FLOW_SDC = constraints/htf_top.func.sdc
 TILE_VIEW_FILES = $(TILE_VIEWS)/htf_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/htf_tile_$(corner).lib)
 BLOCK_FILES = $(BLOCK_DIR)/layout.tcl $(BLOCK_DIR)/scan.tcl $(TILE_VIEW_FILES)
 SYNTH_FILES = $(TILE_VIEW_FILES)
-BLOCK_VARS = CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO BUMP_PITCH BUMP_SIZE TILE_VIEWS
+BLOCK_VARS = CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO BUMP_PITCH_X BUMP_PITCH_Y BUMP_SIZE TILE_VIEWS
 export RESET_PORT = rst_n ahb_hresetn
 
 # macros
@@ -39,7 +39,11 @@ export ROUTING_LAYER_ADJUSTMENT = 0.2
 export TOP_SUPPLY_LAYER = M9
 
 # bumps, centred on the die
-export BUMP_PITCH = 40
+# columns 40 um and rows 30 um apart: on a 40 um square grid the cells in
+# the die's corners lay 40 um or more from a bump of their own rail, and
+# sign-off read 2.67% on VDD there (run top-signoff-1)
+export BUMP_PITCH_X = 40
+export BUMP_PITCH_Y = 30
 export BUMP_SIZE = 16
 
 # placement

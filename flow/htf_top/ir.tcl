@@ -23,12 +23,13 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 set die_x [expr {[$die dx] / 2000.0}]
 set die_y [expr {[$die dy] / 2000.0}]
-set pitch $::env(BUMP_PITCH)
+set pitch_x $::env(BUMP_PITCH_X)
+set pitch_y $::env(BUMP_PITCH_Y)
 set size $::env(BUMP_SIZE)
-set columns [expr {int((2 * $die_x - $size) / $pitch) + 1}]
-set rows [expr {int((2 * $die_y - $size) / $pitch) + 1}]
-set x0 [expr {$die_x - ($columns - 1) * $pitch / 2.0}]
-set y0 [expr {$die_y - ($rows - 1) * $pitch / 2.0}]
+set columns [expr {int((2 * $die_x - $size) / $pitch_x) + 1}]
+set rows [expr {int((2 * $die_y - $size) / $pitch_y) + 1}]
+set x0 [expr {$die_x - ($columns - 1) * $pitch_x / 2.0}]
+set y0 [expr {$die_y - ($rows - 1) * $pitch_y / 2.0}]
 set voltage [dict create VDD [dict get {slow 0.63 typ 0.7 fast 0.77} $corner] VSS 0.0]
 foreach net {VDD VSS} parity {0 1} {
   set file [build_path reports $stage.bumps.$net]
@@ -36,7 +37,7 @@ foreach net {VDD VSS} parity {0 1} {
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
       if {($i + $j) % 2 == $parity} {
-        puts $out [format "%.3f, %.3f, %d, %.2f" [expr {$x0 + $i * $pitch}] [expr {$y0 + $j * $pitch}] \
+        puts $out [format "%.3f, %.3f, %d, %.2f" [expr {$x0 + $i * $pitch_x}] [expr {$y0 + $j * $pitch_y}] \
           $size [dict get $voltage $net]]
       }
     }
