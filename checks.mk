@@ -2,7 +2,7 @@ CHECKS := scripts/checks
 CHECK_CASES := tests/cases/checks
 CHECK_DIR := $(BUILD_DIR)/checks
 CHECK_CORES ?= 4
-CHECK_MAKE ?= $(MAKE)
+CHECK_MAKE ?= $(MAKE) -f Makefile -f checks.mk
 YOSYS ?= yosys
 
 .PHONY: checks check-floorplan check-reset check-slvt check-cell-update check-clock check-scan check-bad
