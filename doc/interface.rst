@@ -131,7 +131,8 @@ offset   register               type   fields
 =======  =====================  =====  ===================================================
 
 The counters are 32 bits, wrap, and count words as they are transferred on
-the track link. Registers reset to zero, except ``ID``.
+the track link. Registers reset to zero, except ``ID``. Bits that no field names are
+ignored on write and read as zero.
 
 Where requests meet
 -------------------

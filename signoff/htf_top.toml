@@ -101,3 +101,13 @@ reason = "scan flops are swapped in and stitched after placement, and the chain 
 what = "unread_input"
 names = ["stub_data[48]", "stub_data[49]", "stub_data[50]", "stub_data[51]", "stub_data[52]", "stub_data[53]", "stub_data[54]", "stub_data[55]", "stub_data[56]", "stub_data[57]", "stub_data[58]", "stub_data[59]", "stub_data[60]", "stub_data[61]", "stub_data[62]", "stub_data[63]"]
 reason = "the stub format keeps these bits zero and the feeder writes rterm over them"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells a transfer by htrans[1] alone: NONSEQ and SEQ are taken, IDLE and BUSY are not, so bit 0 is never needed"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable field lies in bits 15:12 or 31:28: the gains take bits 11:0 and 27:16, the step bits 9:0 and CONTROL bit 0, and bits that no field names are ignored on write"
