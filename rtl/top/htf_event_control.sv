@@ -48,7 +48,8 @@ module htf_event_control
   logic descriptor_half;
   logic [1:0] busy;
   logic [1:0] busy_next;
-  logic [DESCRIPTOR_WIDTH-1:0] bank [2];
+  // packed, since each bank is written on its own gated clock
+  logic [1:0][DESCRIPTOR_WIDTH-1:0] bank;
 
   for (genvar h = 0; h < 2; h++) begin : g_bank
     logic bank_clk;

@@ -56,9 +56,11 @@ module htf_hit_store
   logic [1:0][STORE_DROP_WIDTH-1:0] store_drops;
   logic [1:0][TILE_DROP_WIDTH-1:0] tile_drops;
 
-  logic [CELL_WIDTH-1:0] entry_cell [2][STORE_CANDIDATES];
-  logic [COUNT_WIDTH-1:0] entry_count [2][STORE_CANDIDATES];
-  logic [ADDR_WIDTH-1:0] entry_last [2][STORE_CANDIDATES];
+  // Packed, since each half is written on its own gated clock: an unpacked
+  // array written from two clocks reads as one memory with two write clocks.
+  logic [1:0][STORE_CANDIDATES-1:0][CELL_WIDTH-1:0] entry_cell;
+  logic [1:0][STORE_CANDIDATES-1:0][COUNT_WIDTH-1:0] entry_count;
+  logic [1:0][STORE_CANDIDATES-1:0][ADDR_WIDTH-1:0] entry_last;
 
   // table match
   logic [CELL_WIDTH-1:0] in_cell;
