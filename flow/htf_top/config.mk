@@ -48,6 +48,8 @@ export BUMP_SIZE = 16
 
 # placement
 export PLACE_DENSITY = 0.84
+# timing repair took the buffer off rst_n, which then met two synchronizer stages bare
+export KEEP_INPUT_BUFFERS = 1
 export SCAN_CHAINS = 6
 
 # clock tree
