@@ -2,10 +2,10 @@
 
 LEVELS := htf_tile htf_top
 
-# the top runs to global routing in CI until it first closes timing there;
-# levels that reach a routed layout are held to the layout checks
-TOP_CI_STAGE ?= grt
-ROUTED_LEVELS ?= htf_tile
+# both levels run to GDS and their views in CI, and both are held to the
+# layout checks and the equivalence proof
+TOP_CI_STAGE ?= all handoff
+ROUTED_LEVELS ?= htf_tile htf_top
 SIGNOFF ?= signoff
 CI_DIR := build/ci
 
@@ -41,6 +41,8 @@ ci-checks:
 	$(MAKE) -f Makefile -f checks.mk check-bad
 	$(foreach level,$(LEVELS),$(foreach check,check-floorplan check-slvt,($(call listed_check,$(check),$(level))) &&)) true
 	$(MAKE) -f Makefile -f checks.mk check-reset
+	$(MAKE) DESIGN=htf_top bumps-check
+	$(foreach level,$(LEVELS),$(MAKE) -f Makefile -f checks.mk DESIGN=$(level) check-clock check-scan &&) true
 
 ci-equiv:
 	$(foreach level,$(ROUTED_LEVELS),$(MAKE) DESIGN=$(level) equiv &&) true
