@@ -10,39 +10,49 @@ its own within M1 to M5.
 Grid
 ----
 
+The figures are those of ``flow/htf_top/pdn.tcl`` and the tile's grid
+script. The pitch is that of each rail.
+
 =========  ===========  ==========  =====================  ==========================
 layer      direction    width       pitch of each rail     level
 =========  ===========  ==========  =====================  ==========================
-M9         vertical     1.6 um      8 um                   top
-M8         horizontal   1.6 um      8 um                   top
-M7         vertical     0.544 um    10.8 um                top
-M6         horizontal   0.288 um    5.4 um                 top, over tiles and regions
-M5         vertical     0.12 um     5.952 um               tile, and top regions
+M9         vertical     1.8 um      6 um                   top
+M8         horizontal   1.8 um      6 um                   top
+M7         vertical     0.544 um    5.4 um                 top
+M6         horizontal   0.576 um    5.4 um                 top, over tiles and regions
+M5         vertical     0.12 um     2.976 um               top regions (1.92 um over
+                                                           the SRAMs)
 M2         horizontal   rail        one a row              tile, and top regions
 M1         horizontal   rail        one a row              tile, and top regions
 =========  ===========  ==========  =====================  ==========================
 
 ``VDD`` and ``VSS`` straps alternate on every layer, so a strap of the other
-rail lies half a pitch away. Each tile also has a ring of M4 and M5 in its
-1.08 um margin. The top's M6 straps cross the tiles' M5 straps
-and join them with vias wherever they cross. The M5 straps of the top also
-run over each SRAM, which blocks M1 to M4 only, and join the macro's
-horizontal M4 supply pins. M9 and M8 carry no signal.
+rail lies half a pitch away. Each tile has a grid of its own within M1 to
+M5. The top's M6 straps cross the tiles' M5 straps and join them with vias
+wherever they cross. The M5 straps of the top also run over each SRAM,
+which blocks M1 to M4 only, and join the macro's M4 supply pins. M9 and M8
+carry no signal. The M8 and M9 straps stay under 1.805 um, the width from
+which the technology asks for two cuts in each via.
 
 Bumps
 -----
 
-The bumps are 16 um square on a 40 um grid centred on the die. Their
-centres are at ``x = 23.384 + 40 i`` (``i`` = 0 to 8) and
-``y = 22.08 + 40 j`` (``j`` = 0 to 3), in um from the southwest corner of
-the die, which gives 36 bumps.
-A bump is ``VDD`` where ``i + j`` is even and ``VSS`` where it is odd, so
-each rail has 18 bumps and its nearest bumps lie 56.6 um apart on the
-diagonal.
+The bumps are 16 um square on a grid of 40 um in ``x`` and 30 um in ``y``
+centred on the die: ``x = 13.32 + 40 i`` (``i`` = 0 to 9) and
+``y = 12.48 + 30 j`` (``j`` = 0 to 5), in um from the southwest corner of
+the die, 60 bumps in all. A bump is ``VDD`` where ``i + j`` is even and
+``VSS`` where it is odd, so each rail has 30 bumps.
 
-At a pitch of 8 um every 16 um pad covers two M9 straps and two M8 straps
-of its own rail. A bump is entered in the top's sign-off configuration as
-four supply sources on M9, where those straps cross under the pad.
+Every pad covers two or three M9 straps of its own rail. The top's sign-off
+configuration takes each bump as three feed points on each such strap,
+at the pad's centre line and 4 um to either side
+(``signoff/htf_top.bumps.toml``, written by ``make DESIGN=htf_top bumps``
+from the final DEF; ``make DESIGN=htf_top bumps-check`` fails if the
+committed file is stale).
+
+A first grid of 40 um by 40 um left the cells and SRAMs in the die's
+corners 40 um or more from a bump of their own rail, and sign-off read
+2.67% of drop on ``VDD`` there (run top-signoff-1).
 
 Drop budget
 -----------
