@@ -17,7 +17,7 @@ run_check scan {
     foreach fault [dict get $chain faults] {
       fail "chain $index: $fault"
     }
-    puts $output "$index [dict get $chain flops] [dict get $chain inversions] [dict get $chain blocks]"
+    puts $output "$index [dict get $chain flops] [dict get $chain inversions] [join [dict get $chain blocks] " "]"
     table_row {6 8 12 8} [list $index [dict get $chain flops] [dict get $chain inversions] \
       [llength [dict get $chain blocks]]]
   }
