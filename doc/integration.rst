@@ -45,19 +45,19 @@ Pins
 Pins on the west and east edges are on M6 and pins on the north and south
 edges are on M7. Every group but the scan pins is placed at a pitch of
 0.384 um in the order given, with ``y`` and ``x`` in um from the southwest corner of the die
-(366.768 um by 164.16 um, planned).
+(386.64 um by 174.96 um, as built in run top-flow-8).
 
 =======  ==============================================  =======================================
 edge     pins, in order                                  place
 =======  ==============================================  =======================================
 west     ``clk``, ``rst_n``                              south end, from y = 2
-west     ``stub_data[0]`` to ``stub_data[63]``,          centred on y = 82.08, the line of the
-         ``stub_valid``, ``stub_last``, ``stub_ready``   centre channel
-east     ``track_data[0]`` to ``track_data[63]``,        centred on y = 82.08
+west     ``stub_data[0]`` to ``stub_data[63]``,          y = 74.832 to 100.176, centred on the
+         ``stub_valid``, ``stub_last``, ``stub_ready``   line of the centre channel
+east     ``track_data[0]`` to ``track_data[63]``,        y = 74.832 to 100.176
          ``track_valid``, ``track_last``,
          ``track_ready``
-north    ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``,    centred over the east region
-         ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+north    ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``,    x = 341.392 to 374.8, over the east
+         ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,  region
          ``ahb_hready``, ``ahb_haddr``, ``ahb_hwdata``,
          ``ahb_hrdata``, ``ahb_hreadyout``,
          ``ahb_hresp``, buses from bit 0

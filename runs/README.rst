@@ -23,6 +23,12 @@ top-flow-1         htf_top   clock tree          -160.0     -63,650      +7.6   
 top-flow-2         htf_top   global route        -115.3     -11,964      +4.4     n/m       n/m    10,180
 top-flow-3         htf_top   global route        +8.9       0            +10.0    27 edges  n/m    10,237
 top-flow-4         htf_top   detailed route      -0.3       -0.3         +9.6     25 edges  0      10,921
+top-flow-5         htf_top   GDS                 -1.8       -4.9         +10.2    12 edges  0      n/m
+top-signoff-1      htf_top   sign-off, no DRC    pass       0            pass     12 edges  n/m    n/m
+top-flow-6         htf_top   GDS                 +9.4       0            +10.1    n/m       0      n/m
+top-flow-7         htf_top   placement           n/m        n/m          n/m      n/m       n/m    n/m
+top-flow-8         htf_top   GDS                 +8.9       0            +10.2    18 edges  0      n/m
+tile-signoff-4     htf_tile  whole sign-off      +36.2      0            +7.5     0         0      3,785
 =================  ========  ==================  =========  ===========  =======  ========  =====  ==========
 
 ``n/m`` marks a figure that the run did not measure. The tile's flow runs
@@ -166,3 +172,70 @@ only. The top's own drop script gives 1.99% on VDD and 2.08% on VSS at SS
 (2.03% on VSS at TT) against its 2% share, with each memory at 1.5 mW and
 each tile at 6.7 mW. The routed top has not been extracted, streamed to GDS
 or signed off.
+
+top-flow-5 and top-signoff-1
+----------------------------
+
+The RTL of ``9e4c685`` gives the track output queue four slots, the memory
+clocks hang only on leaves that buffers alone lead back to ``clk``, and the
+M8 and M9 straps are 1.8 um at a 6 um pitch (``cb278a8``). The top placed at
+-9.8 ps, reached +6.3 ps after global routing with 12 gcell edges one track
+over, routed with no router DRC violation and ended at -1.8 ps setup at SS
+and +10.2 ps hold at FF in the flow's own report after extraction.
+
+top-signoff-1 ran every sign-off check but the function group (run just
+before it, all passing) and DRC on that layout. Setup and hold passed at
+every corner and mode, as did equivalence, crossings, gate-level simulation
+of the final netlist, LVS, routing, antennas, the grid and the macros. It
+failed:
+
+.. code-block:: none
+
+   fail unread_input: 9 unread inputs not listed ... ahb_htrans[0], ahb_hwdata[12] ...
+   error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2 ...
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+   fail drop/VDD: 2.6657 % (at most 2) ... u_back.g_lane[1].u_store.u_sram.u_macro (6.34, 156.144)
+   fail drop/VSS: 2.2951 % (at most 2) ... u_back.g_lane[0].u_store.u_sram.u_macro (6.34, 18.72)
+   fail port_skew/func/SS/clk: 0.036263 ns (at most 0.0339) ... queue_data[1][62] ...
+   fail slew/func/TT: 88.296 ps (at most 60) ... u_back.u_events.lane_gains[171] ... 186 of 15049 pins
+
+The own flat clock check on the same layout read 134 ps of skew across both
+levels at SS against 120 ps. The causes and fixes:
+
+- The late registers, the slew misses and the late port registers all sat
+  on the ten register leaves that also carried a memory's clock pin. Each
+  memory now gets a buffer of its own fed from that leaf's parent
+  (``9f1c00e``).
+- The drop was worst in the die's corners, 40 um or more from a bump of
+  the rail. The bump rows are now 30 um apart, 60 bumps in all
+  (``1911b60``); sign-off's drop check on the next layout read 1.91% on VDD
+  and 1.45% on VSS.
+- Timing repair took the input buffer off ``rst_n``. The top keeps its
+  input buffers (``52f3987``, ``adb941e``).
+- Two unpacked arrays written from two gated clocks read as memories that
+  sign-off's RTL reader could not map; they are packed (``e92ce42``).
+- The unread AHB inputs are listed with their reasons.
+
+top-flow-6 to top-flow-8
+------------------------
+
+top-flow-6 (the memory clock buffers) ended at +9.4 ps setup at SS and
++10.1 ps hold at FF in the flow's report; the own flat clock check read
+101.2 ps of skew and 552.7 ps of latest insertion at SS, 64.1 ps and
+335.7 ps at FF. top-flow-7 was stopped after placement for the RTL change of
+top-flow-8. top-flow-8 (packed arrays, input buffers kept) placed at +6.1 ps,
+reached +12.5 ps after global routing with 18 gcell edges one track over,
+read -59.5 ps after detailed routing, and after the ECO round ended at
++8.9 ps setup at SS and +10.2 ps hold at FF, with no router DRC violation.
+The own scan check flushed every chain of the top and its tiles (38 chains,
+4,154 flops in the longest), the SLVT share of the top's cells is 9.1%, and
+the regions hold 91.1% (west) and 94.2% (east) of their free area.
+
+tile-signoff-4
+--------------
+
+The tile's layout is that of tile-signoff-3; its testbench runs through the
+top, whose RTL changed. A fourth whole run gave ``SIGNOFF PASS htf_tile``
+(27 checks passed, the rest not applicable) with the same figures
+(``excerpts/tile-signoff-4.txt``), so the top's ``levels`` check can read
+it.
