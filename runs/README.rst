@@ -239,3 +239,38 @@ top, whose RTL changed. A fourth whole run gave ``SIGNOFF PASS htf_tile``
 (27 checks passed, the rest not applicable) with the same figures
 (``excerpts/tile-signoff-4.txt``), so the top's ``levels`` check can read
 it.
+
+top-signoff-2 and top-signoff-3
+-------------------------------
+
+top-signoff-2, a whole run of the top on the layout of top-flow-8, was
+stopped after its routing check ran out of memory beside a CI run on the
+same machine; it gave no verdict. top-signoff-3 ran alone on the same layout
+(commit ``f002403``) and gave ``SIGNOFF PASS htf_top`` with 29 checks passed
+and the rest not applicable (``excerpts/top-signoff-3.txt``), and recorded
+the top's row in ``signoff.csv``.
+
+==========================  ============  ============
+figure                      signoff-1     signoff-3
+==========================  ============  ============
+setup slack SS              pass          +16.3 ps
+hold slack FF               pass          +9.6 ps
+port skew about the mean    36.3 ps       17.3 ps
+clock slew                  88.3 ps       39.3 ps
+IR drop                     2.67% VDD     1.92% VDD
+DRC                         not run       0
+power (TT)                  n/m           193.7 mW
+==========================  ============  ============
+
+Mutants: 27 of 30 drawn mutants and 19 of 20 control mutants were caught
+(at least 85% and 70% are asked). No better test was written for the four
+survivors in this run; they stay open:
+
+- 9 and 22: the clock of one tile FIFO entry's gate, and the write clock of
+  lane 0's hit memory, inverted. In zero-delay simulation the registers
+  then take the same data half a cycle early; only a read of the entry in
+  the cycle that writes it would show it, and no run makes one there.
+- 18: the core reset held off at the commit-request synchronizer of the
+  core side. No run resets the core while a commit request is up.
+- 105: bit 9 of lane 3's store-drop count stuck at 0. No run drops 512 or
+  more records in one half of one store.
