@@ -22,7 +22,12 @@ holds 4 columns, or 256 cells. The first synthesis gave 18,726 cells a tile
 its largest allowed value and the planned size of a tile is taken as about
 19,000 cells. The top's own logic synthesized to 56,223 cells (14,984
 registers) against its estimate of 33,000, most of them in the candidate
-tables, the refit and the track buffer.
+tables, the refit and the track buffer; at the frozen RTL it is 56,658
+cells (15,049 registers).
+
+The RTL is frozen at commit ``e92ce42``, on which both levels passed their
+whole sign-off runs. A later change to ``rtl/`` is an engineering change,
+made as a patch and a script on the frozen database.
 
 ================================  =====================================
 item                              value
