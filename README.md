@@ -19,7 +19,8 @@ on the layout that the flow of `adb941e` builds). The RTL is frozen at
 `e92ce42`. Two targets that `signoff` does not judge are open and listed in
 `signoff/pending`: the top's regions are fuller than the 62% start target,
 and the project's own flat timing of top and tiles reads -1.5 ps on one
-output port path that sign-off passes at +16.3 ps. See "Open items" below.
+output port path that sign-off passes at +16.3 ps. Four top mutants survive
+without a better test yet. See "Open items" below.
 
 ## Targets and results
 
@@ -106,8 +107,10 @@ Listed with their figures in `signoff/pending`:
   -1.5 ps at SS on the output port path `queue_head[0] -> track_data[17]`,
   whose budget counts from a tile register's clock arrival as read flat;
   sign-off, which times the tiles by their views, passes it at +16.3 ps.
-- The top's channels are 4.32 um (vertical) and 6.48 um (centre), where
-  the plan drew 10 um; the floorplan check holds them to at most 10 um.
+
+Not in that list, since no check fails on it: the top's channels are
+4.32 um (vertical) and 6.48 um (centre), where the plan drew 10 um; the
+floorplan check holds them to at most 10 um.
 
 Known weaknesses: the SRAM views are typical only; the tile's columns are
 placed as blocks, not as strips; four top mutants survive without a better
