@@ -264,7 +264,7 @@ power (TT)                  n/m           193.7 mW
 
 Mutants: 27 of 30 drawn mutants and 19 of 20 control mutants were caught
 (at least 85% and 70% are asked). No better test was written for the four
-survivors in this run; they stay open:
+survivors in this run; three stay open and one cannot be caught:
 
 - 9 and 22: the clock of one tile FIFO entry's gate, and the write clock of
   lane 0's hit memory, inverted. In zero-delay simulation the registers
@@ -272,5 +272,9 @@ survivors in this run; they stay open:
   the cycle that writes it would show it, and no run makes one there.
 - 18: the core reset held off at the commit-request synchronizer of the
   core side. No run resets the core while a commit request is up.
-- 105: bit 9 of lane 3's store-drop count stuck at 0. No run drops 512 or
-  more records in one half of one store.
+- 105: bit 9 of lane 3's store-drop count stuck at 0. The bit cannot be
+  set in any run: a tile sends at most one record a cycle, its column FIFOs
+  take records only during the at most 256 stub cycles of an event, and
+  they hold 4 x 16 records, so a store half gets at most 320 records of an
+  event and keeps 64, which drops at most 256 (read from the reference
+  model's pass 2).

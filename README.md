@@ -19,8 +19,8 @@ on the layout that the flow of `adb941e` builds). The RTL is frozen at
 `e92ce42`. Two targets that `signoff` does not judge are open and listed in
 `signoff/pending`: the top's regions are fuller than the 62% start target,
 and the project's own flat timing of top and tiles reads -1.5 ps on one
-output port path that sign-off passes at +16.3 ps. Four top mutants survive
-without a better test yet. See "Open items" below.
+output port path that sign-off passes at +16.3 ps. Four top mutants survive:
+three without a better test yet, one that no run can catch. See "Open items" below.
 
 ## Targets and results
 
@@ -113,7 +113,7 @@ Not in that list, since no check fails on it: the top's channels are
 floorplan check holds them to at most 10 um.
 
 Known weaknesses: the SRAM views are typical only; the tile's columns are
-placed as blocks, not as strips; four top mutants survive without a better
-test yet (listed with their reasons under top-signoff-3 in
-`runs/README.rst`); the top's flat skew (115.1 ps) leaves 5 ps to the limit
+placed as blocks, not as strips; four top mutants survive, three without a
+better test yet and one that no run can catch (with their reasons under
+top-signoff-3 in `runs/README.rst`); the top's flat skew (115.1 ps) leaves 5 ps to the limit
 and its drop (1.92%) 0.08 points.
