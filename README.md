@@ -49,6 +49,7 @@ those runs judged (top-flow-8 for the top).
 | cells | planned 34,000 a tile, 33,000 own at the top | 18,726 | 56,658 synthesized, 72,724 placed | both runs |
 | power (workload, TT) | - | 7.92 mW | 193.7 mW with tiles and SRAMs | both runs |
 | scan | chains flushed | 4 chains | 38 chains through the tiles | own scan check |
+| final netlist against the RTL | equivalent | EQUIVALENT | EQUIVALENT | sign-off's equiv check and the own proof (`tools/logs/`) |
 
 The SRAM macros have a typical Liberty view only, so every top figure that
 rests on them is an estimate. The channels are narrower than the 10 um of
