@@ -215,3 +215,11 @@ channel. Its own cells fill 67.5% of the area left after tiles, macros and
 halos, with the west and east regions at 86.5% and 88.1% and the channels at
 11.4%. The tile measures 67.392 x 82.08 um. The figures come from the run
 records in ``runs/README.rst``.
+
+The signed-off top (run top-flow-8, judged in top-signoff-3) keeps that
+outline. After clock tree, repair and hold buffers its regions hold 91.1%
+(west) and 94.2% (east) of their free area, and the whole top, channels
+included, 72.2%; it routes on M1 to M7 with no router or DRC violation.
+The regions stay above the 62% start target, which is an open item of
+``signoff/pending``. The memories' clock pins each have a buffer of their
+own, and the bumps stand on a 40 x 30 um grid (:doc:`power`).
