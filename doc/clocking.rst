@@ -31,8 +31,14 @@ construction at 108 um each.
 
 The west and east branches leave the trunk's end along the centre channel
 and feed a local tree in each region. Each branch is balanced to the mean
-arrival at the tile registers, and the memory clock pins hang on the same
-leaves as the registers around them.
+arrival at the tile registers. Each memory's clock pins get a buffer of
+their own, fed from the net that feeds the nearest register leaf whose
+path back to ``clk`` passes only buffers (never a clock gate). Hung on the
+register leaves themselves, the memory pins made those leaves up to 40 ps
+late and broke the clock slew limit (runs top-signoff-1 and top-flow-6 in
+``runs/README.rst``). As built (run top-flow-8), flat timing over both
+levels gives a latest insertion of 564.6 ps and a skew of 115.1 ps at SS,
+338.7 ps and 69.6 ps at FF, with derates.
 
 Budgets
 -------
