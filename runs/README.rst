@@ -278,3 +278,21 @@ survivors in this run; three stay open and one cannot be caught:
   they hold 4 x 16 records, so a store half gets at most 320 records of an
   event and keeps 64, which drops at most 256 (read from the reference
   model's pass 2).
+
+ci-rebuild-1
+------------
+
+``.ci/run`` from a fresh clone of commit ``ec163bd`` with an empty ``HOME``
+and an empty build folder ran ``make ci`` up to the own checks in 64
+minutes: the function checks of both levels, both flows to GDS and views,
+the early checks and the layout checks of both routed levels all passed.
+The cell-update check's bad input then passed where it must fail, because
+it read the real tile's SPEF, whose nets it lacks; the case now names no
+SPEF (``tests/cases/checks/cases.txt``). With that fix, ``make ci-checks
+ci-equiv`` in the same clone passed: every bad input failed as it must, the
+floorplan check of the top and its flat clock check failed and were let
+through as listed in ``signoff/pending``, every other own check passed, and
+both final netlists were proved equivalent to the RTL. The clean rebuild
+gave final DEFs of both levels identical byte for byte to those that
+tile-signoff-4 and top-signoff-3 judged (SHA-256 ``f48822cb...`` for the
+tile and ``20dd52ca...`` for the top).

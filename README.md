@@ -21,6 +21,8 @@ on the layout that the flow of `adb941e` builds). The RTL is frozen at
 and the project's own flat timing of top and tiles reads -1.5 ps on one
 output port path that sign-off passes at +16.3 ps. Four top mutants survive:
 three without a better test yet, one that no run can catch. See "Open items" below.
+A clean CI run from a fresh clone rebuilt both final layouts byte for byte
+(run ci-rebuild-1 in `runs/README.rst`).
 
 ## Targets and results
 
