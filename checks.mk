@@ -50,7 +50,10 @@ check-cell-update:
 # core clock insertion and skew over both levels, a session for each corner
 CLOCK_CORNERS ?= SS FF
 spef_of = build/$(1)/final/$(1)_$(2).spef build/$(1)/final/$(1).spef
-clock_htf_tile = CHECK_LAYOUT=$(CHECK_LAYOUT) CLOCK_TOP_SPEF="$(call spef_of,htf_tile,$(1))" CLOCK_ESTIMATE=1
+# CLOCK_SPEF, where given (empty too), replaces the tile's own files: a layout
+# other than the tile's final one needs parasitics of its own or none
+tile_clock_spef = $(if $(filter undefined,$(origin CLOCK_SPEF)),$(call spef_of,htf_tile,$(1)),$(CLOCK_SPEF))
+clock_htf_tile = CHECK_LAYOUT=$(CHECK_LAYOUT) CLOCK_TOP_SPEF="$(call tile_clock_spef,$(1))" CLOCK_ESTIMATE=1
 clock_htf_top = CLOCK_TOP_NETLIST=build/htf_top/final/htf_top.v CLOCK_TOP_SPEF="$(call spef_of,htf_top,$(1))" \
   CLOCK_BLOCK_NETLIST=build/htf_tile/final/htf_tile.v CLOCK_BLOCK_SPEF="$(call spef_of,htf_tile,$(1))"
 CLOCK_SDC ?= $(FLOW_SDC)

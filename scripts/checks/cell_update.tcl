@@ -17,6 +17,7 @@ proc rtl_declares {files name} {
 proc read_parasitics {spef} {
   if {$spef ne "" && [file readable $spef]} {
     read_spef $spef
+    require_annotation [file tail $spef]
     return "SPEF [file tail $spef]"
   }
   source [require_file [require_env SET_RC_TCL]]

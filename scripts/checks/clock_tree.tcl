@@ -60,6 +60,7 @@ run_check clock_[string tolower $corner] {
       read_parasitics [require_env CLOCK_BLOCK_SPEF] [get_full_name $copy]
     }
     read_parasitics [require_env CLOCK_TOP_SPEF]
+    require_annotation "the SPEF of both levels"
     set source "flat, [llength $copies] copies of $block_module, SPEF at each level"
   } else {
     read_layout [require_env CHECK_LAYOUT]
@@ -67,6 +68,7 @@ run_check clock_[string tolower $corner] {
     set spef [first_readable [optional_env CLOCK_TOP_SPEF]]
     if {$spef ne ""} {
       read_parasitics $spef
+      require_annotation [file tail $spef]
       set source "[require_env DESIGN_NAME] alone, [file tail $spef]"
     } elseif {[optional_env CLOCK_ESTIMATE 0]} {
       source [require_file [require_env SET_RC_TCL]]

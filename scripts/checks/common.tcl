@@ -98,3 +98,52 @@ proc threshold_flavour {master} {
   }
   return other
 }
+
+# parasitics must cover every driver that has a load: a SPEF of another
+# layout is read with warnings only, and would leave its wires at zero.
+# A driver with no load (an unused output of a cell) has no wire to annotate.
+proc require_annotation {source} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set counted 0
+  set drivers {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    } elseif {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+      incr counted
+    } elseif {[regexp {^\S+$} $line]} {
+      lappend drivers $line
+    } else {
+      error "unread line of the parasitics report: $line"
+    }
+  }
+  if {$counted != 2} {
+    error "the parasitics report of $source has $counted of its 2 counts"
+  }
+  set missing {}
+  foreach name $drivers {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      error "unannotated driver $name not found in the design"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] || [llength $ports]} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] drivers without parasitics in $source (first [join [lrange $missing 0 2] {, }])"
+  }
+  return [llength $drivers]
+}

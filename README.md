@@ -119,6 +119,7 @@ Known weaknesses: the SRAM views are typical only; the tile's columns are
 placed as blocks, not as strips; four top mutants survive, three without a
 better test yet and one that no run can catch (with their reasons under
 top-signoff-3 in `runs/README.rst`); the top's flat skew (115.1 ps) leaves 5 ps to the limit
-and its drop (1.92%) 0.08 points; the own cell-update and clock checks
-read a SPEF that names none of the layout's nets with warnings only, and do
-not yet fail on it.
+and its drop (1.92%) 0.08 points. The own cell-update and clock checks
+fail when the parasitics leave a driver that has a load unannotated (a SPEF
+of another layout), each seen to fail on such an input
+(`tests/cases/checks/foreign.spef`).
