@@ -263,15 +263,35 @@ power (TT)                  n/m           193.7 mW
 ==========================  ============  ============
 
 Mutants: 27 of 30 drawn mutants and 19 of 20 control mutants were caught
-(at least 85% and 70% are asked). No better test was written for the four
-survivors in this run; three stay open and one cannot be caught:
+(at least 85% and 70% are asked). Run mutants-2 (``signoff run --only
+mutants`` on the same RTL, 1,183 s) drew the same four survivors. No run
+within the specification can catch any of them, so none has a better test;
+the reasons below come from reading the RTL, and no proof of them was run
+(sign-off's own proof leaves them undecided at this size):
 
-- 9 and 22: the clock of one tile FIFO entry's gate, and the write clock of
-  lane 0's hit memory, inverted. In zero-delay simulation the registers
-  then take the same data half a cycle early; only a read of the entry in
-  the cycle that writes it would show it, and no run makes one there.
-- 18: the core reset held off at the commit-request synchronizer of the
-  core side. No run resets the core while a commit request is up.
+- 9: the clock of one tile FIFO entry's gate inverted (tile 5, column FIFO
+  1, entry 2). The entry is then written at the falling edge in the middle
+  of the cycle that writes it, with the same data, half a cycle early. A
+  FIFO writes only entries that are free at the start of the cycle (the
+  admission counts the entries held then, so a read in the same cycle makes
+  no room), and the arbiter takes the head of a FIFO only while it is not
+  empty. A free entry is never the head of a non-empty FIFO, so no output
+  can see the early write.
+- 22: the write clock of lane 0's hit memory inverted. Writes then land at
+  the falling edge half a cycle early. Only a read of the written address in
+  the cycle of the write would return other data, and none occurs: a lane
+  reads a half only once the hit store has closed it, at least one cycle
+  after its last write, which the write register delays by a cycle, and the
+  store writes a half again only after the lane has released it.
+- 18: the core reset held off at the first stage of the core side's
+  commit-request synchronizer. The stage then follows the request during a
+  core reset. The fabric side drops the request within three fabric cycles
+  of the core reset's start (7.5 ns) and raises it again only once it has
+  seen the core leave reset, two or three fabric cycles after the core
+  does, and a core reset lasts at least 10 ns. The stage therefore holds 0
+  when the core leaves reset, with or without its reset. During the reset
+  it can load the configuration registers, which every later load
+  overwrites before ``stub_ready`` rises.
 - 105: bit 9 of lane 3's store-drop count stuck at 0. The bit cannot be
   set in any run: a tile sends at most one record a cycle, its column FIFOs
   take records only during the at most 256 stub cycles of an event, and
