@@ -161,12 +161,17 @@ foreach side {0 1} gap [list [lindex $gap_x 0] [lindex $gap_x 2]] {
 }
 
 # region branches
-# the west tree, which must pass the stub buffers, was 30 to 70 ps slower
-# than the east one, so its branch has two buffers for the east's three
+# On the first floorplan the west tree, which must pass the stub buffers,
+# was 30 to 70 ps slower than the east one, and its branch had two buffers
+# for the east's three. With the regions sized for their own cells (run
+# top-flow-9) the east region is the wider one, and with two buffers the
+# west registers arrived about 35 ps before the east ones and the tiles'
+# (510 ps against 553 and 544 at SS, flat), which set the skew. Both
+# branches now have three.
 set taps {}
 set branch_y [expr {$centre_y + 1.08}]
 set reach [expr {$centre_x - $array_x0 - 10.0}]
-foreach side {west east} sign {-1 1} sinks [list $west_sinks $east_sinks] buffers {2 3} {
+foreach side {west east} sign {-1 1} sinks [list $west_sinks $east_sinks] buffers {3 3} {
   set net $trunk_end
   for {set step 1} {$step <= $buffers} {incr step} {
     set x [expr {$centre_x + $sign * $reach * $step / $buffers}]
@@ -273,6 +278,136 @@ foreach pin $sram_pins {
   $pin connect $net
   puts [format "clock: %s on %s, fed with %s, %.1f um from it" $macro $name [$best getName] $distance]
 }
+
+# Branch balance. The depth of the tree that the tree builder grows in a
+# region follows the region's size and its sinks: with the same three
+# buffers a branch, the east registers came 16 ps after the tiles' in run
+# top-flow-11 and 31 ps after them in top-flow-12, whose east region was
+# 2.6 um wider. So the three groups (west, east, tiles) are measured once
+# the trees are built, and a group whose mean arrival lies more than
+# CLOCK_PAD_THRESHOLD ps before the latest group's gets a buffer at its
+# root, in up to three rounds. A tile's registers are counted at its clock
+# pin plus TILE_CLOCK_LATENCY, the tile's own mean insertion.
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# the tap that a clock net hangs from, through buffers and gates
+proc tap_of {net taps cache_name} {
+  upvar #0 $cache_name cache
+  set seen {}
+  set found ""
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set name [$net getName]
+    if {[dict exists $cache $name]} {
+      set found [dict get $cache $name]
+      break
+    }
+    lappend seen $name
+    if {[dict exists $taps $name]} {
+      set found [dict get $taps $name]
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  foreach name $seen {
+    dict set cache $name $found
+  }
+  return $found
+}
+
+# a buffer between a net and all of its loads
+proc pad_net {net name master} {
+  set block [ord::get_db_block]
+  set driver [driver_of $net]
+  set location [box_centre [[$driver getInst] getBBox]]
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {$pin ne $driver} {
+      lappend loads $pin
+    }
+  }
+  set output [clock_buffer $name $master $location $net]
+  move_pins $loads $output
+  return $output
+}
+
+set pad_master $trunk_cell
+set tile_latency $::env(TILE_CLOCK_LATENCY)
+set pad_threshold $::env(CLOCK_PAD_THRESHOLD)
+set tile_root $trunk_end
+set pads 0
+set_propagated_clock [get_clocks clk]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set tap_names [dict create [[lindex $taps 0] getName] west [[lindex $taps 1] getName] east]
+  set ::tap_cache [dict create]
+  set sums [dict create west {} east {} tiles {}]
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set side [tap_of [$iterm getNet] $tap_names ::tap_cache]
+    if {$side ne ""} {
+      dict lappend sums $side [get_property $pin arrival_max_rise]
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == htf_tile" *] -filter "lib_pin_name == clk"] {
+    dict lappend sums tiles [expr {[get_property $pin arrival_max_rise] + $tile_latency}]
+  }
+  set means [dict create]
+  dict for {group times} $sums {
+    if {![llength $times]} {
+      error "clock: no register of clk found under the $group branch"
+    }
+    dict set means $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts [format "clock: round %d, mean arrival west %.1f, east %.1f, tiles %.1f ps" $round \
+    [dict get $means west] [dict get $means east] [dict get $means tiles]]
+  set padded 0
+  dict for {group mean} $means {
+    if {$latest - $mean <= $pad_threshold} {
+      continue
+    }
+    if {$group eq "tiles"} {
+      # between the trunk's end and the two tile trees
+      set output [clock_buffer clock_pad_[incr pads] $pad_master \
+        [box_centre [[[driver_of $tile_root] getInst] getBBox]] $tile_root]
+      move_pins [list [[$block findInst clock_tile_0] findITerm A] \
+        [[$block findInst clock_tile_1] findITerm A]] $output
+      set tile_root $output
+    } else {
+      set index [expr {$group eq "west" ? 0 : 1}]
+      lset taps $index [pad_net [lindex $taps $index] clock_pad_[incr pads] $pad_master]
+    }
+    puts [format "clock: %s %.1f ps before the latest group, one buffer at its root" $group \
+      [expr {$latest - $mean}]]
+    incr padded
+  }
+  if {!$padded} {
+    break
+  }
+}
+detailed_placement
 
 # supplies of the new buffers and gate copies
 global_connect

@@ -8,7 +8,7 @@ export FLOW_SDC = constraints/htf_top.func.sdc
 TILE_VIEW_FILES = $(TILE_VIEWS)/htf_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/htf_tile_$(corner).lib)
 BLOCK_FILES = $(BLOCK_DIR)/layout.tcl $(BLOCK_DIR)/scan.tcl $(TILE_VIEW_FILES)
 SYNTH_FILES = $(TILE_VIEW_FILES)
-BLOCK_VARS = CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO BUMP_PITCH_X BUMP_PITCH_Y BUMP_SIZE TILE_VIEWS
+BLOCK_VARS = PLACED_AREA_GROWTH_WEST PLACED_AREA_GROWTH_EAST TRACK_PORT_MARGIN TILE_CLOCK_LATENCY CLOCK_PAD_THRESHOLD CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO TILE_VIEWS
 export RESET_PORT = rst_n ahb_hresetn
 
 # macros
@@ -28,8 +28,17 @@ export GDS_ALLOW_EMPTY = fake.*
 export NUM_CORES = 8
 
 # floorplan
-# CORE_UTILIZATION: top cells over the core less tiles, memories and halos
-export CORE_UTILIZATION = 62
+# CORE_UTILIZATION: each region's placed cells over its area less memories
+# and halos. Placement held 0.98 (west) and 1.12 (east) times the
+# synthesized area of each region in run top-flow-9, and the final layout
+# 1.15 times the placed one (run top-flow-11: 59.1% and 60.5% placed, 68.2%
+# and 69.3% final). Repair on the global routes adds most of that. The
+# regions are sized for 60% placed, under the 62% start target, so that
+# the final layout stays near 69%, the upper end of the floorplan check's
+# band.
+export CORE_UTILIZATION = 60
+export PLACED_AREA_GROWTH_WEST = 0.98
+export PLACED_AREA_GROWTH_EAST = 1.12
 export CORE_MARGIN = 2.16
 export CHANNEL_WIDTH = 4.32
 export CENTRE_CHANNEL_WIDTH = 6.48
@@ -38,11 +47,14 @@ export MAX_ROUTING_LAYER = M7
 export ROUTING_LAYER_ADJUSTMENT = 0.2
 export TOP_SUPPLY_LAYER = M9
 
-# bumps, centred on the die
+# bumps, centred on the die; they set the sign-off feed points
+# (make bumps) and change nothing in the layout
 # columns 40 um and rows 30 um apart: on a 40 um square grid the cells in
 # the die's corners lay 40 um or more from a bump of their own rail, and
-# sign-off read 2.67% on VDD there (run top-signoff-1)
-export BUMP_PITCH_X = 40
+# sign-off read 2.67% on VDD there (run top-signoff-1). On the 415.6 um die
+# of run top-flow-14, 40 um gave ten columns with 28 um to either edge, and
+# 2.16% at the northwest hit memory; 38 um gives eleven, with 18 um.
+export BUMP_PITCH_X = 38
 export BUMP_PITCH_Y = 30
 export BUMP_SIZE = 16
 
@@ -58,8 +70,15 @@ export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 20
 export CTS_MAX_SLEW = 50
 export CLOCK_WIRE_LAYER = M6
+# branch balance (clock.tcl): the tile's mean clock insertion at SS, 235 ps
+# flat in run top-flow-9 (its own report: 193 to 244 ps), and the gap that
+# earns a branch one more buffer of about 30 ps
+export TILE_CLOCK_LATENCY = 235
+export CLOCK_PAD_THRESHOLD = 18
 
 # repair, both corners
+# the flow's own setup margin on the track link's ports, for flat timing (setup.tcl)
+export TRACK_PORT_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100

@@ -41,7 +41,6 @@ set channel $::env(CHANNEL_WIDTH)
 set centre_channel $::env(CENTRE_CHANNEL_WIDTH)
 set array_width [expr {4 * $tile_width + 3 * $channel}]
 set core_height [expr {2 * $tile_height + $centre_channel}]
-set channel_area [expr {$centre_channel * $array_width + $channel * 3 * 2 * $tile_height}]
 
 # memories with their halos, less the sides on the core edge
 set halo $::env(MACRO_HALO)
@@ -68,11 +67,13 @@ foreach inst [$block getInsts] {
   dict set sram_area $part [expr {[dict get $sram_area $part] + $outline}]
 }
 
-# region widths
-set free [expr {$cells / ($::env(CORE_UTILIZATION) / 100.0)}]
-set region_free [expr {$free - $channel_area}]
-set west_free [expr {$region_free * $west_cells / ($west_cells + $east_cells)}]
-set east_free [expr {$region_free - $west_free}]
+# region widths: each region's cells fill CORE_UTILIZATION of its area
+# less macros and halos once placed. Placement changes the synthesized area
+# of a region by its PLACED_AREA_GROWTH, since repair buffers and tie cells
+# join and the share of the unnamed gates is only estimated. The channels
+# are sized by their wiring and count for neither region.
+set west_free [expr {$west_cells * $::env(PLACED_AREA_GROWTH_WEST) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set east_free [expr {$east_cells * $::env(PLACED_AREA_GROWTH_EAST) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set west_width [snap_up [expr {($west_free + [dict get $sram_area west]) / $core_height}] 0.432]
 set east_width [snap_up [expr {($east_free + [dict get $sram_area east]) / $core_height}] 0.432]
 
