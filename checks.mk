@@ -39,8 +39,8 @@ check-slvt:
 	  --exclude $(PHYSICAL_CELLS)
 
 # worst path into the cell array of the tile, at the slow corner
-CELL_LAYOUT ?= $(FINAL_DIR)/htf_tile.def
-CELL_SPEF ?= $(FINAL_DIR)/htf_tile_SS.spef
+CELL_LAYOUT ?= build/htf_tile/final/htf_tile.def
+CELL_SPEF ?= build/htf_tile/final/htf_tile_SS.spef
 CELL_SDC ?= constraints/htf_tile.func.sdc
 check-cell-update:
 	CHECK_LAYOUT=$(CELL_LAYOUT) CELL_SPEF=$(CELL_SPEF) CELL_SDC=$(CELL_SDC) \
