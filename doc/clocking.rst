@@ -36,9 +36,31 @@ their own, fed from the net that feeds the nearest register leaf whose
 path back to ``clk`` passes only buffers (never a clock gate). Hung on the
 register leaves themselves, the memory pins made those leaves up to 40 ps
 late and broke the clock slew limit (runs top-signoff-1 and top-flow-6 in
-``runs/README.rst``). As built (run top-flow-8), flat timing over both
-levels gives a latest insertion of 564.6 ps and a skew of 115.1 ps at SS,
-338.7 ps and 69.6 ps at FF, with derates.
+``runs/README.rst``).
+
+Each branch has three buffers along the centre channel before its region
+tree. The depth of the tree that the tree builder grows in a region follows
+the region's size, so the flow then balances the three groups: it measures
+the mean arrival of the west registers, of the east registers and of the
+tile registers (each tile's clock pin plus ``TILE_CLOCK_LATENCY``, 235 ps,
+the tile's own mean insertion at SS), and a group whose mean lies more than
+``CLOCK_PAD_THRESHOLD`` (18 ps) before the latest group's gets one more
+buffer at its root, in up to three rounds. In run top-flow-14 the east
+group was the latest; the west branch got one buffer and the tile trees one
+ahead of both tile branches. As built there, flat timing over both levels
+gives a latest insertion of 583.1 ps and a skew of 100.0 ps at SS, 346.9 ps
+and 61.8 ps at FF, with derates, setup +16.3 ps at SS and hold +8.5 ps at
+FF. Without the balance (run top-flow-15) the skew was 112.4 ps and flat
+setup -0.0 ps.
+
+Flat, the register nearest the mean arrival, which the port budgets count
+from, is another one than in the flow's view of the tiles and shares less
+of the tree with the track link's registers, so the 5% derates of the rest
+count against those ports: the track outputs read up to 20.5 ps short flat
+where the flow passed them (run top-flow-9). The flow therefore keeps a
+setup margin of ``TRACK_PORT_MARGIN`` (25 ps) on the track link's ports in
+its own copy of the constraints (``adjust_constraints`` in the top's
+``setup.tcl``); sign-off reads the constraints without it.
 
 Budgets
 -------

@@ -157,6 +157,16 @@ Region widths are snapped up to 0.432 um. The die is then 366.768 um by
 164.16 um (0.0602 mm2), 2.23 times as wide as it is tall. The top as a
 whole, with the channels included, is planned at 46%.
 
+The floorplan step sizes each region from the synthesized area of its own
+cells (registers by their module, the gates that synthesis leaves unnamed
+shared out by register count), times the factor by which placement changes
+it (``PLACED_AREA_GROWTH_WEST`` 0.98 and ``PLACED_AREA_GROWTH_EAST`` 1.12,
+measured in run top-flow-9), at ``CORE_UTILIZATION``. Repair on the global
+routes and the hold buffers then add about 15% to the placed area, so the
+regions are sized for 60% placed, two points under the start target, to
+keep the final layout near the 69% that the floorplan check allows at its
+upper end.
+
 Macros
 ------
 
@@ -209,17 +219,22 @@ order at the die edge in :doc:`integration`.
 Measured floorplan
 ------------------
 
-The first placed top, sized from the synthesized areas, measures 386.64 x
-174.96 um (2.21 to 1), with 4.32 um vertical channels and a 6.48 um centre
-channel. Its own cells fill 67.5% of the area left after tiles, macros and
-halos, with the west and east regions at 86.5% and 88.1% and the channels at
-11.4%. The tile measures 67.392 x 82.08 um. The figures come from the run
-records in ``runs/README.rst``.
+The first placed top (run top-flow-3), sized from the synthesized areas of
+the whole top at 62% with the channels included, measured 386.64 x 174.96
+um. Its regions held 86.5% and 88.1% of their free area after placement,
+and in the layout of top-flow-8, which top-signoff-3 signed off, the die
+was 385.344 x 174.96 um and the regions held 91.1% (west) and 94.2% (east)
+of their free area in the final layout.
 
-The signed-off top (run top-flow-8, judged in top-signoff-3) keeps that
-outline. After clock tree, repair and hold buffers its regions hold 91.1%
-(west) and 94.2% (east) of their free area, and the whole top, channels
-included, 72.2%; it routes on M1 to M7 with no router or DRC violation.
-The regions stay above the 62% start target, which is an open item of
-``signoff/pending``. The memories' clock pins each have a buffer of their
-own, and the bumps stand on a 40 x 30 um grid (:doc:`power`).
+With each region sized for its own cells (run top-flow-14, in
+``runs/README.rst``), the die is 415.584 x 174.96 um (2.38 to 1): the west
+region is 57.888 um wide, the tile array 282.528 um and the east region
+70.848 um. The regions hold 58.8% (west) and 60.5% (east) of their free
+area after placement and 67.9% and 70.2% in the final layout; the top as a
+whole, channels included, holds 50.1% after placement. The east region's
+final figure is over the 69% that the floorplan check allows and stands in
+``signoff/pending``: regions 2.2 and 3.0 um wider (runs top-flow-16 and
+-17) missed the refit and track paths by 15 to 18 ps. The channels stay at
+4.32 um (vertical) and 6.48 um (centre). The layout routes on M1 to M7 with
+no router violation. The memories' clock pins each have a buffer of their
+own, and the bumps stand on a 38 x 30 um grid (:doc:`power`).

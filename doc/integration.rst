@@ -45,7 +45,7 @@ Pins
 Pins on the west and east edges are on M6 and pins on the north and south
 edges are on M7. Every group but the scan pins is placed at a pitch of
 0.384 um in the order given, with ``y`` and ``x`` in um from the southwest corner of the die
-(386.64 um by 174.96 um, as built in run top-flow-8).
+(415.584 um by 174.96 um, as built in run top-flow-14).
 
 =======  ==============================================  =======================================
 edge     pins, in order                                  place
@@ -56,7 +56,7 @@ west     ``stub_data[0]`` to ``stub_data[63]``,          y = 74.832 to 100.176, 
 east     ``track_data[0]`` to ``track_data[63]``,        y = 74.832 to 100.176
          ``track_valid``, ``track_last``,
          ``track_ready``
-north    ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``,    x = 341.392 to 374.8, over the east
+north    ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``,    x = 361.296 to 394.704, over the east
          ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,  region
          ``ahb_hready``, ``ahb_haddr``, ``ahb_hwdata``,
          ``ahb_hrdata``, ``ahb_hreadyout``,

@@ -37,11 +37,11 @@ which the technology asks for two cuts in each via.
 Bumps
 -----
 
-The bumps are 16 um square on a grid of 40 um in ``x`` and 30 um in ``y``
-centred on the die: ``x = 13.32 + 40 i`` (``i`` = 0 to 9) and
+The bumps are 16 um square on a grid of 38 um in ``x`` and 30 um in ``y``
+centred on the die: ``x = 17.792 + 38 i`` (``i`` = 0 to 10) and
 ``y = 12.48 + 30 j`` (``j`` = 0 to 5), in um from the southwest corner of
-the die, 60 bumps in all. A bump is ``VDD`` where ``i + j`` is even and
-``VSS`` where it is odd, so each rail has 30 bumps.
+the die, 66 bumps in all. A bump is ``VDD`` where ``i + j`` is even and
+``VSS`` where it is odd, so each rail has 33 bumps.
 
 Every pad covers two or three M9 straps of its own rail. The top's sign-off
 configuration takes each bump as three feed points on each such strap,
@@ -52,7 +52,10 @@ committed file is stale).
 
 A first grid of 40 um by 40 um left the cells and SRAMs in the die's
 corners 40 um or more from a bump of their own rail, and sign-off read
-2.67% of drop on ``VDD`` there (run top-signoff-1).
+2.67% of drop on ``VDD`` there (run top-signoff-1). On the die of run
+top-flow-14, 415.584 um wide, columns 40 um apart gave ten columns with
+28 um to either edge, and sign-off read 2.16% at the northwest hit memory
+(run ir-1); eleven columns 38 um apart leave 18 um.
 
 Drop budget
 -----------

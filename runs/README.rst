@@ -29,9 +29,22 @@ top-flow-6         htf_top   GDS                 +9.4       0            +10.1  
 top-flow-7         htf_top   placement           n/m        n/m          n/m      n/m       n/m    n/m
 top-flow-8         htf_top   GDS                 +8.9       0            +10.2    18 edges  0      n/m
 tile-signoff-4     htf_tile  whole sign-off      +36.2      0            +7.5     0         0      3,785
+mutants-2          htf_top   mutants only        n/m        n/m          n/m      n/m       n/m    n/m
+top-flow-9         htf_top   GDS                 +16.7      0            +9.8     n/m       0      n/m
+top-flow-10        htf_top   GDS                 -36.3 m    n/m          +10.0    n/m       n/m    n/m
+top-flow-11        htf_top   GDS                 +1.8 m     0            n/m      n/m       n/m    n/m
+top-flow-12        htf_top   GDS                 -26.9 m    -1,632 m     +2.1     n/m       n/m    n/m
+top-flow-13        htf_top   GDS                 -29.8 m    -2,111 m     +10.8    n/m       n/m    n/m
+top-flow-14        htf_top   GDS                 -0.1 m     -0.1 m       +10.6    13 edges  0      n/m
+top-flow-15        htf_top   GDS                 -0.0 m     -0.0 m       +10.9    n/m       n/m    n/m
+top-flow-16        htf_top   GDS                 -15.6 m    -561 m       +10.4    22 edges  0      n/m
+top-flow-17        htf_top   GDS                 -17.8 m    -618 m       +7.0     55 edges  0      n/m
 =================  ========  ==================  =========  ===========  =======  ========  =====  ==========
 
-``n/m`` marks a figure that the run did not measure. The tile's flow runs
+``n/m`` marks a figure that the run did not measure or that was not kept.
+``m`` marks the flow's slack with its own setup margin on the track link's
+ports (25 ps from top-flow-10 on, outputs only in top-flow-10 and -11),
+which sign-off does not apply. The tile's flow runs
 report the flow's own timing after extraction; the sign-off runs report
 sign-off's.
 
@@ -316,3 +329,77 @@ both final netlists were proved equivalent to the RTL. The clean rebuild
 gave final DEFs of both levels identical byte for byte to those that
 tile-signoff-4 and top-signoff-3 judged (SHA-256 ``f48822cb...`` for the
 tile and ``20dd52ca...`` for the top).
+
+top-flow-9 to top-flow-17
+-------------------------
+
+These runs took up the two open items of top-signoff-3: the regions at
+91.1% and 94.2% of their free area against the 62% start target, and flat
+timing at -1.5 ps. The floorplan sized the whole top, channels included, at
+62% of the synthesized area, so the regions were full once placement and
+repair had added their cells. Each region is now sized from its own cells.
+Flat figures come from the own clock check (both levels, SPEF of each, SS);
+the floorplan figures from the own floorplan check on the final layout.
+
+==========  ================================  ======  ======  =======  ========  ========
+run         change                            west    east    skew SS  setup SS  flow
+                                              final   final   flat     flat      final
+==========  ================================  ======  ======  =======  ========  ========
+top-flow-9  regions sized at 62% placed,      63.9%   72.9%   122.8    -20.5     +16.7
+            growth 1.07 for both
+top-flow-10 + a buffer at early clock gates,  69.1%   69.3%   130.3    -28.8     -36.3 m
+            60% with growth 0.98 and 1.12,
+            25 ps margin on track outputs
+top-flow-11 no gate buffers; three branch     68.2%   69.3%   109.3    -12.4     +1.8 m
+            buffers west as east
+top-flow-12 58%, margin on track_ready too    65.6%   66.7%   116.4    -26.2     -26.9 m
+top-flow-13 + branch balance                  n/m     n/m     115.3    -27.4     -29.8 m
+top-flow-14 60% with branch balance           67.9%   70.2%   100.0    +16.3     -0.1 m
+top-flow-15 top-flow-14 without the balance   n/m     n/m     112.4    -0.0      -0.0 m
+top-flow-16 top-flow-14, east growth 1.16     n/m     n/m     n/m      n/m       -15.6 m
+top-flow-17 top-flow-14, east growth 1.18     n/m     n/m     n/m      n/m       -17.8 m
+==========  ================================  ======  ======  =======  ========  ========
+
+What the runs showed:
+
+- top-flow-9: placement held 0.98 times the synthesized area in the west
+  region and 1.12 times in the east, not 1.07 in both, since the unnamed
+  gates are shared out by register count and the east has more logic a
+  register. The final layout then held 1.15 times the placed area, most of
+  it from repair on the global routes (over 9,000 buffers). Flat, the west
+  registers arrived at 510 ps, the tiles' at 544 ps and the east ones at
+  553 ps (means, SS): the west branch had two buffers, which suited the
+  first floorplan, where the west tree was the slower one. The skew of
+  122.8 ps ran from an east register to a west memory table. The port path
+  queue_head[0] -> track_data[62] read -20.5 ps flat: flat, the register
+  nearest the mean arrival, which the port budgets count from, was a tile
+  register, which shares only the trunk with the track link's registers.
+- top-flow-10: a buffer in front of each clock gate whose registers arrived
+  more than 20 ps before the median moved those gated branches later, and
+  with them every path from a gated register; the flow ended at -36.3 ps
+  and the flat skew grew to 130.3 ps. Not kept.
+- top-flow-11: three branch buffers on both sides brought the groups
+  together (skew 109.3 ps). Flat setup then failed on the track_ready
+  input (-12.4 ps), which only the outputs' margin had left out.
+- top-flow-12 and -13: regions sized for 58% widened the east region by
+  2.6 um; its tree grew deeper and its registers came 31 ps after the
+  tiles', and the flow missed the stub and refit paths by up to 30 ps.
+  The branch balance (a buffer at the root of any group whose mean arrival
+  lies more than 18 ps before the latest group's) evened the groups but not
+  those paths.
+- top-flow-14: regions sized for 60% placed (58.8% and 60.5%), branch
+  balance (one buffer on the west branch and one ahead of the tile trees),
+  a 25 ps setup margin on the track link's ports in the flow only. The flow
+  ends at -0.1 ps with that margin on track_data[32], 0 router violations;
+  flat at SS: insertion 583.1 ps, skew 100.0 ps, setup +16.3 ps, hold at FF
+  +8.5 ps, skew 61.8 ps. The own clock check passes. The east region ends
+  at 70.2% of its free area, over the 69% that the floorplan check allows.
+- top-flow-15 (no balance) left flat setup at -0.0 ps; top-flow-16 and -17
+  (east region 2.2 and 3.0 um wider, for a final figure under 69%) missed
+  the refit and track paths in the flow by 15.6 and 17.8 ps, with the
+  margin. top-flow-14 was kept, and the east region stays an open item.
+
+The IR check of sign-off on top-flow-14 with the 40 um bump columns read
+2.16% on VDD at the northwest hit memory (run ir-1): ten columns left 28 um
+to either edge of the 415.6 um die. The columns are now 38 um apart, eleven
+of them.
