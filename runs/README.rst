@@ -39,6 +39,10 @@ top-flow-14        htf_top   GDS                 -0.1 m     -0.1 m       +10.6  
 top-flow-15        htf_top   GDS                 -0.0 m     -0.0 m       +10.9    n/m       n/m    n/m
 top-flow-16        htf_top   GDS                 -15.6 m    -561 m       +10.4    22 edges  0      n/m
 top-flow-17        htf_top   GDS                 -17.8 m    -618 m       +7.0     55 edges  0      n/m
+ir-1               htf_top   IR check only       n/m        n/m          n/m      n/m       n/m    n/m
+top-signoff-4      htf_top   whole sign-off      +27.2      0            +10.2    0         0      11,923
+tile-signoff-5     htf_tile  whole sign-off      +36.2      0            +7.5     0         0      3,785
+top-signoff-5      htf_top   whole sign-off      +27.2      0            +10.2    0         0      11,923
 =================  ========  ==================  =========  ===========  =======  ========  =====  ==========
 
 ``n/m`` marks a figure that the run did not measure or that was not kept.
@@ -403,3 +407,44 @@ The IR check of sign-off on top-flow-14 with the 40 um bump columns read
 2.16% on VDD at the northwest hit memory (run ir-1): ten columns left 28 um
 to either edge of the 415.6 um die. The columns are now 38 um apart, eleven
 of them.
+
+ir-1, top-signoff-4, tile-signoff-5 and top-signoff-5
+-----------------------------------------------------
+
+ir-1 ran sign-off's drop check alone on the layout of top-flow-14 with the
+bumps 40 um apart: 2.16% on ``VDD`` at the northwest hit memory, over the
+2% share (see above). With eleven columns 38 um apart, top-signoff-4, a
+whole run on the same layout (commit ``0555d66``), passed every check of
+the design (drop 1.75% on ``VDD`` and 1.47% on ``VSS``, setup +27.2 ps at
+SS, hold +10.2 ps at FF, port skew 7.8 ps, clock slew 34.9 ps, 0 router
+and DRC violations) and failed two of its own bookkeeping
+(``excerpts/top-signoff-4.txt``):
+
+.. code-block:: none
+
+   FAIL  levels       fail htf_tile: no run of its own has judged this GDS
+   FAIL  record       fail cell_area_um2: 11923, recorded as 10994 (within 220)
+
+The tile's GDS, rebuilt byte for byte on this machine, had no whole run
+here yet, and ``signoff.csv`` still held the top's figures of top-signoff-3.
+Without the tile's run the top's power left out the tiles (132.2 mW).
+
+tile-signoff-5, a whole run of the unchanged tile, gave ``SIGNOFF PASS
+htf_tile`` with the figures of tile-signoff-4 (``excerpts/tile-signoff-5.txt``).
+Its mutants check listed one survivor, 27: bit 16 of edge 4 stuck at 0 in
+the compare of bin 45. It cannot be caught: the compare matters only while
+the other edge of the column (edge 3) lies in the array, and edge 4
+exceeds edge 3 by the step term, at most 1,022, so edge 4 never reaches
+bin 109, the only bin whose compare the mutant changes. No better test was
+written for it.
+
+top-signoff-5, a whole run with ``--record`` at commit ``05f2f22`` on the
+layout of top-flow-14, gave ``SIGNOFF PASS htf_top`` with 29 checks passed
+and the rest not applicable (``excerpts/top-signoff-5.txt``), and wrote the
+top's row of ``signoff.csv``: setup +27.2 ps at SS, hold +10.2 ps at FF,
+power 195.6 mW with the tiles and SRAMs, 11,923 um2 of cells on a die of
+72,711 um2. The project's own checks on the same layout: flat clock check
+passed (above), scan flush of 38 chains passed, SLVT share 15.5%, four-state
+reset passed, cell-update path passed, and the floorplan check failed on
+the east region (70.2%), which ``signoff/pending`` lists. The own proof of
+the final netlist against the RTL gave EQUIVALENT (``tools/logs/htf_top.txt``).

@@ -13,49 +13,50 @@ eight copies of one hardened tile, `htf_tile`, and eleven SRAM macros.
 The routed tile is in `runs/htf_tile.png`.
 
 Both levels are signed off: the whole sign-off run of each gives
-`SIGNOFF PASS` (`SIGNOFF PASS htf_tile` in run tile-signoff-4 at commit
-`2931e07`, `SIGNOFF PASS htf_top` in run top-signoff-3 at commit `f002403`,
-on the layout that the flow of `adb941e` builds). The RTL is frozen at
-`e92ce42`. Two targets that `signoff` does not judge are open and listed in
-`signoff/pending`: the top's regions are fuller than the 62% start target,
-and the project's own flat timing of top and tiles reads -1.5 ps on one
-output port path that sign-off passes at +16.3 ps. Four top mutants survive:
-three without a better test yet, one that no run can catch. See "Open items" below.
-A clean CI run from a fresh clone rebuilt both final layouts byte for byte
-(run ci-rebuild-1 in `runs/README.rst`).
+`SIGNOFF PASS` (`SIGNOFF PASS htf_tile` in run tile-signoff-5,
+`SIGNOFF PASS htf_top` in run top-signoff-5, both at commit `05f2f22`, on
+the layouts that the flow of that commit builds). The RTL is frozen at
+`e92ce42`. One target that `signoff` does not judge is open and listed in
+`signoff/pending`: the top's east region ends at 70.2% of its free area in
+the final layout, over the 69% that the project's floorplan check allows
+(58.8% and 60.5% after placement against the 62% start target). The
+project's flat timing over both levels now passes (skew 100.0 ps, setup
++16.3 ps at SS). Four top mutants and one tile mutant survive; no run
+within the specification can catch them (reasons in `runs/README.rst`).
+See "Open items" below.
 
 ## Targets and results
 
 Figures name their run; the runs are described in `runs/README.rst`. The
-tile's figures come from run tile-signoff-4 (same layout as tile-signoff-3),
-the top's from run top-signoff-3, and the own checks from the layouts that
-those runs judged (top-flow-8 for the top).
+tile's figures come from run tile-signoff-5 (same layout as tile-signoff-3),
+the top's from run top-signoff-5, and the own checks from the layouts that
+those runs judged (top-flow-14 for the top).
 
 | target | limit | `htf_tile` | `htf_top` | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | tile-signoff-4, top-signoff-3 |
-| core clock setup, SS 0.63 V 100 C, 5% OCV | 678 ps, slack >= 0 | +36.2 ps | +16.3 ps | tile-signoff-4, top-signoff-3 |
-| hold at FF | slack >= 0 | +7.5 ps | +9.6 ps | tile-signoff-4, top-signoff-3 |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | tile-signoff-5, top-signoff-5 |
+| core clock setup, SS 0.63 V 100 C, 5% OCV | 678 ps, slack >= 0 | +36.2 ps | +27.2 ps | tile-signoff-5, top-signoff-5 |
+| hold at FF | slack >= 0 | +7.5 ps | +10.2 ps | tile-signoff-5, top-signoff-5 |
 | event interval, 256-stub events | 640 cycles | 533 | 533 | testbench `+test=workload`, in both runs |
-| core clock insertion to any flop, flat over both levels | 646 ps | - | 564.6 ps SS, 338.7 ps FF | own clock check, top-flow-8 |
-| skew across the hierarchy, flat, with derates | 120 ps | 47 ps SS, 28 ps FF (tile alone) | 115.1 ps SS, 69.6 ps FF | own clock check, top-flow-8 |
-| setup, flat over both levels with their parasitics | slack >= 0 | - | -1.5 ps SS (output port path, see open items), hold +8.5 ps FF | own clock check, top-flow-8 |
-| port registers about the mean clock arrival | within 5% of the period | pass | 17.3 ps | top-signoff-3 |
-| SLVT share of cells | 25% | 4.2% | 9.1% | own check |
-| utilization at start | tile 68%, top 62% | 68% floorplan, 74% routed | regions 91.1% west, 94.2% east (open) | own floorplan check |
-| outline | about 2 to 1 | - | 386.64 x 174.96 um, 2.21 | top-flow-8 |
-| channels between tiles | 10 um | - | 4.32 um vertical, 6.48 um centre | top-flow-8 |
-| static IR drop | tile 1%, top 2% | 0.33% | 1.92% (VDD, 60 bumps) | tile-signoff-4, top-signoff-3 |
+| core clock insertion to any flop, flat over both levels | 646 ps | - | 583.1 ps SS, 346.9 ps FF | own clock check, top-flow-14 |
+| skew across the hierarchy, flat, with derates | 120 ps | 47 ps SS, 28 ps FF (tile alone) | 100.0 ps SS, 61.8 ps FF | own clock check, top-flow-14 |
+| setup and hold, flat over both levels with their parasitics | slack >= 0 | - | setup +16.3 ps SS, hold +8.5 ps FF | own clock check, top-flow-14 |
+| port registers about the mean clock arrival | within 5% of the period | pass | 7.8 ps | top-signoff-5 |
+| SLVT share of cells | 25% | 4.2% | 15.5% | own check |
+| utilization at start | tile 68%, top 62% | 68% floorplan, 74% routed | regions 58.8% west, 60.5% east placed; 67.9% and 70.2% final (east open) | own floorplan check |
+| outline | about 2 to 1 | - | 415.584 x 174.96 um, 2.38 | top-flow-14 |
+| channels between tiles | 10 um | - | 4.32 um vertical, 6.48 um centre | top-flow-14 |
+| static IR drop | tile 1%, top 2% | 0.33% | 1.75% (VDD, 66 bumps) | tile-signoff-5, top-signoff-5 |
 | routing layers | tile M1-M5, top M1-M7 | M1-M5 | M1-M7, 0 router and 0 DRC violations | both runs |
 | worst cell-update path | slack >= 0 | +61.1 ps, 12 cells, all RVT | - | own cell-update check |
-| cells | planned 34,000 a tile, 33,000 own at the top | 18,726 | 56,658 synthesized, 72,724 placed | both runs |
-| power (workload, TT) | - | 7.92 mW | 193.7 mW with tiles and SRAMs | both runs |
+| cells | planned 34,000 a tile, 33,000 own at the top | 18,726 | 56,658 synthesized, 84,774 in the final layout | both runs |
+| power (workload, TT) | - | 7.92 mW | 195.6 mW with tiles and SRAMs | both runs |
 | scan | chains flushed | 4 chains | 38 chains through the tiles | own scan check |
 | final netlist against the RTL | equivalent | EQUIVALENT | EQUIVALENT | sign-off's equiv check and the own proof (`tools/logs/`) |
 
 The SRAM macros have a typical Liberty view only, so every top figure that
 rests on them is an estimate. The channels are narrower than the 10 um of
-the plan and the regions fuller than its 62%: see `doc/floorplan.rst`.
+the plan: see `doc/floorplan.rst`.
 
 ## Layout of the repository
 
@@ -95,31 +96,31 @@ level and its layout checks on each routed level, the project's own checks
 of each level's final netlist. `.ci/run` installs what it needs and calls
 it. A failing own check passes CI only while `signoff/pending` lists it
 under the key `CHECK-LEVEL`; it is still run and printed. The whole
-sign-off of both levels is `make signoff`, which CI does not run (about 25
+sign-off of both levels is `make signoff`, which CI does not run (about 30
 minutes for the tile and 40 for the top, one at a time).
 
 ## Open items
 
-Listed with their figures in `signoff/pending`:
+Listed with its figures in `signoff/pending`:
 
-- The top's regions hold 91.1% (west) and 94.2% (east) of their free area
-  in the final layout, against the 62% start target. The die was kept at
-  2.21 to 1 with the tiles at their size; the layout routes with no
-  violation.
-- Flat timing of the top and its tiles with both levels' parasitics reads
-  -1.5 ps at SS on the output port path `queue_head[0] -> track_data[17]`,
-  whose budget counts from a tile register's clock arrival as read flat;
-  sign-off, which times the tiles by their views, passes it at +16.3 ps.
+- The top's east region holds 70.2% of its free area in the final layout
+  (run top-flow-14), over the 69% upper end of the floorplan check's band;
+  the west region holds 67.9%. After placement the regions hold 58.8% and
+  60.5% against the 62% start target. Wider east regions (runs top-flow-16
+  and -17) missed the refit and track paths by 15 to 18 ps in the flow.
 
 Not in that list, since no check fails on it: the top's channels are
 4.32 um (vertical) and 6.48 um (centre), where the plan drew 10 um; the
 floorplan check holds them to at most 10 um.
 
 Known weaknesses: the SRAM views are typical only; the tile's columns are
-placed as blocks, not as strips; four top mutants survive, three without a
-better test yet and one that no run can catch (with their reasons under
-top-signoff-3 in `runs/README.rst`); the top's flat skew (115.1 ps) leaves 5 ps to the limit
-and its drop (1.92%) 0.08 points. The own cell-update and clock checks
-fail when the parasitics leave a driver that has a load unannotated (a SPEF
-of another layout), each seen to fail on such an input
-(`tests/cases/checks/foreign.spef`).
+placed as blocks, not as strips; four top mutants and one tile mutant
+survive, none of which any run within the specification can reach (the
+reasons, read from the RTL and not proved, are in `runs/README.rst` under
+top-signoff-3 and tile-signoff-5); the flow closes the top's track ports
+only with its own 25 ps margin, and its last setup slack with that margin
+is -0.1 ps, so layout changes move these paths by 15 to 30 ps from run to
+run (top-flow-11 to -17); the SLVT share of the top rose from 9.1% to
+15.5%. The own cell-update and clock checks fail when the parasitics leave a
+driver that has a load unannotated (a SPEF of another layout), each seen to
+fail on such an input (`tests/cases/checks/foreign.spef`).
