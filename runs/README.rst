@@ -43,6 +43,7 @@ ir-1               htf_top   IR check only       n/m        n/m          n/m    
 top-signoff-4      htf_top   whole sign-off      +27.2      0            +10.2    0         0      11,923
 tile-signoff-5     htf_tile  whole sign-off      +36.2      0            +7.5     0         0      3,785
 top-signoff-5      htf_top   whole sign-off      +27.2      0            +10.2    0         0      11,923
+ci-rebuild-2       both      GDS, own checks     -0.1 m     -0.1 m       n/m      n/m       0      n/m
 =================  ========  ==================  =========  ===========  =======  ========  =====  ==========
 
 ``n/m`` marks a figure that the run did not measure or that was not kept.
@@ -345,24 +346,24 @@ repair had added their cells. Each region is now sized from its own cells.
 Flat figures come from the own clock check (both levels, SPEF of each, SS);
 the floorplan figures from the own floorplan check on the final layout.
 
-==========  ================================  ======  ======  =======  ========  ========
-run         change                            west    east    skew SS  setup SS  flow
-                                              final   final   flat     flat      final
-==========  ================================  ======  ======  =======  ========  ========
-top-flow-9  regions sized at 62% placed,      63.9%   72.9%   122.8    -20.5     +16.7
-            growth 1.07 for both
-top-flow-10 + a buffer at early clock gates,  69.1%   69.3%   130.3    -28.8     -36.3 m
-            60% with growth 0.98 and 1.12,
-            25 ps margin on track outputs
-top-flow-11 no gate buffers; three branch     68.2%   69.3%   109.3    -12.4     +1.8 m
-            buffers west as east
-top-flow-12 58%, margin on track_ready too    65.6%   66.7%   116.4    -26.2     -26.9 m
-top-flow-13 + branch balance                  n/m     n/m     115.3    -27.4     -29.8 m
-top-flow-14 60% with branch balance           67.9%   70.2%   100.0    +16.3     -0.1 m
-top-flow-15 top-flow-14 without the balance   n/m     n/m     112.4    -0.0      -0.0 m
-top-flow-16 top-flow-14, east growth 1.16     n/m     n/m     n/m      n/m       -15.6 m
-top-flow-17 top-flow-14, east growth 1.18     n/m     n/m     n/m      n/m       -17.8 m
-==========  ================================  ======  ======  =======  ========  ========
+============  ================================  ======  ======  =======  ========  ========
+run           change                            west    east    skew SS  setup SS  flow
+                                                final   final   flat     flat      final
+============  ================================  ======  ======  =======  ========  ========
+top-flow-9    regions sized at 62% placed,      63.9%   72.9%   122.8    -20.5     +16.7
+              growth 1.07 for both
+top-flow-10   + a buffer at early clock gates,  69.1%   69.3%   130.3    -28.8     -36.3 m
+              60% with growth 0.98 and 1.12,
+              25 ps margin on track outputs
+top-flow-11   no gate buffers; three branch     68.2%   69.3%   109.3    -12.4     +1.8 m
+              buffers west as east
+top-flow-12   58%, margin on track_ready too    65.6%   66.7%   116.4    -26.2     -26.9 m
+top-flow-13   + branch balance                  n/m     n/m     115.3    -27.4     -29.8 m
+top-flow-14   60% with branch balance           67.9%   70.2%   100.0    +16.3     -0.1 m
+top-flow-15   top-flow-14 without the balance   n/m     n/m     112.4    -0.0      -0.0 m
+top-flow-16   top-flow-14, east growth 1.16     n/m     n/m     n/m      n/m       -15.6 m
+top-flow-17   top-flow-14, east growth 1.18     n/m     n/m     n/m      n/m       -17.8 m
+============  ================================  ======  ======  =======  ========  ========
 
 What the runs showed:
 
@@ -448,3 +449,20 @@ passed (above), scan flush of 38 chains passed, SLVT share 15.5%, four-state
 reset passed, cell-update path passed, and the floorplan check failed on
 the east region (70.2%), which ``signoff/pending`` lists. The own proof of
 the final netlist against the RTL gave EQUIVALENT (``tools/logs/htf_top.txt``).
+
+ci-rebuild-2
+------------
+
+``.ci/run`` from a fresh clone of commit ``05f2f22`` with an empty ``HOME``
+and an empty build folder passed (``ci: every step passed``) in 81 minutes,
+beside the whole sign-off runs tile-signoff-5 and top-signoff-5 on the same
+machine: the function checks of both levels (the top's mutants alone took
+22 minutes), both flows to GDS and views, the early and layout checks, all
+eight bad inputs of the own checks failing as they must, the own checks of
+both levels (the top's floorplan check failing and let through as listed in
+``signoff/pending``; the flat clock check passing at both levels), and the
+equivalence proofs of both final netlists. Both final DEFs came out
+identical byte for byte to those that tile-signoff-5 and top-signoff-5
+judged (SHA-256 ``f48822cb...`` for the tile and ``af98e353...`` for the
+top). The table's slack for this row is the top flow's own, with its
+margin.

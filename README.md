@@ -24,6 +24,9 @@ project's flat timing over both levels now passes (skew 100.0 ps, setup
 +16.3 ps at SS). Four top mutants and one tile mutant survive; no run
 within the specification can catch them (reasons in `runs/README.rst`).
 See "Open items" below.
+A clean CI run from a fresh clone rebuilt both final layouts byte for byte
+(run ci-rebuild-2 in `runs/README.rst`, 81 minutes beside two sign-off
+runs).
 
 ## Targets and results
 
