@@ -4,6 +4,9 @@ SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 # layout: OpenROAD commands and Tcl
 LAYOUT_RUN = laypnr -no_splash -threads $(NUM_CORES) -exit
 
+# settings that only this router takes, sourced by every layout step
+export LAYOUT_TOOL_TCL = $(CURDIR)/tools/layout.tcl
+
 # simulation and equivalence
 SIM_RUN = poppy
 EQUIV_RUN = eqcheck
