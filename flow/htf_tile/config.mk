@@ -8,7 +8,7 @@ export NUM_CORES = 8
 
 # floorplan
 export CORE_UTILIZATION = 68
-export CORE_ASPECT_RATIO = 1.22
+export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 1.08
 export MAX_ROUTING_LAYER = M5
 export TOP_SUPPLY_LAYER = M5
