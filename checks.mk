@@ -61,7 +61,7 @@ check-clock:
 	mkdir -p $(CHECK_DIR)
 	failed=""; \
 	$(foreach corner,$(CLOCK_CORNERS),CLOCK_CORNER=$(corner) $(call clock_$(DESIGN),$(corner)) \
-	  CLOCK_SDC=$(CLOCK_SDC) CLOCK_INSERTION_LIMIT=646 CLOCK_SKEW_LIMIT=120 \
+	  CLOCK_SDC=$(CLOCK_SDC) CLOCK_PATHS_REPORT=$(CHECK_DIR)/clock_$(corner).paths.rpt CLOCK_INSERTION_LIMIT=646 CLOCK_SKEW_LIMIT=120 \
 	  $(LAYOUT_RUN) $(CHECKS)/clock_tree.tcl 2>&1 | tee $(CHECK_DIR)/clock_$(corner).log || failed=1;) \
 	reasons=$$(sed -n 's/^CHECK clock_[a-z]* FAIL: //p' $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(corner).log) | awk 'NR > 1 { printf ", " } { printf "%s", $$0 }'); \
 	if [ -z "$$failed" ]; then echo "CHECK clock PASS"; else echo "CHECK clock FAIL: $${reasons:-a session ended without a verdict}"; exit 1; fi

@@ -51,7 +51,6 @@ run_check clock_[string tolower $corner] {
     read_verilog [require_file [require_env CLOCK_BLOCK_NETLIST]]
     read_verilog [require_file $top_netlist]
     link_design [require_env DESIGN_NAME]
-    read_sdc [require_file [require_env CLOCK_SDC]]
     set copies [get_cells -filter "ref_name == $block_module" *]
     if {![llength $copies]} {
       error "no copy of $block_module in the top netlist"
@@ -61,10 +60,13 @@ run_check clock_[string tolower $corner] {
     }
     read_parasitics [require_env CLOCK_TOP_SPEF]
     require_annotation "the SPEF of both levels"
+
+    # the constraints find the mean clock arrival as they are read, so the
+    # parasitics come first
+    read_sdc [require_file [require_env CLOCK_SDC]]
     set source "flat, [llength $copies] copies of $block_module, SPEF at each level"
   } else {
     read_layout [require_env CHECK_LAYOUT]
-    read_sdc [require_file [require_env CLOCK_SDC]]
     set spef [first_readable [optional_env CLOCK_TOP_SPEF]]
     if {$spef ne ""} {
       read_parasitics $spef
@@ -78,6 +80,7 @@ run_check clock_[string tolower $corner] {
     } else {
       error "missing input [lindex [optional_env CLOCK_TOP_SPEF SPEF] 0]"
     }
+    read_sdc [require_file [require_env CLOCK_SDC]]
   }
   set_propagated_clock [all_clocks]
 
@@ -110,6 +113,16 @@ run_check clock_[string tolower $corner] {
     }
   }
   set skew [expr {$latest - $earliest}]
+
+  # mean arrival of each level's flops, midway between early and late,
+  # since the port budgets count from the mean over all of them
+  set sums [dict create top {0.0 0} block {0.0 0}]
+  foreach pin $pins {
+    set level [expr {[string first / [get_full_name [get_cells -of_objects $pin]]] >= 0 ? "block" : "top"}]
+    lassign [dict get $sums $level] total count
+    set middle [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    dict set sums $level [list [expr {$total + $middle}] [expr {$count + 1}]]
+  }
   set setup [worst_slack -max]
   set hold [worst_slack -min]
 
@@ -125,6 +138,12 @@ run_check clock_[string tolower $corner] {
     "skew" $skew "<= $skew_limit" [expr {$skew <= $skew_limit}] \
     "setup slack" $setup ">= 0" [expr {$setup >= 0}] \
     "hold slack" $hold ">= 0" [expr {$hold >= 0}]]
+  dict for {level sum} $sums {
+    lassign $sum total count
+    if {$count} {
+      lappend checks "mean arrival, $level flops" [expr {$total / $count}] "" 1
+    }
+  }
   foreach {item value limit ok} $checks {
     set result [expr {$limit eq "" ? "report" : ($ok ? "ok" : "FAIL")}]
     table_row $widths [list $item [format %.1f $value] $limit $result]
@@ -134,4 +153,21 @@ run_check clock_[string tolower $corner] {
   }
   puts "latest at $latest_pin"
   puts "earliest at $earliest_pin"
+
+  # worst paths, for the run record
+  set paths [optional_env CLOCK_PATHS_REPORT]
+  if {$paths ne ""} {
+    report_checks -path_delay max -format end -group_path_count 30 -sort_by_slack > $paths
+    report_checks -path_delay max -fields {slew cap fanout} >> $paths
+    report_checks -path_delay min >> $paths
+    foreach {label through} {outputs {track_valid track_last track_data*} inputs track_ready} {
+      set ports [get_ports -quiet $through]
+      if {[llength $ports]} {
+        set out [open $paths a]
+        puts $out "worst path through the track link's $label"
+        close $out
+        report_checks -path_delay max -through $ports >> $paths
+      }
+    }
+  }
 }
