@@ -8,7 +8,7 @@ export FLOW_SDC = constraints/htf_top.func.sdc
 TILE_VIEW_FILES = $(TILE_VIEWS)/htf_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/htf_tile_$(corner).lib)
 BLOCK_FILES = $(BLOCK_DIR)/layout.tcl $(BLOCK_DIR)/scan.tcl $(TILE_VIEW_FILES)
 SYNTH_FILES = $(TILE_VIEW_FILES)
-BLOCK_VARS = PLACED_AREA_GROWTH_WEST PLACED_AREA_GROWTH_EAST TRACK_PORT_MARGIN TILE_CLOCK_LATENCY CLOCK_PAD_THRESHOLD CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO TILE_VIEWS
+BLOCK_VARS = PLACED_AREA_GROWTH_WEST PLACED_AREA_GROWTH_EAST TILE_CLOCK_LATENCY CLOCK_PAD_THRESHOLD CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO TILE_VIEWS
 export RESET_PORT = rst_n ahb_hresetn
 
 # macros
@@ -53,9 +53,12 @@ export TOP_SUPPLY_LAYER = M9
 # the die's corners lay 40 um or more from a bump of their own rail, and
 # sign-off read 2.67% on VDD there (run top-signoff-1). On the 415.6 um die
 # of run top-flow-14, 40 um gave ten columns with 28 um to either edge, and
-# 2.16% at the northwest hit memory; 38 um gives eleven, with 18 um.
+# 2.16% at the northwest hit memory; 38 um gave eleven, with 18 um. The
+# 378.0 x 192.24 um die of run top-flow-20 takes ten columns at 38 um (18 um
+# to either edge), and 28 um rows give seven with 12 um to the north and
+# south edges, where 30 um gave six with 21 um.
 export BUMP_PITCH_X = 38
-export BUMP_PITCH_Y = 30
+export BUMP_PITCH_Y = 28
 export BUMP_SIZE = 16
 
 # placement
@@ -77,8 +80,6 @@ export TILE_CLOCK_LATENCY = 235
 export CLOCK_PAD_THRESHOLD = 18
 
 # repair, both corners
-# the flow's own setup margin on the track link's ports, for flat timing (setup.tcl)
-export TRACK_PORT_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100

@@ -22,19 +22,6 @@ proc adjust_constraints {} {
   set_input_delay {*}$edge -min 0 $enable
   set_multicycle_path -setup 8 -from $enable
   set_multicycle_path -hold 7 -from $enable
-
-  # Flat timing over both levels read the track outputs up to 20.5 ps short
-  # (run top-flow-9), and with a margin on them alone the track_ready input
-  # 12.4 ps short (run top-flow-11), where the flow's view of the tiles
-  # passed both. Flat, the register nearest the mean clock arrival, which
-  # the port budgets count from, is another one than in the flow's view and
-  # shares only part of the tree with the track link's registers, so the 5%
-  # derates of the rest count against the port. The flow keeps
-  # TRACK_PORT_MARGIN ps of setup in hand on the track link's ports;
-  # sign-off reads the constraints without it.
-  set margin $::env(TRACK_PORT_MARGIN)
-  set_output_delay {*}$edge -max [expr {340 + $margin}] [get_ports {track_valid track_data[*] track_last}]
-  set_input_delay {*}$edge -max [expr {340 + $margin}] [get_ports track_ready]
 }
 
 # placement groups
