@@ -12,7 +12,8 @@ SIM_RUN = poppy
 EQUIV_RUN = eqcheck
 
 # four-state simulation of a file list with a top module
-SIM_FOUR_STATE = $(SIM_RUN) sim --seed 1 -f $(1) --top $(2)
+SIM_THREADS ?= 4
+SIM_FOUR_STATE = $(SIM_RUN) sim --seed 1 --threads $(SIM_THREADS) -f $(1) --top $(2)
 
 # the tree builder trades skew for slack unless it is bounded
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
