@@ -5,8 +5,8 @@ CHECK_CORES ?= 4
 CHECK_MAKE ?= $(MAKE) -f Makefile -f checks.mk
 YOSYS ?= yosys
 
-.PHONY: checks check-floorplan check-reset check-slvt check-cell-update check-clock check-scan check-bad
-checks: check-floorplan check-reset check-slvt check-cell-update check-clock check-scan
+.PHONY: checks check-floorplan check-reset check-bounds check-slvt check-cell-update check-clock check-scan check-bad
+checks: check-floorplan check-reset check-bounds check-slvt check-cell-update check-clock check-scan
 
 check-floorplan check-cell-update check-clock check-scan: NUM_CORES = $(CHECK_CORES)
 
@@ -31,6 +31,18 @@ check-reset:
 	  $(CHECKS)/reset_tb.sv > $(CHECK_DIR)/reset/files.f
 	$(CHECKS)/sim_check.sh reset $(CHECK_DIR)/reset/sim.log \
 	  $(call SIM_FOUR_STATE,$(RESET_FILES),htf_reset_tb)
+
+# the bench of the top RTL in four states, with checkers bound into the
+# design, over every run of the design description
+BOUNDS_BIND ?= tb/htf_bounds_bind.sv
+BOUNDS_RUNS ?= $(CHECK_DIR)/bounds/runs.txt
+check-bounds:
+	mkdir -p $(CHECK_DIR)/bounds
+	$(PYTHON) $(CHECKS)/file_list.py designs/htf_top.json --bench sim/cells/*.v tb/htf_bounds.sv $(BOUNDS_BIND) \
+	  > $(CHECK_DIR)/bounds/files.f
+	$(PYTHON) $(CHECKS)/bench_runs.py designs/htf_top.json > $(CHECK_DIR)/bounds/runs.txt
+	$(CHECKS)/bench_check.sh bounds $(CHECK_DIR)/bounds $(BOUNDS_RUNS) \
+	  $(call SIM_FOUR_STATE,$(CHECK_DIR)/bounds/files.f,htf_tb)
 
 # threshold mix of a netlist
 SLVT_NETLIST ?= $(shell ls $(FINAL_DIR)/$(DESIGN_NAME).v 2>/dev/null || echo $(SYNTH_NETLIST))

@@ -31,8 +31,8 @@ ci-early:
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml \
 	  --early build/$(level)/db/3_place.def --out $(CI_DIR)/$(level)-early &&) true
 
-# own checks: each on its bad input, then the floorplan, threshold, clock and
-# scan targets of both levels
+# own checks: each on its bad input, the reset and bounds of the top RTL, then
+# the floorplan, threshold, clock and scan targets of both levels
 # a failing own check passes CI only while signoff/pending lists it under
 # the key CHECK-LEVEL, and it is still run and printed
 listed_check = $(MAKE) -f Makefile -f checks.mk DESIGN=$(2) $(1) || \
@@ -42,6 +42,7 @@ ci-checks:
 	$(MAKE) -f Makefile -f checks.mk check-bad
 	$(foreach level,$(LEVELS),$(foreach check,check-floorplan check-slvt,($(call listed_check,$(check),$(level))) &&)) true
 	$(MAKE) -f Makefile -f checks.mk check-reset
+	$(MAKE) -f Makefile -f checks.mk check-bounds
 	$(MAKE) DESIGN=htf_top bumps-check
 	$(foreach level,$(LEVELS),$(foreach check,check-clock check-scan,($(call listed_check,$(check),$(level))) &&)) true
 
