@@ -19,15 +19,15 @@ Core clock tree
 
 The trunk runs north from the ``clk`` pin through the west region to the
 lane between the stub buffers, and then east along the centre channel to
-the array centre, about 269 um in all. Its buffers sit in the west region
+the array centre, about 275 um in all. Its buffers sit in the west region
 and in the centre channel, because the tiles accept no top cells.
 
 The tile tree has three levels of branches in the centre channel. The
-first goes 70.8 um to the middle of each outer vertical channel, the second
-35.4 um to the middle of each tile column, and the last 2.2 um across the
+first goes 65.2 um to the middle of each outer vertical channel, the second
+32.6 um to the middle of each tile column, and the last 2.2 um across the
 channel to the clock pin of the north or south tile. Each tile pin lies at
 the middle of the tile's inner edge, so the eight paths are equal by
-construction at 108 um each.
+construction at 100 um each.
 
 The west and east branches leave the trunk's end along the centre channel
 and feed a local tree in each region. Each branch is balanced to the mean
@@ -45,22 +45,26 @@ the mean arrival of the west registers, of the east registers and of the
 tile registers (each tile's clock pin plus ``TILE_CLOCK_LATENCY``, 235 ps,
 the tile's own mean insertion at SS), and a group whose mean lies more than
 ``CLOCK_PAD_THRESHOLD`` (18 ps) before the latest group's gets one more
-buffer at its root, in up to three rounds. In run top-flow-14 the east
-group was the latest; the west branch got one buffer and the tile trees one
-ahead of both tile branches. As built there, flat timing over both levels
-gives a latest insertion of 583.1 ps and a skew of 100.0 ps at SS, 346.9 ps
-and 61.8 ps at FF, with derates, setup +16.3 ps at SS and hold +8.5 ps at
-FF. Without the balance (run top-flow-15) the skew was 112.4 ps and flat
-setup -0.0 ps.
+buffer at its root, in up to three rounds. In run top-flow-20 the three
+groups came within 7 ps of each other and no buffer was added. As built
+there, flat timing over both levels gives a latest insertion of 557.9 ps
+and a skew of 92.8 ps at SS, 334.6 ps and 56.9 ps at FF, with derates,
+setup +15.0 ps at SS and hold +8.4 ps at FF. In run top-flow-14, whose
+tiles were shorter and array wider, the east group was the latest, the
+west branch got one buffer and the tile trees one ahead of both tile
+branches, and the skew was 100.0 ps at SS. Without the balance (run
+top-flow-15) the skew was 112.4 ps.
 
-Flat, the register nearest the mean arrival, which the port budgets count
-from, is another one than in the flow's view of the tiles and shares less
-of the tree with the track link's registers, so the 5% derates of the rest
-count against those ports: the track outputs read up to 20.5 ps short flat
-where the flow passed them (run top-flow-9). The flow therefore keeps a
-setup margin of ``TRACK_PORT_MARGIN`` (25 ps) on the track link's ports in
-its own copy of the constraints (``adjust_constraints`` in the top's
-``setup.tcl``); sign-off reads the constraints without it.
+The port budgets count from the mean arrival at all registers of the
+block. Flat, three quarters of them are tile flops, while the flow's view
+of a tile is its timing model, so the flow's mean is that of the top's own
+registers. The balance brings the two together: in run top-flow-20 the
+top's flops average 510.9 ps at SS and the tiles' 506.9 ps (midway between
+early and late), and flat timing reads the track outputs at +15.4 ps
+against +17.2 ps in the flow, with no margin of the flow's own. Earlier
+runs, up to top-flow-19, kept 25 ps of setup in hand on the track link's
+ports, because flat timing had read them up to 20.5 ps short in run
+top-flow-9, before the balance.
 
 Budgets
 -------

@@ -31,17 +31,22 @@ Tile
 ----
 
 A tile of 34,000 cells at 0.1 um2 a cell needs 3,400 um2 of cells, or
-5,000 um2 of core at the starting utilization of 68%. With the height 1.22
-times the width, the core is 64.368 um by 77.76 um (5,005 um2, 67.9%), and a
-margin of 1.08 um all round holds the supply ring, which makes the outline
-66.528 um by 79.92 um. Both sizes of the outline are snapped to 0.432 um
-(8 sites and 9 M5 tracks) and 2.16 um (8 rows and 45 M4 tracks), so the
-mirrored copies stay on the site and track grids of the top. The row count
-is even, so a copy mirrored about the x axis keeps its supply rails in step
-with the rows of the top.
+5,000 um2 of core at the starting utilization of 68%. The height is 1.5
+times the width, which makes the top about twice as wide as it is tall
+(see Outline below). The core is then 57.888 um by 86.4 um (5,001 um2,
+68.0%), and a margin of 1.08 um all round holds the supply ring, which
+makes the outline 60.048 um by 88.56 um. Both sizes of the outline are
+snapped to 0.432 um (8 sites and 9 M5 tracks) and 2.16 um (8 rows and 45 M4
+tracks), so the mirrored copies stay on the site and track grids of the
+top. The row count is even, so a copy mirrored about the x axis keeps its
+supply rails in step with the rows of the top.
+
+The floorplan step sizes the outline from the synthesized area, scan flops
+included. At 3,518 um2 (run tile-flow-7) the core is 58.752 um by 88.56 um
+(67.6%) and the outline 60.912 um by 90.72 um (5,526 um2).
 
 Inside the tile the four columns are vertical strips that run from the
-inner edge outward, one bin every 1.2 um. The input register and the
+inner edge outward, one bin about every 1.4 um. The input register and the
 ``base``, edge, bin and select registers sit in a band along the inner
 edge, so the select enables run along each column from its base. The column
 FIFOs and the output arbiter form a strip along the edge that holds the
@@ -91,7 +96,8 @@ Channels
 --------
 
 Every channel is 4.32 um wide (16 rows) between tile outlines, against the
-limit of 10 um. The array is then 279.072 um wide and 164.16 um tall.
+limit of 10 um. With the planned tile the array is 253.152 um wide and
+183.6 um tall.
 
 The horizontal centre channel holds the spine registers of cycle 3 (between
 array columns 0 and 1, and between columns 2 and 3), the tie cells of the
@@ -148,14 +154,28 @@ SRAM hold buffers                268         265         0
 cells in all                     2,425       2,694       271
 macros                           2,528       1,358       0
 halos                            1,237       897         0
-area                             7,730       6,666       3,277
-width (um)                       47.088      40.608      4.32 each
-utilization                      61.2%       61.1%       8.3%
+area                             7,730       6,666       3,936
+width (um)                       42.336      36.720      4.32 each
+utilization                      61.2%       61.1%       6.9%
 ===============================  ==========  ==========  ==========
 
-Region widths are snapped up to 0.432 um. The die is then 366.768 um by
-164.16 um (0.0602 mm2), 2.23 times as wide as it is tall. The top as a
-whole, with the channels included, is planned at 46%.
+Region widths are snapped up to 0.432 um. The die is then 336.528 um by
+187.92 um (0.0632 mm2), 1.79 times as wide as it is tall. The top as a
+whole, with the channels included, is planned at 43%.
+
+Outline
+-------
+
+The outline must be a rectangle about twice as wide as it is tall. This
+is read as a width of 1.8 to 2.2 times the height, within 10% of two, and
+the floorplan check holds the top to that band. The height is set by the
+two tile rows and the centre channel, and the width by the four tile
+columns and the two regions, whose area follows from the top's cells. The
+tile's shape is therefore chosen for the top's outline. With the top's own
+logic at 56,658 cells, 1.7 times its estimate, the regions are wider than
+planned, and a tile 1.5 times as tall as it is wide gives 1.97 to 1 (run
+top-flow-20). The tile of earlier runs, 1.22 times as tall as it is wide,
+gave 2.38 to 1 (run top-flow-14).
 
 The floorplan step sizes each region from the synthesized area of its own
 cells (registers by their module, the gates that synthesis leaves unnamed
@@ -219,22 +239,21 @@ order at the die edge in :doc:`integration`.
 Measured floorplan
 ------------------
 
-The first placed top (run top-flow-3), sized from the synthesized areas of
-the whole top at 62% with the channels included, measured 386.64 x 174.96
-um. Its regions held 86.5% and 88.1% of their free area after placement,
-and in the layout of top-flow-8, which top-signoff-3 signed off, the die
-was 385.344 x 174.96 um and the regions held 91.1% (west) and 94.2% (east)
-of their free area in the final layout.
+In run top-flow-20 the die is 378.0 um by 192.24 um (72,667 um2), 1.97
+times as wide as it is tall. The west region is 52.704 um wide, the tile
+array 256.608 um and the east region 64.368 um. The regions hold 56.3%
+(west) and 58.2% (east) of their free area after placement and 60.5% and
+62.6% in the final layout. The channels stay at 4.32 um (vertical) and
+6.48 um (centre). The layout routes on M1 to M7 with no router violation.
 
-With each region sized for its own cells (run top-flow-14, in
-``runs/README.rst``), the die is 415.584 x 174.96 um (2.38 to 1): the west
-region is 57.888 um wide, the tile array 282.528 um and the east region
-70.848 um. The regions hold 58.8% (west) and 60.5% (east) of their free
-area after placement and 67.9% and 70.2% in the final layout; the top as a
-whole, channels included, holds 50.1% after placement. The east region's
-final figure is over the 69% that the floorplan check allows and stands in
-``signoff/pending``: regions 2.2 and 3.0 um wider (runs top-flow-16 and
--17) missed the refit and track paths by 15 to 18 ps. The channels stay at
-4.32 um (vertical) and 6.48 um (centre). The layout routes on M1 to M7 with
-no router violation. The memories' clock pins each have a buffer of their
-own, and the bumps stand on a 38 x 30 um grid (:doc:`power`).
+The first placed top (run top-flow-3), sized at 62% for the whole top with
+the channels included, left the regions at 91.1% and 94.2% of their free
+area in the layout of top-flow-8. Sized for their own cells (run
+top-flow-14), they held 67.9% and 70.2% in the final layout, over the 69%
+that the floorplan check allows. About 9,600 of the buffers added after
+placement there were put in by the router's repair against crosstalk on
+nets into and over the tiles and memories, which no limit asks for and
+sign-off does not time. With that repair off, the growth after placement
+fell from 1,714 um2 to 748 um2 (run top-flow-20). The growth by region and
+cause is tabled in the run record.
+

@@ -37,11 +37,11 @@ which the technology asks for two cuts in each via.
 Bumps
 -----
 
-The bumps are 16 um square on a grid of 38 um in ``x`` and 30 um in ``y``
-centred on the die: ``x = 17.792 + 38 i`` (``i`` = 0 to 10) and
-``y = 12.48 + 30 j`` (``j`` = 0 to 5), in um from the southwest corner of
-the die, 66 bumps in all. A bump is ``VDD`` where ``i + j`` is even and
-``VSS`` where it is odd, so each rail has 33 bumps.
+The bumps are 16 um square on a grid of 38 um in ``x`` and 28 um in ``y``
+centred on the die: ``x = 18.0 + 38 i`` (``i`` = 0 to 9) and
+``y = 12.12 + 28 j`` (``j`` = 0 to 6), in um from the southwest corner of
+the die, 70 bumps in all. A bump is ``VDD`` where ``i + j`` is even and
+``VSS`` where it is odd, so each rail has 35 bumps.
 
 Every pad covers two or three M9 straps of its own rail. The top's sign-off
 configuration takes each bump as three feed points on each such strap,
@@ -55,7 +55,11 @@ corners 40 um or more from a bump of their own rail, and sign-off read
 2.67% of drop on ``VDD`` there (run top-signoff-1). On the die of run
 top-flow-14, 415.584 um wide, columns 40 um apart gave ten columns with
 28 um to either edge, and sign-off read 2.16% at the northwest hit memory
-(run ir-1); eleven columns 38 um apart leave 18 um.
+(run ir-1); eleven columns 38 um apart left 18 um. The die of run
+top-flow-20 is 378.0 um wide and 192.24 um tall: ten columns 38 um apart
+leave 18 um to the east and west edges, and seven rows 28 um apart leave
+12 um to the north and south edges, where six rows 30 um apart would
+leave 21 um.
 
 Drop budget
 -----------
@@ -81,7 +85,7 @@ west           6        9.0 mW
 east           5        7.5 mW
 =============  =======  ===========
 
-At 0.7 V the planned current is 171 mA a rail, or about 9.5 mA a bump. A
+At 0.7 V the planned current is 171 mA a rail, or about 4.9 mA a bump. A
 hand estimate of the M8 and M9 mesh alone, taken as a uniformly loaded
 sheet held at the supply over each pad, gives a drop of 0.4%. The rest of
 the top's 2% is left for M7 down to the rails and for the vias, which such
