@@ -44,11 +44,16 @@ top-signoff-4      htf_top   whole sign-off      +27.2      0            +10.2  
 tile-signoff-5     htf_tile  whole sign-off      +36.2      0            +7.5     0         0      3,785
 top-signoff-5      htf_top   whole sign-off      +27.2      0            +10.2    0         0      11,923
 ci-rebuild-2       both      GDS, own checks     -0.1 m     -0.1 m       n/m      n/m       0      n/m
+tile-flow-7        htf_tile  GDS                 +20.4      0            +8.4     2 edges   0      n/m
+top-flow-18        htf_top   GDS                 -0.1 m     -0.1 m       +10.6    13 edges  0      n/m
+top-flow-19        htf_top   GDS                 -14.7 m    -253.5 m     +7.2     n/m       0      n/m
+top-flow-20        htf_top   GDS                 +17.2      0            +10.6    23 edges  0      n/m
+top-flow-21        htf_top   GDS                 +10.9      0            +7.7     n/m       n/m    n/m
 =================  ========  ==================  =========  ===========  =======  ========  =====  ==========
 
 ``n/m`` marks a figure that the run did not measure or that was not kept.
 ``m`` marks the flow's slack with its own setup margin on the track link's
-ports (25 ps from top-flow-10 on, outputs only in top-flow-10 and -11),
+ports (25 ps from top-flow-10 to -19, outputs only in top-flow-10 and -11),
 which sign-off does not apply. The tile's flow runs
 report the flow's own timing after extraction; the sign-off runs report
 sign-off's.
@@ -466,3 +471,94 @@ identical byte for byte to those that tile-signoff-5 and top-signoff-5
 judged (SHA-256 ``f48822cb...`` for the tile and ``af98e353...`` for the
 top). The table's slack for this row is the top flow's own, with its
 margin.
+
+tile-flow-7 and top-flow-18 to top-flow-21
+------------------------------------------
+
+These runs reshape the tile for the top's outline and break down the
+regions' growth after placement. top-flow-18 rebuilt the layout of
+top-flow-14 on this machine (final DEF identical byte for byte), and
+``flow/htf_top/growth.tcl`` with ``scripts/growth_table.py`` tabled the
+growth from placement to the final layout by region and cause:
+
+===================================  ============  ============  ============
+cause (um2, cells), top-flow-18      west          array         east
+===================================  ============  ============  ============
+placed area                          3739.1        381.3         6088.8
+hold buffers                         224.2 (2816)  11.9 (155)    427.6 (5386)
+slew, capacitance and fanout repair  260.4 (3335)  148.2 (1302)  379.9 (4926)
+setup repair buffers                 16.5 (148)    2.8 (24)      29.3 (260)
+resizing of placed cells             34.1 (1852)   4.5 (1081)    52.6 (2514)
+clock tree buffers                   54.6 (225)    12.1 (68)     108.2 (544)
+other new cells                      0.5 (2)       0.0 (0)       2.6 (10)
+final area                           4312.2        543.4         7067.5
+===================================  ============  ============  ============
+
+The slew repair buffers, 9,563 in all and the largest share over the whole
+top, were inserted on the global routes, where the log reads
+``Found 9812 net(s) into or over blocks that need sharper edges`` and
+``Inserted 10002 buffers in 9776 nets``. They were the router's repair
+against crosstalk on nets into and over the tiles and memories, which no
+limit asks for and sign-off does not time; ``tools/layout.tcl`` turns it
+off. Of the 8,366 hold buffers, 4,701 lead to a scan flop's ``SI`` pin
+and about 1,500 to memory inputs.
+
+tile-flow-7 took the tile to GDS with ``CORE_ASPECT_RATIO`` 1.5 in place of
+1.22: 60.912 x 90.72 um (5,526 um2, 72.9% final), setup +20.4 ps at SS and
+hold +8.4 ps at FF in the flow (tile-flow-6: +28.1 ps and +8.5 ps). The
+worst path is the ``rterm`` to ``base`` arithmetic, whose launch clock
+arrives 31 ps after its capture clock. A run with the router's settings
+file in place gave the same reports.
+
+top-flow-19 placed the reshaped tiles with the crosstalk repair off: the
+die is 378.0 x 192.24 um (1.97 to 1) and the regions ended at 61.1% and
+63.9%, where the floorplan check passes. The flow still kept its own 25 ps
+on the track link's ports and ended at -14.7 ps with it. The flat check,
+before the correction below, read +4.4 ps at SS, on refit paths.
+
+top-flow-20 is top-flow-19 without the margin of the flow's own. The
+regions hold 56.3% and 58.2% after placement and 60.5% and 62.6% in the
+final layout; the growth after placement is 748 um2 in all:
+
+===================================  ============  ==========  ============
+cause (um2, cells), top-flow-20      west          array       east
+===================================  ============  ==========  ============
+placed area                          3595.2        304.5       5863.7
+hold buffers                         215.6 (2693)  10.7 (143)  340.4 (4441)
+slew, capacitance and fanout repair  0.0 (0)       0.3 (3)     0.0 (0)
+setup repair buffers                 6.3 (92)      4.8 (54)    27.3 (280)
+resizing of placed cells             9.4 (640)     18.1 (436)  8.7 (852)
+clock tree buffers                   50.6 (212)    10.6 (58)   95.0 (379)
+other new cells                      0.0 (0)       0.3 (1)     1.3 (5)
+final area                           3862.5        345.5       6303.4
+===================================  ============  ==========  ============
+
+Hold buffers are now the largest share. top-flow-21 repaired hold with a
+margin of 5 ps in place of 10 ps: it saved 1,181 hold buffers (87 um2 in
+the east region) but left setup at +10.9 ps and hold at +7.7 ps in the
+flow, so the margin stays at 10 ps.
+
+The flat clock check had read the constraints before the parasitics, so
+that the constraints chose the register nearest the mean clock arrival
+from unannotated wires. With the order corrected (commit ``c335082``), the
+worst paths read as follows at SS, flat over both levels:
+
+====================================  ============  ============
+path, flat at SS                      top-flow-14   top-flow-20
+====================================  ============  ============
+worst setup                           +14.9         +15.0
+track outputs                         +28.7         +15.4
+``track_ready`` input                 +18.3         +42.8
+refit                                 over +32.7    over +22.0
+stub link (``stub_ready_q``)          +14.9         over +22.0
+skew                                  100.0         92.8
+mean arrival, top flops               526.2         510.9
+mean arrival, tile flops              536.4         506.9
+====================================  ============  ============
+
+In the flow, top-flow-20 reads the track outputs at +17.2 ps and the refit
+at +26.0 ps, so flat timing and the flow now agree within 2 ps on the
+track link without a margin: the branch balance brings the top's and the
+tiles' mean arrivals within 4 ps, and the port budgets count from that
+mean in both views. The old check read top-flow-14's worst setup at
++16.3 ps and its track outputs at +26.9 ps.
