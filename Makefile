@@ -124,15 +124,63 @@ views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(
 
 # what the level above and the chip take
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := $(patsubst constraints/$(DESIGN_NAME).%.sdc,%,$(wildcard constraints/$(DESIGN_NAME).*.sdc))
+HANDOFF_CORES ?= 4
+STA ?= sta
+SDC_DIR := $(BUILD_DIR)/sdc
+PIN_ORDER := $(VIEWS_DIR)/$(DESIGN_NAME).pins.txt
+handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(SDC_DIR)/$(DESIGN_NAME).$(mode).$(corner).$(1)))
 HANDOFF_FILES = $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/$(DESIGN_NAME).v \
-  $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).pins.tcl \
-  $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
-  $(foreach corner,SS FF,$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef) \
-  $(wildcard constraints/$(DESIGN_NAME).*.sdc)
-handoff: $(HANDOFF_FILES)
+  $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).pins.tcl $(PIN_ORDER) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+  $(call handoff_sdc,sdc)
+handoff: $(HANDOFF_FILES) $(call handoff_sdc,check)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)
+	cat $(call handoff_sdc,check) > $(HANDOFF_DIR)/sdc_check.txt
+
+$(PIN_ORDER): $(FINAL_DIR)/$(DESIGN_NAME).def scripts/handoff/pin_order.py
+	mkdir -p $(VIEWS_DIR)
+	$(PYTHON) scripts/handoff/pin_order.py $< $(DESIGN_NAME) $@
+
+# Each mode's SDC is written once for each corner, with the port delays
+# resolved to plain numbers from the mean clock arrival of that corner. A
+# session without sign-off's helper then reads it and must give the worst
+# slacks that the project's constraints give.
+resolve_inputs = scripts/handoff/resolve_sdc.tcl scripts/handoff/slacks.tcl scripts/checks/common.tcl
+# $(1) mode, $(2) corner
+define handoff_sdc_rules
+$(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).sdc $(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).slacks &: constraints/$(DESIGN_NAME).$(1).sdc \
+  $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME)_$(2).spef $(resolve_inputs)
+	mkdir -p $(SDC_DIR)
+	HANDOFF_CORNER=$(2) HANDOFF_SDC=$$< HANDOFF_SDC_OUT=$(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).sdc \
+	  HANDOFF_SLACKS=$(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).slacks HANDOFF_LAYOUT=$(FINAL_DIR)/$(DESIGN_NAME).def \
+	  HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_$(2).spef \
+	  $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_CORES) -exit scripts/handoff/resolve_sdc.tcl \
+	  2>&1 | tee $(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).log
+$(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).check: $(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).sdc scripts/handoff/sdc_check.tcl
+	env -u SDC_READ_DIR HANDOFF_CORNER=$(2) HANDOFF_SDC_OUT=$$< HANDOFF_SLACKS=$(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).slacks \
+	  HANDOFF_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_$(2).spef \
+	  $(STA) -no_init -no_splash -threads $(HANDOFF_CORES) -exit scripts/handoff/sdc_check.tcl \
+	  2>&1 | tee $$@.log | sed -n '/worst slack in ps$$$$/,/^CHECK /p' > $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rules,$(mode),$(corner)))))
+
+# the SDC check on two bad inputs: the project's own constraints, which lean
+# on sign-off's helper, and the SS session given the file resolved at FF
+sdc_check_bad = { env -u SDC_READ_DIR HANDOFF_CORNER=SS HANDOFF_SDC_OUT=$(1) \
+  HANDOFF_SLACKS=$(SDC_DIR)/$(DESIGN_NAME).func.SS.slacks HANDOFF_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v \
+  HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_SS.spef \
+  $(STA) -no_init -no_splash -threads $(HANDOFF_CORES) -exit scripts/handoff/sdc_check.tcl || true; } 2>&1 \
+  | grep '^CHECK sdc_ss FAIL: .*$(2)'
+.PHONY: handoff-bad
+handoff-bad: $(SDC_DIR)/$(DESIGN_NAME).func.SS.slacks $(SDC_DIR)/$(DESIGN_NAME).func.FF.sdc scripts/handoff/sdc_check.tcl
+	$(call sdc_check_bad,constraints/$(DESIGN_NAME).func.sdc,still names signoff)
+	$(call sdc_check_bad,$(SDC_DIR)/$(DESIGN_NAME).func.FF.sdc,slack .* ps with $(DESIGN_NAME).func.FF.sdc)
+	@echo "handoff-bad: the SDC check failed on both bad inputs"
 
 # picture of the routed block
 $(FINAL_DIR)/$(DESIGN_NAME).png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/steps/image.tcl
