@@ -182,6 +182,47 @@ handoff-bad: $(SDC_DIR)/$(DESIGN_NAME).func.SS.slacks $(SDC_DIR)/$(DESIGN_NAME).
 	$(call sdc_check_bad,$(SDC_DIR)/$(DESIGN_NAME).func.FF.sdc,slack .* ps with $(DESIGN_NAME).func.FF.sdc)
 	@echo "handoff-bad: the SDC check failed on both bad inputs"
 
+# the top timed with the tile's views against flat timing over both levels,
+# and the core clock at each tile copy, flat; both on the top's final layout
+REPORT_RUN ?= handoff-1
+REPORT_CORNERS := SS TT FF
+REPORTS_DIR := $(BUILD_DIR)/reports
+TILE_BUILD := build/htf_tile
+top_sessions = DESIGN_NAME=htf_top HANDOFF_CORNER=$(1) HANDOFF_SDC=$(FLOW_SDC) \
+  HANDOFF_NETLIST=$(FINAL_DIR)/htf_top.v HANDOFF_SPEF=$(FINAL_DIR)/htf_top_$(1).spef \
+  HANDOFF_BLOCK_NETLIST=$(TILE_BUILD)/final/htf_tile.v HANDOFF_BLOCK_SPEF=$(TILE_BUILD)/final/htf_tile_$(1).spef
+top_inputs = $(FINAL_DIR)/htf_top.v $(FINAL_DIR)/htf_top_$(1).spef $(TILE_BUILD)/final/htf_tile.v \
+  $(TILE_BUILD)/final/htf_tile_$(1).spef $(FLOW_SDC) scripts/handoff/read_top.tcl scripts/checks/common.tcl
+# private, so that a stage rebuilt for these keeps the flow's own settings
+$(REPORTS_DIR)/model_%.log $(REPORTS_DIR)/tile_clock_%.log: private NUM_CORES = $(HANDOFF_CORES)
+$(REPORTS_DIR)/model_%.log: $(call top_inputs,%) scripts/handoff/model_timing.tcl
+	mkdir -p $(REPORTS_DIR)
+	$(call top_sessions,$*) $(LAYOUT_RUN) scripts/handoff/model_timing.tcl 2>&1 | tee $@
+$(REPORTS_DIR)/tile_clock_%.log: $(call top_inputs,%) scripts/handoff/tile_clock.tcl
+	mkdir -p $(REPORTS_DIR)
+	$(call top_sessions,$*) $(LAYOUT_RUN) scripts/handoff/tile_clock.tcl 2>&1 | tee $@
+
+.PHONY: model-vs-flat tile-clocks reports
+model-vs-flat: $(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/model_$(corner).log)
+	$(MAKE) -f Makefile -f checks.mk DESIGN=htf_top check-clock CLOCK_CORNERS="$(REPORT_CORNERS)"
+	$(PYTHON) scripts/handoff/reports.py model-vs-flat --run $(REPORT_RUN) --corners $(REPORT_CORNERS) \
+	  --model-dir $(REPORTS_DIR) --flat-dir $(BUILD_DIR)/checks --output $(REPORTS_DIR)/model_vs_flat.txt
+	cat $(REPORTS_DIR)/model_vs_flat.txt
+tile-clocks: $(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/tile_clock_$(corner).log)
+
+# doc/handoff_reports.rst is written here from the sessions of both levels
+reports:
+	$(MAKE) DESIGN=htf_tile handoff
+	$(MAKE) DESIGN=htf_top handoff
+	mkdir -p $(TILE_BUILD)/reports
+	$(MAKE) -f Makefile -f checks.mk DESIGN=htf_tile check-cell-update 2>&1 | tee $(TILE_BUILD)/reports/cell_update.log
+	$(MAKE) DESIGN=htf_top model-vs-flat tile-clocks
+	$(PYTHON) scripts/handoff/reports.py rst --run $(REPORT_RUN) --build build \
+	  --cell-update $(TILE_BUILD)/reports/cell_update.log --report-dir build/htf_top/reports \
+	  --top-def build/htf_top/final/htf_top.def --model-report build/htf_top/reports/model_vs_flat.txt \
+	  --sdc-checks $(foreach level,htf_tile htf_top,build/$(level)/handoff/sdc_check.txt) \
+	  --output doc/handoff_reports.rst
+
 # picture of the routed block
 $(FINAL_DIR)/$(DESIGN_NAME).png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/steps/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/steps/image.tcl 2>&1 | tee $(LOGS)/8_image.log

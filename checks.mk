@@ -60,7 +60,7 @@ check-cell-update:
 	  $(LAYOUT_RUN) $(CHECKS)/cell_update.tcl
 
 # core clock insertion and skew over both levels, a session for each corner
-CLOCK_CORNERS ?= SS FF
+CLOCK_CORNERS ?= SS TT FF
 spef_of = build/$(1)/final/$(1)_$(2).spef build/$(1)/final/$(1).spef
 # CLOCK_SPEF, where given (empty too), replaces the tile's own files: a layout
 # other than the tile's final one needs parasitics of its own or none
