@@ -18,6 +18,7 @@ for the stub buffers, the hit stores and the track buffer.
    clocking
    power
    integration
+   handoff_reports
    design_review
 
 =====================  ==========================================================
@@ -29,6 +30,8 @@ document               contents
 :doc:`floorplan`       tile and top outlines, regions, channels, macros and layers
 :doc:`clocking`        clock trees, insertion and skew budgets, modes and resets
 :doc:`power`           supply grid, bumps and IR-drop budget
-:doc:`integration`     hand-off views, pins, configuration sequence and scan
+:doc:`integration`     hand-off views, pins, constraints, resets, supply and scan
+:doc:`handoff_reports` generated figures of the hand-off: cell update, tile clocks,
+                       tile views against flat timing, constraint check
 :doc:`design_review`   failing cases found in the plan and their fixes
 =====================  ==========================================================

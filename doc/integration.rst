@@ -18,26 +18,61 @@ chip takes into ``build/LEVEL/handoff/``:
 view                   file (``LEVEL`` is ``htf_top`` or ``htf_tile``)
 =====================  ==============================================
 GDS                    ``LEVEL.gds``
-LEF abstract           ``LEVEL.lef``, with ``LEVEL.pins.tcl`` holding
-                       the pin order
+LEF abstract           ``LEVEL.lef``
+pin order              ``LEVEL.pins.txt``, every signal pin by edge and
+                       in order along it, and ``LEVEL.pins.tcl``, the
+                       same placement as ``place_pin`` commands
 Liberty at SS, TT, FF  ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,
                        ``LEVEL_FF.lib``
 netlist                ``LEVEL.v`` (final, with fill and taps left out)
-SPEF at SS and FF      ``LEVEL_SS.spef``, ``LEVEL_FF.spef``
-SDC                    ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``
+SPEF at SS, TT, FF     ``LEVEL_SS.spef``, ``LEVEL_TT.spef``,
+                       ``LEVEL_FF.spef``
+SDC                    ``LEVEL.MODE.CORNER.sdc`` for the modes ``func``
+                       and ``shift`` at SS, TT and FF
+SDC check              ``sdc_check.txt``
 =====================  ==============================================
 
+None of these files is committed. All of them are written or copied from
+the final layout of the build, so they follow the layout when it changes.
 The Liberty views are written one corner at a time, each in a session of
 its own, from constraints without a driving cell on the ports, so the
 chip's own drivers time them. The SPEF of the top covers its own nets. For
 flat timing the tile's SPEF is read once for each of the eight instances
 ``g_tile[t].u_tile``, as ``make -f Makefile -f checks.mk DESIGN=htf_top
-check-clock`` does.
+check-clock`` does. The ASAP7 kit has one set of extraction rules, so the
+three SPEF files of a level differ only in rounding.
 
 Other files of the flow that an integrator may want stand in
 ``build/LEVEL/``: the placed DEF ``db/3_place.def``, read by sign-off's
 early check, the final DEF ``final/LEVEL.def``, and the equivalence job and
 its result under ``equiv/``.
+
+Instantiation
+-------------
+
+``htf_top`` has no parameters. Its ports are listed in :doc:`interface`
+(Top-level ports), and the supply pins ``VDD`` and ``VSS`` are the M9
+straps of the LEF.
+
+.. code-block:: systemverilog
+
+   htf_top u_htf (
+     .clk(core_clk), .rst_n(core_rst_n),
+     .ahb_hclk(hclk), .ahb_hresetn(hresetn),
+     .stub_valid(stub_valid), .stub_ready(stub_ready),
+     .stub_data(stub_data), .stub_last(stub_last),
+     .track_valid(track_valid), .track_ready(track_ready),
+     .track_data(track_data), .track_last(track_last),
+     .ahb_hsel(hsel), .ahb_haddr(haddr[11:0]), .ahb_htrans(htrans),
+     .ahb_hwrite(hwrite), .ahb_hsize(hsize), .ahb_hwdata(hwdata),
+     .ahb_hready(hready), .ahb_hreadyout(hreadyout), .ahb_hresp(hresp),
+     .ahb_hrdata(hrdata),
+     .scan_en(scan_en), .scan_in(scan_in[37:0]), .scan_out(scan_out[37:0])
+   );
+
+The block is placed as one macro at orientation N, FN, FS or S, so that its
+M6 pins on the west and east edges stay on the horizontal layer. Its LEF
+obstructs M1 to M9 over the whole outline, so no chip wire crosses it.
 
 Pins
 ----
@@ -65,8 +100,10 @@ south    ``scan_en``, then ``scan_in[k]`` and             evenly over the edge, 
          ``scan_out[k]`` for ``k`` from 0 to 37
 =======  ==============================================  =======================================
 
-The outside of the block is timed with the following budgets, counted from
-the mean clock arrival at the block's registers.
+The outside of the block is timed with the following budgets. Each counts
+from the mean clock arrival at the block's registers, and not from the
+clock pin, so the insertion delay of the block's tree does not come off
+the chip's share.
 
 ================  ============  ===========  ==============
 interface         clock         input delay  output delay
@@ -77,7 +114,42 @@ AHB-Lite          ``ahb_hclk``  1.1 ns       1.1 ns
 ================  ============  ===========  ==============
 
 Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output carries
-10 fF.
+10 fF. In the project's constraints the mean arrival is taken from
+sign-off's helper as the clock at the register nearest the mean at every
+corner. In the handed-off SDC it is a number for each corner (see
+Constraints below), and the registers and their arrivals are listed in
+:doc:`handoff_reports` (Hand-off constraints).
+
+Constraints
+-----------
+
+The project's SDC (``constraints/LEVEL.MODE.sdc``) sources sign-off's
+helper for the mean clock arrival, which an integrator does not have. The
+handed-off SDC holds the same constraints with that arrival resolved. For
+each mode and corner, ``scripts/handoff/resolve_sdc.tcl`` reads the final
+DEF with the SPEF and the Liberty of the corner in an OpenROAD session,
+reads the project's SDC after the clock tree flag is set, propagates the
+clocks and writes the constraints with ``write_sdc``. It then replaces
+each ``-reference_pin`` by a plain number. An input delay gets the
+register's late clock arrival added for ``-max`` and its early one for
+``-min``, and an output delay loses the same arrival, which is how
+OpenSTA reads a reference pin. The clocks stay propagated, so the file is
+right only at its own corner and only on this layout.
+
+``scripts/handoff/sdc_check.tcl`` then reads each file in a clean ``sta``
+session, without ``SDC_READ_DIR`` and with nothing else sourced, on the
+final netlist and the SPEF of the corner. The worst setup and hold slack,
+overall and on the paths from the inputs and to the outputs, must equal
+those of the project's constraints in the writing session to 0.05 ps, or
+``make handoff`` fails. ``make DESIGN=LEVEL handoff-bad`` shows the check
+failing on the project's own SDC and on the FF file read at SS. The
+results of run handoff-1 are in :doc:`handoff_reports` (Hand-off
+constraints).
+
+Note that the router of the flow reads an output delay with a reference
+pin from the early arrival for setup (``tools/README.rst``), so the flow's
+own port slacks differ from OpenSTA's by up to the spread of that
+register's arrival.
 
 Clocks and resets
 -----------------
@@ -101,8 +173,68 @@ reset              minimum low time         resets
 
 Both clocks must run while a reset is low, because each reset is taken by
 a synchronizer in its clock domain and every register has a synchronous
-reset. Both resets must be asserted at power-up. Either can also be used
-alone, with the effects given in :doc:`specification` (Clocks and resets).
+reset. The reset ports may be asserted and released at any time with
+respect to either clock. The sequence at power-up is as follows.
+
+1. Start ``clk`` and ``ahb_hclk`` with ``rst_n`` and ``ahb_hresetn`` low.
+2. Hold both resets low for at least 4 ``ahb_hclk`` periods (10 ns) with
+   both clocks running.
+3. Release both, in either order. Each domain leaves reset on the second
+   rising edge of its clock after its port is sampled high.
+4. Configure the block and commit the set (Configuration below).
+   ``stub_ready`` stays low until the core has loaded the first commit.
+
+Either reset can also be used alone later, with the effects given in
+:doc:`specification` (Clocks and resets).
+
+Tile pins and orientations
+--------------------------
+
+The tile's pins at orientation N are described in :doc:`floorplan` (Tile),
+and ``htf_tile.pins.txt`` in the tile's hand-off lists each of them by edge
+and in order. The inner edge carries ``clk``, the spine, the straps, the
+reset, ``scan_en`` and the scan pairs, and the hit edge carries the hit bus.
+The top places its eight copies in four orientations (:doc:`floorplan`,
+Tile array), which move the edges and reverse the order along them as
+follows.
+
+===========  ========  ==========  ========================  ========================
+orientation  copies    inner edge  order on the inner edge   hit edge, order on it
+===========  ========  ==========  ========================  ========================
+N            1, 3      south       west to east, as listed   west, south to north
+FN           5, 7      south       east to west              east, south to north
+FS           0, 2      north       west to east              west, north to south
+S            4, 6      north       east to west              east, north to south
+===========  ========  ==========  ========================  ========================
+
+The orientation of each copy in the final layout is listed with its clock
+figures in :doc:`handoff_reports` (Core clock at each tile).
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the only supplies of both levels. The grid and the
+bumps are described in :doc:`power` (Grid, Bumps).
+
+=====================  ========================================  ======================================
+item                   ``htf_top``                               ``htf_tile``
+=====================  ========================================  ======================================
+supply pins            M9 straps, 1.8 um wide, 6 um pitch        M5 straps, 0.12 um wide, 11.904 um
+                       a rail                                    pitch a rail
+fed from               66 bumps of 16 um, 33 a rail, on a grid   the top's M6 straps, by a via at each
+                       of 38 um by 30 um                         crossing
+feed points            three on each M9 strap under a pad        the M5 pins
+                       (``signoff/htf_top.bumps.toml``)
+static IR-drop share   2% of the supply                          1% of the supply
+drop in sign-off       1.75% on ``VDD`` (run top-signoff-5)      0.33% (run tile-signoff-5)
+power at the workload  195.6 mW at TT, with tiles and SRAMs      7.92 mW at TT (run tile-signoff-5)
+                       (run top-signoff-5)
+=====================  ========================================  ======================================
+
+The drops of the two levels add, so a chip that feeds the block through
+other bumps or another package must keep the top's part within its 2%. The
+power is that of the testbench's workload (``+test=workload``, events of
+256 stubs), and the SRAMs in it are taken at 1.5 mW each.
 
 Configuration
 -------------
@@ -158,6 +290,59 @@ layout.
   Liberty arc of the top that passes through one, is an estimate.
 * Each memory is taken at 1.5 mW, so the power and IR-drop figures of the
   top are estimates.
+* The handed-off SDC of the top keeps the 10% derate on the memories. It
+  must be taken out when views with corners of their own replace them.
+* The hold buffers at the memory inputs were sized against the typical
+  view with its derate.
 
 When real memory views are available, the top must be timed and checked
 again with them.
+
+Tile views against flat timing
+------------------------------
+
+The top's flow and sign-off time each tile by its Liberty view. The
+project's flat check (``make -f Makefile -f checks.mk DESIGN=htf_top
+check-clock``) reads both netlists and the SPEF of each level instead.
+``make DESIGN=htf_top model-vs-flat`` times the top both ways in the same
+timer and with the same constraints, at SS, TT and FF, and writes
+``build/htf_top/reports/model_vs_flat.txt``. The figures of run handoff-1
+are in :doc:`handoff_reports` (Tile views against flat timing). The
+difference at a corner is how far the tile's views err on the top's worst
+path. An integrator who times the chip with the views should keep at
+least that much slack in hand at the block's ports.
+
+What was checked
+----------------
+
+=============================================  =============================================
+item                                           where
+=============================================  =============================================
+sign-off of both levels, on the layouts that   ``SIGNOFF PASS`` in runs tile-signoff-5 and
+the flow builds                                top-signoff-5 (``README.md``)
+final netlists against the RTL                 the equivalence proof of each level
+                                               (``tools/logs/``)
+handed-off SDC, stand-alone, every mode and    ``make handoff``, :doc:`handoff_reports`
+corner of both levels                          (Hand-off constraints)
+tile views against flat timing, SS, TT, FF     ``make DESIGN=htf_top model-vs-flat``,
+                                               :doc:`handoff_reports`
+core clock insertion and skew at each tile     ``make reports``, :doc:`handoff_reports`
+copy, flat, SS, TT, FF
+worst cell-update path of the tile             ``make -f Makefile -f checks.mk
+                                               DESIGN=htf_tile check-cell-update``,
+                                               :doc:`handoff_reports`
+=============================================  =============================================
+
+The following were not checked:
+
+* the block with real memory views, or with memories that have a layout;
+* the handed-off SDC in any timer but OpenSTA, and the handed-off views
+  in the chip's own flow;
+* shift mode flat over both levels, which only the tile's views and the
+  top's own sign-off time;
+* the Liberty views of the top against the top's flat timing (only the
+  tile's views are compared with flat timing);
+* IR drop and power with the chip's package, bumps or workloads;
+* a sign-off run on the layouts of run handoff-1. These are the layouts
+  that the flow of this commit builds, and the hand-off sessions read
+  them without rebuilding.
