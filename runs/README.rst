@@ -562,3 +562,75 @@ track link without a margin: the branch balance brings the top's and the
 tiles' mean arrivals within 4 ps, and the port budgets count from that
 mean in both views. The old check read top-flow-14's worst setup at
 +16.3 ps and its track outputs at +26.9 ps.
+
+mutants-3 and tile-mutants-1
+----------------------------
+
+The arguments for the surviving mutants now stand in the bench as
+assertions (commit ``7c403e8``). Sign-off's bench may not reach inside the
+design: its design check refuses a hierarchical reference and a bind alike
+(``fail bench/inside: 1 places where the bench reaches inside the
+design``). The bench therefore asserts the bounds at its ports and through
+the reference model, in every sign-off bench and mutants run: at most 320
+records enter one store half in an event, a lane drops no more than the
+records it took, edge 4 exceeds edge 3 by at most 1,022 while edge 3 lies
+in the array, and every core reset lasts at least 10 ns. The own check
+``check-bounds`` runs the same bench in four states in the project's
+simulator with checkers bound into the hit stores, the tiles and the
+configuration core (``tb/htf_bounds.sv``). They assert the same bounds on
+the design's own signals, and that the first stage of the commit-request
+synchronizer and the request on the last edge of a core reset are 0 as the
+core leaves reset.
+
+The drop bound of 256 in the argument for 105 (top-signoff-3 above) is
+wrong. A store half also drops records once its 16 candidates are taken,
+so it can keep fewer than 64, and the workload run drops 277 records in one
+half (with the bound set to 256: ``bound store_drops: half 1 of
+htf_tb.dut.u_back.g_lane[7].u_store.u_store_bounds dropped 257 of 306
+records, over 256``). The mutant still cannot be reached: at most 320
+records enter a half (318 is the most seen), so the drop count stays below
+512 and bit 9 is never set. The edge step reaches exactly 1,022 in
+``+test=bins``. The synchronizer bound holds for core resets down to 7 ns
+in ``+test=resets`` and breaks at 6 ns.
+
+Each bound was seen to fail on a bad input. ``check-bad`` holds five cases
+(``tests/cases/checks/cases.txt``): a 6 ns core reset gives ``bound
+commit_sync: first stage 0 and commit request 1 on the last core reset
+edge``, a 9 ns one ``core reset of 9.000 ns ... under the 10.0 ns
+minimum``, and limits tightened to 300 records, 256 drops and a step of
+1,000 give ``bound store_records: 301 records entered half 1``, ``bound
+store_drops: ... dropped 257 of 306 records`` and ``bound edge_step: edge 4
+exceeds edge 3 by 1011``. Sign-off's own bench check, run once on a scratch
+copy with the bench's limits tightened in the same way and a 9 ns reset
+added, failed with ``317 records entered the store half of lane 0, over
+300``, ``lane 1 dropped 264 of 318 records``, ``edge 4 exceeds edge 3 by
+1011 with edge 3 in the array, over 1000`` and ``core reset of 9.000 ns at
+539.645 ns, under the 10.0 ns minimum``.
+
+==================  =====  ============  ==============  ==============  ========
+run                 level  drawn caught  control caught  survivors       time
+==================  =====  ============  ==============  ==============  ========
+mutants-2 (before)  top    27 of 30      19 of 20        9, 18, 22, 105  1,183 s
+mutants-3           top    27 of 30      19 of 20        9, 18, 22, 105  1,708 s
+tile-mutants-1      tile   29 of 30      20 of 20        27              332 s
+==================  =====  ============  ==============  ==============  ========
+
+mutants-3 and tile-mutants-1 are ``signoff run --only mutants`` at each
+level with the new bench; tile-signoff-7 drew survivor 27 again. The new
+assertions catch no survivor, as expected for mutants that no run within
+the specification reaches.
+
+Mutants 9 and 22 invert a gated clock (a tile FIFO entry's clock gate, and
+the write clock of lane 0's hit memory). In a layout synthesized from such
+RTL they would show only in sign-off's ``slack`` check, as half-cycle setup
+paths: the clock gate's enable and the memory's write pins are checked
+against the rising edge of their clock pin, which is then the falling edge
+of ``clk``, so the paths into them get 339 ps less the uncertainty, and
+hold gains half a period. A small netlist of ASAP7 cells timed at SS
+reports the enable as a ``rising clock gating-check end-point clocked by
+clk'``. No sign-off check compares a clock's edge with its intent, because
+the equivalence and RTL checks compare the layout with RTL that already
+carries the inversion, so such a layout fails only where one of these paths
+is longer than about 300 ps. The memory's write pins are driven straight
+from their registers, so 22 would most likely pass. No layout of either
+mutant was built.
