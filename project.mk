@@ -8,61 +8,137 @@ TOP_CI_STAGE ?= all handoff
 ROUTED_LEVELS ?= htf_tile htf_top
 SIGNOFF ?= signoff
 CI_DIR := build/ci
+export CI_LOGS ?= $(CI_DIR)/logs
 
-.PHONY: ci ci-function ci-flow ci-layout ci-early ci-checks ci-equiv signoff signoff-clean record
+# schedule
+# make runs the steps side by side as far as their prerequisites allow, at
+# most CI_JOBS at once. Each step keeps its own thread count: the flows and
+# proofs NUM_CORES of their level, the own checks CHECK_CORES, and each
+# sign-off run the cores given here.
+CI_JOBS ?= 8
+FUNCTION_CORES ?= 4
+LAYOUT_CORES ?= 4
+EARLY_CORES ?= 2
+SIGNOFF_CORES ?= 8
+
+step = scripts/ci_step.sh
+step_make = $(MAKE) -j1 --no-print-directory
+check_make = $(step_make) -f Makefile -f checks.mk
+
+.PHONY: ci ci-steps signoff signoff-clean signoff-steps record
 
 # function: lock, design description, testbench, coverage and mutants on the RTL
-ci-function:
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml \
-	  --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$(level)-function &&) true
+# These start first: a sign-off run exports the level's final DEF if it finds
+# one at its start, and must not find one that the flow is still writing.
+CI_FUNCTION := $(addprefix ci-function-,$(LEVELS))
+$(CI_FUNCTION): ci-function-%:
+	$(step) function-$* $(SIGNOFF) run signoff/$*.toml -j $(FUNCTION_CORES) \
+	  --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$*-function
 
-# flow at full size, tile first, since the top reads its views
-ci-flow:
-	$(MAKE) DESIGN=htf_tile all handoff
-	$(MAKE) DESIGN=htf_top $(TOP_CI_STAGE)
-
-# what the flow must not leave behind, unless signoff/pending lists it
-ci-layout:
-	$(foreach level,$(ROUTED_LEVELS),$(SIGNOFF) run signoff/$(level).toml \
-	  --only constrained,sdc,exceptions,macros,grid,placement,routing,slack --out $(CI_DIR)/$(level)-layout &&) true
+# flow at full size; the top reads the tile's views and GDS
+ci-flow-htf_tile:
+	+$(step) flow-htf_tile $(step_make) DESIGN=htf_tile all handoff
+ci-flow-htf_top: ci-flow-htf_tile
+	+$(step) flow-htf_top $(step_make) DESIGN=htf_top $(TOP_CI_STAGE)
 
 # constraints and taps on each placed level
-ci-early:
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml \
-	  --early build/$(level)/db/3_place.def --out $(CI_DIR)/$(level)-early &&) true
+CI_EARLY := $(addprefix ci-early-,$(LEVELS))
+$(CI_EARLY): ci-early-%: ci-flow-%
+	$(step) early-$* $(SIGNOFF) run signoff/$*.toml -j $(EARLY_CORES) \
+	  --early build/$*/db/3_place.def --out $(CI_DIR)/$*-early
 
-# own checks: each on its bad input, the reset and bounds of the top RTL, then
-# the floorplan, threshold, clock and scan targets of both levels
+# what the flow must not leave behind, unless signoff/pending lists it
+CI_LAYOUT := $(addprefix ci-layout-,$(ROUTED_LEVELS))
+$(CI_LAYOUT): ci-layout-%: ci-flow-%
+	$(step) layout-$* $(SIGNOFF) run signoff/$*.toml -j $(LAYOUT_CORES) \
+	  --only constrained,sdc,exceptions,macros,grid,placement,routing,slack --out $(CI_DIR)/$*-layout
+
+CI_EQUIV := $(addprefix ci-equiv-,$(ROUTED_LEVELS))
+$(CI_EQUIV): ci-equiv-%: ci-flow-%
+	+$(step) equiv-$* $(step_make) DESIGN=$* equiv
+
+# own checks: each on its bad input, the reset and bounds of the top RTL,
+# and the floorplan, threshold, clock and scan targets of both levels
 # a failing own check passes CI only while signoff/pending lists it under
-# the key CHECK-LEVEL, and it is still run and printed
-listed_check = $(MAKE) -f Makefile -f checks.mk DESIGN=$(2) $(1) || \
-  { grep -q '^$(1)-$(2) ' signoff/pending && echo "$(1) on $(2): listed in signoff/pending"; }
+# the key CHECK-LEVEL, and its verdict is still printed
+ci-check-bad:
+	+$(step) check-bad $(check_make) check-bad
+ci-check-reset:
+	+$(step) check-reset $(check_make) check-reset
+ci-check-bounds:
+	+$(step) check-bounds $(check_make) check-bounds
+ci-bumps-check: ci-flow-htf_top
+	+$(step) bumps-check $(step_make) DESIGN=htf_top bumps-check
 
-ci-checks:
-	$(MAKE) -f Makefile -f checks.mk check-bad
-	$(foreach level,$(LEVELS),$(foreach check,check-floorplan check-slvt,($(call listed_check,$(check),$(level))) &&)) true
-	$(MAKE) -f Makefile -f checks.mk check-reset
-	$(MAKE) -f Makefile -f checks.mk check-bounds
-	$(MAKE) DESIGN=htf_top bumps-check
-	$(foreach level,$(LEVELS),$(foreach check,check-clock check-scan,($(call listed_check,$(check),$(level))) &&)) true
+LISTED_CHECKS := check-floorplan check-slvt check-clock check-scan
+define listed_check
+ci-$(1)-$(2): ci-flow-$(2)
+	+$$(step) --listed $(1)-$(2) $(1)-$(2) $$(check_make) DESIGN=$(2) $(1)
+endef
+$(foreach level,$(LEVELS),$(foreach check,$(LISTED_CHECKS),$(eval $(call listed_check,$(check),$(level)))))
+CI_LISTED := $(foreach level,$(LEVELS),$(foreach check,$(LISTED_CHECKS),ci-$(check)-$(level)))
 
-ci-equiv:
-	$(foreach level,$(ROUTED_LEVELS),$(MAKE) DESIGN=$(level) equiv &&) true
+# the top's clock and scan checks read the tile's final files, and its scan
+# check the tile's chains from the tile's own scan check
+ci-check-clock-htf_top: ci-flow-htf_tile
+ci-check-scan-htf_top: ci-flow-htf_tile ci-check-scan-htf_tile
 
-ci: ci-function ci-flow ci-early ci-layout ci-checks ci-equiv
+# the top's mutants take longest, so their step is named first
+CI_STEPS := ci-function-htf_top ci-function-htf_tile ci-flow-htf_tile ci-check-bad ci-check-reset ci-check-bounds \
+  ci-flow-htf_top $(CI_EARLY) $(CI_LAYOUT) $(CI_EQUIV) $(CI_LISTED) ci-bumps-check
+.PHONY: $(CI_STEPS)
+ci-steps: $(CI_STEPS)
+
+# groups of steps, each with what it needs
+CI_GROUPS := ci-function ci-flow ci-early ci-layout ci-checks ci-equiv
+.PHONY: $(CI_GROUPS)
+ci-function: $(CI_FUNCTION)
+ci-flow: ci-flow-htf_tile ci-flow-htf_top
+ci-early: $(CI_EARLY)
+ci-layout: $(CI_LAYOUT)
+ci-checks: ci-check-bad ci-check-reset ci-check-bounds $(CI_LISTED) ci-bumps-check
+ci-equiv: $(CI_EQUIV)
+
+ci:
+	rm -rf $(CI_LOGS)
+	+$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-steps || \
+	  { echo "ci: failed steps:"; grep FAILED $(CI_LOGS)/steps.txt; exit 1; }
 	@echo "ci: every step passed"
 
-# full sign-off from a clean build, tile before top
+# full sign-off from a clean build
+# The tile's whole run must come first and stay in build/signoff/htf_tile,
+# where the top's levels check looks for it. The top's whole run needs far
+# more memory than any other step, so it also waits for the top's own checks
+# and runs alone.
+SIGNOFF_LOGS := $(CI_DIR)/signoff-logs
+SIGNOFF_STEPS := signoff-flow-htf_tile signoff-flow-htf_top signoff-htf_tile signoff-htf_top \
+  signoff-checks-htf_tile signoff-checks-htf_top
+.PHONY: $(SIGNOFF_STEPS)
+
 signoff-clean:
-	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff $(SIGNOFF_LOGS)
+
+signoff-flow-htf_tile:
+	+$(step) flow-htf_tile $(step_make) DESIGN=htf_tile all handoff
+signoff-flow-htf_top: signoff-flow-htf_tile
+	+$(step) flow-htf_top $(step_make) DESIGN=htf_top all handoff
+
+signoff-htf_tile: signoff-flow-htf_tile
+	$(step) signoff-htf_tile $(SIGNOFF) run signoff/htf_tile.toml -j $(SIGNOFF_CORES)
+signoff-htf_top: signoff-flow-htf_top signoff-htf_tile signoff-checks-htf_top
+	$(step) signoff-htf_top $(SIGNOFF) run signoff/htf_top.toml -j $(SIGNOFF_CORES)
+
+signoff-checks-htf_tile: signoff-flow-htf_tile
+	+$(step) checks-htf_tile $(check_make) DESIGN=htf_tile checks
+signoff-checks-htf_top: signoff-flow-htf_top signoff-checks-htf_tile
+	+$(step) checks-htf_top $(check_make) DESIGN=htf_top checks
+
+signoff-steps: signoff-htf_tile signoff-checks-htf_tile signoff-flow-htf_top signoff-checks-htf_top signoff-htf_top
 
 signoff: signoff-clean
-	$(MAKE) DESIGN=htf_tile all handoff
-	$(MAKE) DESIGN=htf_top all handoff
-	$(SIGNOFF) run signoff/htf_tile.toml
-	$(MAKE) -f Makefile -f checks.mk DESIGN=htf_tile checks
-	$(SIGNOFF) run signoff/htf_top.toml
-	$(MAKE) -f Makefile -f checks.mk DESIGN=htf_top checks
+	+CI_LOGS=$(SIGNOFF_LOGS) $(MAKE) --no-print-directory -k -j $(CI_JOBS) signoff-steps || \
+	  { echo "signoff: failed steps:"; grep FAILED $(SIGNOFF_LOGS)/steps.txt; exit 1; }
+	@echo "signoff: every step passed"
 
 # renews runs/signoff.csv from whole runs of both levels
 record:
