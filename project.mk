@@ -17,8 +17,8 @@ export CI_LOGS ?= $(CI_DIR)/logs
 # sign-off run the cores given here.
 CI_JOBS ?= 8
 FUNCTION_CORES ?= 4
+EARLY_CORES ?= 4
 LAYOUT_CORES ?= 4
-EARLY_CORES ?= 2
 SIGNOFF_CORES ?= 8
 
 step = scripts/ci_step.sh
@@ -27,31 +27,46 @@ check_make = $(step_make) -f Makefile -f checks.mk
 
 .PHONY: ci ci-steps signoff signoff-clean signoff-steps record
 
+# A sign-off run exports the level's final DEF if it finds one at its start,
+# and must not find one that the flow is still writing. The function checks
+# therefore start first, and each early check as soon as its level is placed,
+# minutes before the flow writes that DEF.
+
 # function: lock, design description, testbench, coverage and mutants on the RTL
-# These start first: a sign-off run exports the level's final DEF if it finds
-# one at its start, and must not find one that the flow is still writing.
 CI_FUNCTION := $(addprefix ci-function-,$(LEVELS))
 $(CI_FUNCTION): ci-function-%:
 	$(step) function-$* $(SIGNOFF) run signoff/$*.toml -j $(FUNCTION_CORES) \
 	  --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$*-function
 
-# flow at full size; the top reads the tile's views and GDS
-ci-flow-htf_tile:
+# flow at full size, in two steps so that the early check can start on the
+# placed level; the top reads the tile's views and GDS
+ci-place-htf_tile:
+	+$(step) place-htf_tile $(step_make) DESIGN=htf_tile place
+ci-flow-htf_tile: ci-place-htf_tile
 	+$(step) flow-htf_tile $(step_make) DESIGN=htf_tile all handoff
-ci-flow-htf_top: ci-flow-htf_tile
+ci-place-htf_top: ci-flow-htf_tile
+	+$(step) place-htf_top $(step_make) DESIGN=htf_top place
+ci-flow-htf_top: ci-place-htf_top
 	+$(step) flow-htf_top $(step_make) DESIGN=htf_top $(TOP_CI_STAGE)
 
 # constraints and taps on each placed level
 CI_EARLY := $(addprefix ci-early-,$(LEVELS))
-$(CI_EARLY): ci-early-%: ci-flow-%
+$(CI_EARLY): ci-early-%: ci-place-%
 	$(step) early-$* $(SIGNOFF) run signoff/$*.toml -j $(EARLY_CORES) \
 	  --early build/$*/db/3_place.def --out $(CI_DIR)/$*-early
 
 # what the flow must not leave behind, unless signoff/pending lists it
+# The constraint checks trace each mode on one core after the others are
+# done, which at the top takes as long as all the rest, so they run as a
+# sign-off run of their own beside the first.
 CI_LAYOUT := $(addprefix ci-layout-,$(ROUTED_LEVELS))
 $(CI_LAYOUT): ci-layout-%: ci-flow-%
 	$(step) layout-$* $(SIGNOFF) run signoff/$*.toml -j $(LAYOUT_CORES) \
-	  --only constrained,sdc,exceptions,macros,grid,placement,routing,slack --out $(CI_DIR)/$*-layout
+	  --only macros,grid,placement,routing,slack --out $(CI_DIR)/$*-layout
+CI_CONSTRAINTS := $(addprefix ci-constraints-,$(ROUTED_LEVELS))
+$(CI_CONSTRAINTS): ci-constraints-%: ci-flow-%
+	$(step) constraints-$* $(SIGNOFF) run signoff/$*.toml -j $(LAYOUT_CORES) \
+	  --only constrained,sdc,exceptions --out $(CI_DIR)/$*-constraints
 
 CI_EQUIV := $(addprefix ci-equiv-,$(ROUTED_LEVELS))
 $(CI_EQUIV): ci-equiv-%: ci-flow-%
@@ -84,8 +99,8 @@ ci-check-clock-htf_top: ci-flow-htf_tile
 ci-check-scan-htf_top: ci-flow-htf_tile ci-check-scan-htf_tile
 
 # the top's mutants take longest, so their step is named first
-CI_STEPS := ci-function-htf_top ci-function-htf_tile ci-flow-htf_tile ci-check-bad ci-check-reset ci-check-bounds \
-  ci-flow-htf_top $(CI_EARLY) $(CI_LAYOUT) $(CI_EQUIV) $(CI_LISTED) ci-bumps-check
+CI_STEPS := ci-function-htf_top ci-function-htf_tile ci-place-htf_tile ci-check-bad ci-check-reset ci-check-bounds \
+  ci-flow-htf_tile ci-place-htf_top ci-flow-htf_top $(CI_EARLY) $(CI_LAYOUT) $(CI_CONSTRAINTS) $(CI_EQUIV) $(CI_LISTED) ci-bumps-check
 .PHONY: $(CI_STEPS)
 ci-steps: $(CI_STEPS)
 
@@ -95,7 +110,7 @@ CI_GROUPS := ci-function ci-flow ci-early ci-layout ci-checks ci-equiv
 ci-function: $(CI_FUNCTION)
 ci-flow: ci-flow-htf_tile ci-flow-htf_top
 ci-early: $(CI_EARLY)
-ci-layout: $(CI_LAYOUT)
+ci-layout: $(CI_LAYOUT) $(CI_CONSTRAINTS)
 ci-checks: ci-check-bad ci-check-reset ci-check-bounds $(CI_LISTED) ci-bumps-check
 ci-equiv: $(CI_EQUIV)
 
