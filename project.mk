@@ -63,6 +63,11 @@ CI_LAYOUT := $(addprefix ci-layout-,$(ROUTED_LEVELS))
 $(CI_LAYOUT): ci-layout-%: ci-flow-%
 	$(step) layout-$* $(SIGNOFF) run signoff/$*.toml -j $(LAYOUT_CORES) \
 	  --only macros,grid,placement,routing,slack --out $(CI_DIR)/$*-layout
+# The top's mutant proofs held 22.6 GB at 4 cores and its layout checks
+# 13.3 GB (run ci-schedule-1), so those checks wait for the top's function
+# checks. TOP_LAYOUT_AFTER empty lets them start with the rest.
+TOP_LAYOUT_AFTER ?= ci-function-htf_top
+ci-layout-htf_top: | $(TOP_LAYOUT_AFTER)
 CI_CONSTRAINTS := $(addprefix ci-constraints-,$(ROUTED_LEVELS))
 $(CI_CONSTRAINTS): ci-constraints-%: ci-flow-%
 	$(step) constraints-$* $(SIGNOFF) run signoff/$*.toml -j $(LAYOUT_CORES) \
