@@ -49,6 +49,7 @@ top-flow-18        htf_top   GDS                 -0.1 m     -0.1 m       +10.6  
 top-flow-19        htf_top   GDS                 -14.7 m    -253.5 m     +7.2     n/m       0      n/m
 top-flow-20        htf_top   GDS                 +17.2      0            +10.6    23 edges  0      n/m
 top-flow-21        htf_top   GDS                 +10.9      0            +7.7     n/m       n/m    n/m
+ci-schedule-1      both      GDS, CI steps       n/m        n/m          n/m      n/m       n/m    n/m
 =================  ========  ==================  =========  ===========  =======  ========  =====  ==========
 
 ``n/m`` marks a figure that the run did not measure or that was not kept.
@@ -634,3 +635,81 @@ carries the inversion, so such a layout fails only where one of these paths
 is longer than about 300 ps. The memory's write pins are driven straight
 from their registers, so 22 would most likely pass. No layout of either
 mutant was built.
+ci-schedule-1
+-------------
+
+``make ci`` ran every step one after the other, so CI took 81 minutes
+(ci-rebuild-2). ``project.mk`` now gives each step a target of its own with
+the steps it reads as prerequisites, and ``make ci`` runs them with
+``make -k -j 8``. To size that schedule, the steps were run one at a time at
+commit ``9a785df`` through their CI targets, each pinned to the same four
+cores, while other work on the machine held a load average of 6 to 35. The
+wall time and the largest process are the step's own line; the tree is the
+sum over all of the step's processes, sampled every 2 s.
+
+==========================  =========  ===============  ==========
+step                        wall, min  largest process  tree
+==========================  =========  ===============  ==========
+function checks, tile       5.1        1.5 GB           5.0 GB
+tile placement and flow     2.6        0.8 GB           0.8 GB
+early check, tile           4.3        0.6 GB           1.2 GB
+layout checks, tile         10.4       3.5 GB           4.3 GB
+equivalence, tile           0.5        0.7 GB           0.9 GB
+own checks, tile            0.2        0.4 GB           0.6 GB
+bad inputs, reset           0.3        0.3 GB           0.2 GB
+top placement and flow      13.3       2.3 GB           2.3 GB
+early check, top            12.8       1.0 GB           2.0 GB
+layout checks, top          33.5       8.2 GB           13.3 GB
+equivalence, top            0.5        1.3 GB           1.5 GB
+own checks and bumps, top   1.7        1.4 GB           1.4 GB
+function checks, top        stopped    10.7 GB          22.6 GB
+==========================  =========  ===============  ==========
+
+The early checks ran with 2 cores, the others as committed. Both final
+DEFs came out identical to those of tile-signoff-5 and top-signoff-5. All
+eight bad inputs failed as they must, and the top's floorplan check failed
+on the east region (70.2%) and passed as listed.
+
+The top's layout checks end with the constraint checks, which trace each
+mode on one core (``timing/func/SS/audit.tcl`` and
+``timing/shift/SS/audit.tcl``) from about 880 s to 2,005 s, after every other
+check had passed by 1,074 s:
+
+.. code-block:: none
+
+   PASS  slack        36 of 36 items passed, 881 s
+   PASS  macros       19 of 19 items passed, 1074 s
+   PASS  exceptions   3 of 3 items passed, 2005 s
+
+The constraint checks of each routed level therefore run as a sign-off run
+of their own beside the layout checks (commit ``596c118``), and each early
+check starts as soon as its level is placed. The top's function checks were
+stopped after 11 minutes, in the mutants, to keep within the memory left
+on the machine: two proof processes had grown to about 11 GB each and the
+step held 22.6 GB. Their time to the end was not measured here; the top's mutants
+took 22 minutes in ci-rebuild-2. Because those proofs and the top's layout
+checks could not be shown to fit beside each other in 47 GB, the top's
+layout checks wait for the top's function checks.
+
+The expected wall time of ``make ci`` follows from the chain through the
+top. The tile's flow ends at about 3 minutes and the top's at about 16. The
+top's function checks end at about 25 (3 minutes before the mutants, 22 in
+them). The constraint checks of the top take about 21 minutes (the 19 of
+the trace and the 2 of loading and extraction), so they end at about 37.
+The layout checks without the constraint checks take about 18 minutes from
+25, so CI should end after about 43 minutes. With ``TOP_LAYOUT_AFTER=``
+empty it would end after about 37 minutes, at the cost of an unmeasured
+overlap of memory. On an otherwise idle machine with the flows on 8 cores,
+both should come out shorter.
+
+====================  ==============  ==========================
+target                before          after, expected
+====================  ==============  ==========================
+``make ci``           81 min          about 43 min
+====================  ==============  ==========================
+
+Not run: ``make ci`` or ``.ci/run`` end to end, the top's function checks
+to their end, the split layout and constraint runs, and ``make signoff``,
+since whole sign-off runs are scheduled apart. The memory of the tile's
+whole run beside the top's flow was therefore not measured. Sizes are in
+GiB, written GB as in the step lines.

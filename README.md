@@ -98,9 +98,41 @@ level and its layout checks on each routed level, the project's own checks
 (each first on a bad input, then on both levels) and the equivalence proof
 of each level's final netlist. `.ci/run` installs what it needs and calls
 it. A failing own check passes CI only while `signoff/pending` lists it
-under the key `CHECK-LEVEL`; it is still run and printed. The whole
-sign-off of both levels is `make signoff`, which CI does not run (about 30
-minutes for the tile and 40 for the top, one at a time).
+under the key `CHECK-LEVEL`; it is still run and printed.
+
+The steps of `make ci` run side by side, at most `CI_JOBS` (8) at once, and
+each starts as soon as the files that it reads are built:
+
+| step | starts after | threads |
+|---|---|---|
+| function checks of each level | nothing | 4 each (`FUNCTION_CORES`) |
+| tile placement, then the rest of the tile's flow | nothing | 8 (`NUM_CORES`) |
+| own checks on their bad inputs, reset of the top RTL | nothing | 4, 1 |
+| top placement, then the rest of the top's flow | the tile's flow | 8 |
+| early check | the level's placement | 4 (`EARLY_CORES`) |
+| layout checks, and beside them the constraint checks | the level's flow, and the top's function checks for the top's layout checks | 4 each (`LAYOUT_CORES`) |
+| equivalence proof | the level's flow | 8 |
+| floorplan, threshold and clock checks | the level's flow, and the tile's for the top's clock check | 4, 1, 4 (`CHECK_CORES`) |
+| scan check | the level's flow, and the tile's scan check for the top's | 4 |
+| bump check | the top's flow | 1 |
+
+Each step writes its output to `build/ci/logs/STEP.log` and prints one line
+with its wall time and the resident size of its largest process. A failed
+step also prints the end of its log, and CI fails once every step that
+could still run has ended. `make -j N ci-steps` runs the same steps with
+another limit. The top's layout checks wait for the top's function checks
+because both need much memory; `TOP_LAYOUT_AFTER=` (empty) lifts that
+order.
+
+The whole sign-off of both levels is `make signoff`, which CI does not run.
+It rebuilds both levels from an empty build folder. The tile's whole run
+starts when the tile's flow ends, beside the top's flow and the tile's own
+checks. The top's whole run waits for the tile's, whose verdict its
+`levels` check reads from `build/signoff/htf_tile`, and for the top's own
+checks, so that it runs alone. Each whole run takes `SIGNOFF_CORES` (8)
+cores, and the logs of the steps go to `build/ci/signoff-logs`. The
+measured times and memory of the steps are in `runs/README.rst` under
+ci-schedule-1.
 
 ## Open items
 
