@@ -20,6 +20,8 @@ FUNCTION_CORES ?= 4
 EARLY_CORES ?= 4
 LAYOUT_CORES ?= 4
 SIGNOFF_CORES ?= 8
+# extra options of the whole runs, such as --release
+SIGNOFF_FLAGS ?=
 
 step = scripts/ci_step.sh
 step_make = $(MAKE) -j1 --no-print-directory
@@ -87,6 +89,11 @@ ci-check-reset:
 	+$(step) check-reset $(check_make) check-reset
 ci-check-bounds:
 	+$(step) check-bounds $(check_make) check-bounds
+
+# the hand-off SDC check on its two bad inputs
+CI_HANDOFF_BAD := $(addprefix ci-handoff-bad-,$(ROUTED_LEVELS))
+$(CI_HANDOFF_BAD): ci-handoff-bad-%: ci-flow-%
+	+$(step) handoff-bad-$* $(step_make) DESIGN=$* handoff-bad
 ci-bumps-check: ci-flow-htf_top
 	+$(step) bumps-check $(step_make) DESIGN=htf_top bumps-check
 
@@ -104,7 +111,7 @@ ci-check-clock-htf_top: ci-flow-htf_tile
 ci-check-scan-htf_top: ci-flow-htf_tile ci-check-scan-htf_tile
 
 # the top's mutants take longest, so their step is named first
-CI_STEPS := ci-function-htf_top ci-function-htf_tile ci-place-htf_tile ci-check-bad ci-check-reset ci-check-bounds \
+CI_STEPS := ci-function-htf_top ci-function-htf_tile ci-place-htf_tile ci-check-bad ci-check-reset ci-check-bounds $(CI_HANDOFF_BAD) \
   ci-flow-htf_tile ci-place-htf_top ci-flow-htf_top $(CI_EARLY) $(CI_LAYOUT) $(CI_CONSTRAINTS) $(CI_EQUIV) $(CI_LISTED) ci-bumps-check
 .PHONY: $(CI_STEPS)
 ci-steps: $(CI_STEPS)
@@ -116,7 +123,7 @@ ci-function: $(CI_FUNCTION)
 ci-flow: ci-flow-htf_tile ci-flow-htf_top
 ci-early: $(CI_EARLY)
 ci-layout: $(CI_LAYOUT) $(CI_CONSTRAINTS)
-ci-checks: ci-check-bad ci-check-reset ci-check-bounds $(CI_LISTED) ci-bumps-check
+ci-checks: ci-check-bad ci-check-reset ci-check-bounds $(CI_HANDOFF_BAD) $(CI_LISTED) ci-bumps-check
 ci-equiv: $(CI_EQUIV)
 
 ci:
@@ -144,9 +151,9 @@ signoff-flow-htf_top: signoff-flow-htf_tile
 	+$(step) flow-htf_top $(step_make) DESIGN=htf_top all handoff
 
 signoff-htf_tile: signoff-flow-htf_tile
-	$(step) signoff-htf_tile $(SIGNOFF) run signoff/htf_tile.toml -j $(SIGNOFF_CORES)
+	$(step) signoff-htf_tile $(SIGNOFF) run signoff/htf_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-htf_top: signoff-flow-htf_top signoff-htf_tile signoff-checks-htf_top
-	$(step) signoff-htf_top $(SIGNOFF) run signoff/htf_top.toml -j $(SIGNOFF_CORES)
+	$(step) signoff-htf_top $(SIGNOFF) run signoff/htf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-checks-htf_tile: signoff-flow-htf_tile
 	+$(step) checks-htf_tile $(check_make) DESIGN=htf_tile checks
