@@ -14,16 +14,16 @@ htf_tile,synth_cells,18726
 htf_tile,timed_endpoints,24148
 htf_tile,wire_length_um,94969.3
 htf_top,bench_event_cycles,533
-htf_top,cell_area_um2,11923.1
-htf_top,core_area_um2,70178.1
-htf_top,die_area_um2,72710.6
+htf_top,cell_area_um2,10511.5
+htf_top,core_area_um2,70221.9
+htf_top,die_area_um2,72666.7
 htf_top,excepted_endpoints,1108
 htf_top,exceptions,18
-htf_top,hold_slack_ns,0.010214
+htf_top,hold_slack_ns,0.010395
 htf_top,max_delays_ns,13.178
 htf_top,period_ns,0.678
-htf_top,power_mw,195.578
-htf_top,setup_slack_ns,0.027179
-htf_top,synth_cells,56658
-htf_top,timed_endpoints,63048
-htf_top,wire_length_um,469642
+htf_top,power_mw,192.31
+htf_top,setup_slack_ns,0.029976
+htf_top,synth_cells,56552
+htf_top,timed_endpoints,63036
+htf_top,wire_length_um,447328
