@@ -184,7 +184,7 @@ handoff-bad: $(SDC_DIR)/$(DESIGN_NAME).func.SS.slacks $(SDC_DIR)/$(DESIGN_NAME).
 
 # the top timed with the tile's views against flat timing over both levels,
 # and the core clock at each tile copy, flat; both on the top's final layout
-REPORT_RUN ?= handoff-1
+REPORT_RUN ?= handoff-2
 REPORT_CORNERS := SS TT FF
 REPORTS_DIR := $(BUILD_DIR)/reports
 TILE_BUILD := build/htf_tile

@@ -80,18 +80,18 @@ Pins
 Pins on the west and east edges are on M6 and pins on the north and south
 edges are on M7. Every group but the scan pins is placed at a pitch of
 0.384 um in the order given, with ``y`` and ``x`` in um from the southwest corner of the die
-(415.584 um by 174.96 um, as built in run top-flow-14).
+(378.0 um by 192.24 um, as built in run top-flow-20).
 
 =======  ==============================================  =======================================
 edge     pins, in order                                  place
 =======  ==============================================  =======================================
 west     ``clk``, ``rst_n``                              south end, from y = 2
-west     ``stub_data[0]`` to ``stub_data[63]``,          y = 74.832 to 100.176, centred on the
+west     ``stub_data[0]`` to ``stub_data[63]``,          y = 83.472 to 108.816, centred on the
          ``stub_valid``, ``stub_last``, ``stub_ready``   line of the centre channel
-east     ``track_data[0]`` to ``track_data[63]``,        y = 74.832 to 100.176
+east     ``track_data[0]`` to ``track_data[63]``,        y = 83.472 to 108.816
          ``track_valid``, ``track_last``,
          ``track_ready``
-north    ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``,    x = 361.296 to 394.704, over the east
+north    ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``,    x = 326.928 to 360.336, over the east
          ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,  region
          ``ahb_hready``, ``ahb_haddr``, ``ahb_hwdata``,
          ``ahb_hrdata``, ``ahb_hreadyout``,
@@ -143,7 +143,7 @@ overall and on the paths from the inputs and to the outputs, must equal
 those of the project's constraints in the writing session to 0.05 ps, or
 ``make handoff`` fails. ``make DESIGN=LEVEL handoff-bad`` shows the check
 failing on the project's own SDC and on the FF file read at SS. The
-results of run handoff-1 are in :doc:`handoff_reports` (Hand-off
+results of run handoff-2 are in :doc:`handoff_reports` (Hand-off
 constraints).
 
 Note that the router of the flow reads an output delay with a reference
@@ -221,8 +221,8 @@ item                   ``htf_top``                               ``htf_tile``
 =====================  ========================================  ======================================
 supply pins            M9 straps, 1.8 um wide, 6 um pitch        M5 straps, 0.12 um wide, 11.904 um
                        a rail                                    pitch a rail
-fed from               66 bumps of 16 um, 33 a rail, on a grid   the top's M6 straps, by a via at each
-                       of 38 um by 30 um                         crossing
+fed from               70 bumps of 16 um, 35 a rail, on a grid   the top's M6 straps, by a via at each
+                       of 38 um by 28 um                         crossing
 feed points            three on each M9 strap under a pad        the M5 pins
                        (``signoff/htf_top.bumps.toml``)
 static IR-drop share   2% of the supply                          1% of the supply
@@ -306,11 +306,16 @@ project's flat check (``make -f Makefile -f checks.mk DESIGN=htf_top
 check-clock``) reads both netlists and the SPEF of each level instead.
 ``make DESIGN=htf_top model-vs-flat`` times the top both ways in the same
 timer and with the same constraints, at SS, TT and FF, and writes
-``build/htf_top/reports/model_vs_flat.txt``. The figures of run handoff-1
-are in :doc:`handoff_reports` (Tile views against flat timing). The
-difference at a corner is how far the tile's views err on the top's worst
-path. An integrator who times the chip with the views should keep at
-least that much slack in hand at the block's ports.
+``build/htf_top/reports/model_vs_flat.txt``. The figures of run handoff-2
+are in :doc:`handoff_reports` (Tile views against flat timing). Flat
+timing also covers the paths inside the tiles, which the views leave out:
+in run handoff-2 the worst flat setup path at SS (+15.0 ps) lies inside
+tile 4 (``edge_6`` of its edge pipeline), where the tile alone reads
++22.7 ps (run tile-signoff-7), and the worst path that the views see is in
+the top's refit (+26.0 ps). The difference at a corner therefore bounds how
+far the views err on the top's worst path. An integrator who times the chip
+with the views should keep at least that much slack in hand at the block's
+ports.
 
 What was checked
 ----------------
@@ -343,6 +348,6 @@ The following were not checked:
 * the Liberty views of the top against the top's flat timing (only the
   tile's views are compared with flat timing);
 * IR drop and power with the chip's package, bumps or workloads;
-* a sign-off run on the layouts of run handoff-1. These are the layouts
-  that the flow of this commit builds, and the hand-off sessions read
-  them without rebuilding.
+* the hand-off sessions of run handoff-2 read the layouts of runs
+  tile-flow-7 and top-flow-20, which tile-signoff-7 and top-signoff-6
+  judged, without rebuilding them.
