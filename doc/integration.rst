@@ -226,9 +226,10 @@ fed from               70 bumps of 16 um, 35 a rail, on a grid   the top's M6 st
 feed points            three on each M9 strap under a pad        the M5 pins
                        (``signoff/htf_top.bumps.toml``)
 static IR-drop share   2% of the supply                          1% of the supply
-drop in sign-off       1.75% on ``VDD`` (run top-signoff-5)      0.33% (run tile-signoff-5)
-power at the workload  195.6 mW at TT, with tiles and SRAMs      7.92 mW at TT (run tile-signoff-5)
-                       (run top-signoff-5)
+drop in sign-off       1.47% on ``VDD``, 1.63% on ``VSS``        0.60% (run tile-signoff-7)
+                       (run top-signoff-6)
+power at the workload  192.3 mW at TT, with tiles and SRAMs      7.87 mW at TT (run tile-signoff-7)
+                       (run top-signoff-6)
 =====================  ========================================  ======================================
 
 The drops of the two levels add, so a chip that feeds the block through
@@ -323,8 +324,8 @@ What was checked
 =============================================  =============================================
 item                                           where
 =============================================  =============================================
-sign-off of both levels, on the layouts that   ``SIGNOFF PASS`` in runs tile-signoff-5 and
-the flow builds                                top-signoff-5 (``README.md``)
+sign-off of both levels, on the layouts that   ``SIGNOFF PASS`` in runs tile-signoff-7 and
+the flow builds                                top-signoff-6 (``README.md``)
 final netlists against the RTL                 the equivalence proof of each level
                                                (``tools/logs/``)
 handed-off SDC, stand-alone, every mode and    ``make handoff``, :doc:`handoff_reports`

@@ -91,7 +91,10 @@ sheet held at the supply over each pad, gives a drop of 0.4%. The rest of
 the top's 2% is left for M7 down to the rails and for the vias, which such
 an estimate does not capture. The level figures are measured by sign-off's
 drop check, the top's at the top workload's power with the bumps above as
-its only sources, and the tile's with its M5 pins as sources.
+its only sources, and the tile's with its M5 pins as sources. Sign-off
+reads 1.47% on ``VDD`` and 1.63% on ``VSS`` at the top (run top-signoff-6)
+and 0.60% in the tile (run tile-signoff-7), so the worst sum is 2.23%
+against the 3% limit.
 
 Note that the SRAM power is an assumed figure and not a result of their
 models, so every drop figure at the top is an estimate until real memory
