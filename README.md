@@ -12,54 +12,54 @@ eight copies of one hardened tile, `htf_tile`, and eleven SRAM macros.
 
 The routed tile is in `runs/htf_tile.png`.
 
-Both levels are signed off: the whole sign-off run of each gives
-`SIGNOFF PASS` (`SIGNOFF PASS htf_tile` in run tile-signoff-5,
-`SIGNOFF PASS htf_top` in run top-signoff-5, both at commit `05f2f22`, on
-the layouts that the flow of that commit builds). The RTL is frozen at
-`e92ce42`. One target that `signoff` does not judge is open and listed in
-`signoff/pending`: the top's east region ends at 70.2% of its free area in
-the final layout, over the 69% that the project's floorplan check allows
-(58.8% and 60.5% after placement against the 62% start target). The
-project's flat timing over both levels now passes (skew 100.0 ps, setup
-+16.3 ps at SS). Four top mutants and one tile mutant survive; no run
-within the specification can catch them (reasons in `runs/README.rst`).
-See "Open items" below.
-A clean CI run from a fresh clone rebuilt both final layouts byte for byte
-(run ci-rebuild-2 in `runs/README.rst`, 81 minutes beside two sign-off
-runs).
+Both levels are signed off on their reshaped layouts: the whole sign-off
+run of each gives `SIGNOFF PASS` (`SIGNOFF PASS htf_tile` in run
+tile-signoff-7, `SIGNOFF PASS htf_top` in run top-signoff-6, on the
+layouts of runs tile-flow-7 and top-flow-20, which the flow of commit
+`e3c132c` rebuilds byte for byte). Every own check passes on both levels,
+and `signoff/pending` is empty. The RTL is frozen at `e92ce42`. The top is
+378.0 x 192.24 um, 1.97 times as wide as it is tall, with tiles of
+60.912 x 90.72 um. Four top mutants and one tile mutant survive; the bounds
+that make them unreachable are asserted in every testbench run and in the
+own bounds check, and none was reached (`runs/README.rst`, mutants-3). See
+"Open items" below for what remains.
 
 ## Targets and results
 
 Figures name their run; the runs are described in `runs/README.rst`. The
-tile's figures come from run tile-signoff-5 (same layout as tile-signoff-3),
-the top's from run top-signoff-5, and the own checks from the layouts that
-those runs judged (top-flow-14 for the top).
+tile's figures come from run tile-signoff-7, the top's from run
+top-signoff-6, and the own checks from the layouts that those runs judged
+(tile-flow-7 and top-flow-20), all from the flow of commit `e3c132c`.
 
 | target | limit | `htf_tile` | `htf_top` | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | tile-signoff-5, top-signoff-5 |
-| core clock setup, SS 0.63 V 100 C, 5% OCV | 678 ps, slack >= 0 | +36.2 ps | +27.2 ps | tile-signoff-5, top-signoff-5 |
-| hold at FF | slack >= 0 | +7.5 ps | +10.2 ps | tile-signoff-5, top-signoff-5 |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | tile-signoff-7, top-signoff-6 |
+| core clock setup, SS 0.63 V 100 C, 5% OCV | 678 ps, slack >= 0 | +22.7 ps | +30.0 ps | tile-signoff-7, top-signoff-6 |
+| hold at FF | slack >= 0 | +8.4 ps | +10.4 ps | tile-signoff-7, top-signoff-6 |
 | event interval, 256-stub events | 640 cycles | 533 | 533 | testbench `+test=workload`, in both runs |
-| core clock insertion to any flop, flat over both levels | 646 ps | - | 583.1 ps SS, 346.9 ps FF | own clock check, top-flow-14 |
-| skew across the hierarchy, flat, with derates | 120 ps | 47 ps SS, 28 ps FF (tile alone) | 100.0 ps SS, 61.8 ps FF | own clock check, top-flow-14 |
-| setup and hold, flat over both levels with their parasitics | slack >= 0 | - | setup +16.3 ps SS, hold +8.5 ps FF | own clock check, top-flow-14 |
-| port registers about the mean clock arrival | within 5% of the period | pass | 7.8 ps | top-signoff-5 |
-| SLVT share of cells | 25% | 4.2% | 15.5% | own check |
-| utilization at start | tile 68%, top 62% | 68% floorplan, 74% routed | regions 58.8% west, 60.5% east placed; 67.9% and 70.2% final (east open) | own floorplan check |
-| outline | about 2 to 1 | - | 415.584 x 174.96 um, 2.38 | top-flow-14 |
-| channels between tiles | 10 um | - | 4.32 um vertical, 6.48 um centre | top-flow-14 |
-| static IR drop | tile 1%, top 2% | 0.33% | 1.75% (VDD, 66 bumps) | tile-signoff-5, top-signoff-5 |
+| core clock insertion to any flop, flat over both levels | 646 ps | 242.0 ps SS (tile alone) | 557.9 ps SS, 334.6 ps FF | own clock check, top-flow-20 |
+| skew across the hierarchy, flat, with derates | 120 ps | 48.0 ps SS (tile alone) | 92.8 ps SS, 56.9 ps FF | own clock check, top-flow-20 |
+| setup and hold, flat over both levels with their parasitics | slack >= 0 | - | setup +15.0 ps SS, hold +8.4 ps FF | own clock check, top-flow-20 |
+| port registers about the mean clock arrival | within 5% of the period | 5.5 ps | 8.0 ps | tile-signoff-7, top-signoff-6 |
+| clock pin slew at TT | 60 ps | 30.3 ps | 36.6 ps | tile-signoff-7, top-signoff-6 |
+| SLVT share of cells | 25% | 3.3% | 7.1% | own check |
+| utilization at start | tile 68%, top 62% | 67.6% floorplan, 72.9% routed | regions 56.3% west, 58.2% east placed; 60.5% and 62.6% final | own floorplan check |
+| outline | about 2 to 1 (read as 1.8 to 2.2) | 60.912 x 90.72 um | 378.0 x 192.24 um, 1.97 | own floorplan check, top-flow-20 |
+| die area (goal at RTL freeze) | tile 5,600 um2, top 73,400 um2 | 5,526 um2 | 72,667 um2 | tile-signoff-7, top-signoff-6 |
+| channels between tiles | 10 um | - | 4.32 um vertical, 6.48 um centre | top-flow-20 |
+| static IR drop | tile 1%, top 2% | 0.60% | 1.47% VDD, 1.63% VSS (70 bumps) | tile-signoff-7, top-signoff-6 |
 | routing layers | tile M1-M5, top M1-M7 | M1-M5 | M1-M7, 0 router and 0 DRC violations | both runs |
-| worst cell-update path | slack >= 0 | +61.1 ps, 12 cells, all RVT | - | own cell-update check |
-| cells | planned 34,000 a tile, 33,000 own at the top | 18,726 | 56,658 synthesized, 84,774 in the final layout | both runs |
-| power (workload, TT) | - | 7.92 mW | 195.6 mW with tiles and SRAMs | both runs |
+| worst cell-update path | slack >= 0 | +21.3 ps, 12 cells: 11 RVT, 1 LVT | - | own cell-update check, handoff-2 |
+| cells | planned 34,000 a tile, 33,000 own at the top | 18,726 | 56,552 synthesized | both runs |
+| power (workload, TT) | - | 7.87 mW | 192.3 mW with tiles and SRAMs | both runs |
 | scan | chains flushed | 4 chains | 38 chains through the tiles | own scan check |
 | final netlist against the RTL | equivalent | EQUIVALENT | EQUIVALENT | sign-off's equiv check and the own proof (`tools/logs/`) |
 
 The SRAM macros have a typical Liberty view only, so every top figure that
 rests on them is an estimate. The channels are narrower than the 10 um of
-the plan: see `doc/floorplan.rst`.
+the plan: see `doc/floorplan.rst`. Per-tile clock and cell-update reports
+and the comparison of the tile's views with flat timing are in
+`doc/handoff_reports.rst` (run handoff-2).
 
 ## Layout of the repository
 
@@ -136,26 +136,32 @@ ci-schedule-1.
 
 ## Open items
 
-Listed with its figures in `signoff/pending`:
+`signoff/pending` is empty: no check of sign-off or of the project fails.
 
-- The top's east region holds 70.2% of its free area in the final layout
-  (run top-flow-14), over the 69% upper end of the floorplan check's band;
-  the west region holds 67.9%. After placement the regions hold 58.8% and
-  60.5% against the 62% start target. Wider east regions (runs top-flow-16
-  and -17) missed the refit and track paths by 15 to 18 ps in the flow.
+Known weaknesses:
 
-Not in that list, since no check fails on it: the top's channels are
-4.32 um (vertical) and 6.48 um (centre), where the plan drew 10 um; the
-floorplan check holds them to at most 10 um.
-
-Known weaknesses: the SRAM views are typical only; the tile's columns are
-placed as blocks, not as strips; four top mutants and one tile mutant
-survive, none of which any run within the specification can reach (the
-reasons, read from the RTL and not proved, are in `runs/README.rst` under
-top-signoff-3 and tile-signoff-5); the flow closes the top's track ports
-only with its own 25 ps margin, and its last setup slack with that margin
-is -0.1 ps, so layout changes move these paths by 15 to 30 ps from run to
-run (top-flow-11 to -17); the SLVT share of the top rose from 9.1% to
-15.5%. The own cell-update and clock checks fail when the parasitics leave a
-driver that has a load unannotated (a SPEF of another layout), each seen to
-fail on such an input (`tests/cases/checks/foreign.spef`).
+- Four top mutants (9, 18, 22, 105) and one tile mutant (27) survive. The
+  bounds that they rest on are asserted in every testbench run and on the
+  design's own signals in the own bounds check, and were never broken;
+  they are not proved. 9 and 22 invert a gated clock, which only
+  sign-off's slack check would see as half-cycle paths in a layout of them;
+  none was built.
+- The SRAM views are typical only; the tile's columns are placed as
+  blocks, not as strips.
+- The router's repair against crosstalk is turned off (`tools/layout.tcl`),
+  because no limit asks for it and sign-off does not time crosstalk; the
+  block has no crosstalk analysis.
+- Hold buffers are now the largest share of the top's growth after
+  placement (340 um2 in the east region, 4,441 buffers, most of them on
+  scan paths); a 5 ps hold margin in place of 10 ps saved 87 um2 there and
+  cost 6 ps of setup (run top-flow-21), so the margin stays.
+- The tile's views read the top's worst setup at SS 11.0 ps above flat
+  timing, whose worst path lies inside a tile (run handoff-2).
+- The router and OpenSTA read an output delay with a reference pin from
+  different clock arrivals (`tools/README.rst`), so the flow's and the
+  hand-off check's output slacks differ.
+- The flat clock check takes the memories' clock pins among the registers
+  whose mean the port budgets count from, where the layout's database
+  leaves them out, because it links the design from Liberty alone.
+- CI does not reach its 30-minute aim (see ci-rebuild-3 in
+  `runs/README.rst`).
