@@ -50,6 +50,10 @@ top-flow-19        htf_top   GDS                 -14.7 m    -253.5 m     +7.2   
 top-flow-20        htf_top   GDS                 +17.2      0            +10.6    23 edges  0      n/m
 top-flow-21        htf_top   GDS                 +10.9      0            +7.7     n/m       n/m    n/m
 ci-schedule-1      both      GDS, CI steps       n/m        n/m          n/m      n/m       n/m    n/m
+tile-signoff-6     htf_tile  whole sign-off      +22.7      0            +8.4     0         0      3,792
+tile-signoff-7     htf_tile  whole sign-off      +22.7      0            +8.4     0         0      3,792
+top-signoff-6      htf_top   whole sign-off      +30.0      0            +10.4    0         0      10,511
+handoff-2          both      hand-off sessions   n/m        n/m          n/m      n/m       n/m    n/m
 =================  ========  ==================  =========  ===========  =======  ========  =====  ==========
 
 ``n/m`` marks a figure that the run did not measure or that was not kept.
@@ -713,3 +717,53 @@ to their end, the split layout and constraint runs, and ``make signoff``,
 since whole sign-off runs are scheduled apart. The memory of the tile's
 whole run beside the top's flow was therefore not measured. Sizes are in
 GiB, written GB as in the step lines.
+
+tile-signoff-6, tile-signoff-7, top-signoff-6 and handoff-2
+-----------------------------------------------------------
+
+tile-signoff-6, a whole run of the reshaped tile (layout of tile-flow-7),
+passed every check but ``record``, since ``runs/signoff.csv`` still held
+the old tile's figures (``fail wire_length_um: 94969, recorded as 97659``).
+tile-signoff-7, the same run with ``--record``, gave ``SIGNOFF PASS
+htf_tile`` (``excerpts/tile-signoff-7.txt``) with the bench that asserts
+the mutants' bounds. top-signoff-6, a whole run with ``--record`` at commit
+``7ea526b`` on the layout of top-flow-20, gave ``SIGNOFF PASS htf_top``
+with 29 checks passed (``excerpts/top-signoff-6.txt``). Both layouts were
+rebuilt once more from the committed flow before these runs, and the final
+DEFs came out byte for byte the same (SHA-256 ``afbc2585...`` for the tile,
+``9126c7fa...`` for the top).
+
+=============================  ==============  ==============  ==============  ==============
+figure                         tile-signoff-5  tile-signoff-7  top-signoff-5   top-signoff-6
+=============================  ==============  ==============  ==============  ==============
+die (um)                       67.392 x 82.08  60.912 x 90.72  415.584 x       378.0 x
+                                                               174.96          192.24
+die area (um2)                 5,532           5,526           72,711          72,667
+setup slack at SS              +36.2 ps        +22.7 ps        +27.2 ps        +30.0 ps
+hold slack at FF               +7.5 ps         +8.4 ps         +10.2 ps        +10.4 ps
+worst setup path               cell update     ``rterm`` to    track output    ``stub_valid``
+                                               ``base``                        to ready
+port skew about the mean (SS)  n/m             5.5 ps          7.8 ps          8.0 ps
+clock slew at TT               n/m             30.3 ps         34.9 ps         36.6 ps
+IR drop                        0.33%           0.60%           1.75% VDD       1.63% VSS
+cell area (um2)                3,785           3,792           11,923          10,511
+power at TT                    7.92 mW         7.87 mW         195.6 mW        192.3 mW
+=============================  ==============  ==============  ==============  ==============
+
+The tile's drop rose with its height, since it is fed from its M5 pins
+alone. The top's worst drop is now on ``VSS`` at the northwest corner
+(``clock_sram_9``); its ``VDD`` drop is 1.47%. The own checks of both
+levels pass on the same layouts: floorplan (top outline 1.97, regions 60.5%
+and 62.6%), four-state reset, bounds, SLVT (3.3% and 7.1%), cell update
+(+21.3 ps), flat clock at SS, TT and FF and the scan flush of 4 and 38
+chains. The own equivalence proofs of both final netlists gave EQUIVALENT
+(``tools/logs/``).
+
+handoff-2 is ``make reports`` on the same layouts. It wrote the hand-off
+views of both levels, resolved and checked every SDC (each equals the
+project's worst slacks), and regenerated ``doc/handoff_reports.rst``: the
+cell-update path (+21.3 ps, 11 RVT and 1 LVT cells), the core clock at
+each tile copy (latest 551.3 ps at SS, 408.8 ps at TT, 328.1 ps at FF) and
+the tile's views against flat timing (views +26.0 ps, flat +15.0 ps at SS,
+the flat worst inside tile 4). ``make DESIGN=htf_top handoff-bad`` failed
+the SDC check on both bad inputs.
