@@ -4,7 +4,7 @@ LEVELS := htf_tile htf_top
 
 # both levels run to GDS and their views in CI, and both are held to the
 # layout checks and the equivalence proof
-TOP_CI_STAGE ?= all handoff
+TOP_CI_STAGE ?= all
 ROUTED_LEVELS ?= htf_tile htf_top
 SIGNOFF ?= signoff
 CI_DIR := build/ci
@@ -45,11 +45,20 @@ $(CI_FUNCTION): ci-function-%:
 ci-place-htf_tile:
 	+$(step) place-htf_tile $(step_make) DESIGN=htf_tile place
 ci-flow-htf_tile: ci-place-htf_tile
-	+$(step) flow-htf_tile $(step_make) DESIGN=htf_tile all handoff
+	+$(step) flow-htf_tile $(step_make) DESIGN=htf_tile all
 ci-place-htf_top: ci-flow-htf_tile
 	+$(step) place-htf_top $(step_make) DESIGN=htf_top place
 ci-flow-htf_top: ci-place-htf_top
 	+$(step) flow-htf_top $(step_make) DESIGN=htf_top $(TOP_CI_STAGE)
+
+# hand-off views and constraints of each level, beside the steps that read
+# the flow's results: its sessions only read the final layout, and run
+# HANDOFF_JOBS at a time
+HANDOFF_JOBS ?= 4
+handoff_make = $(MAKE) -j $(HANDOFF_JOBS) --no-print-directory HANDOFF_CORES=2
+CI_HANDOFF := $(addprefix ci-handoff-,$(ROUTED_LEVELS))
+$(CI_HANDOFF): ci-handoff-%: ci-flow-%
+	+$(step) handoff-$* $(handoff_make) DESIGN=$* handoff
 
 # constraints and taps on each placed level
 CI_EARLY := $(addprefix ci-early-,$(LEVELS))
@@ -92,7 +101,7 @@ ci-check-bounds:
 
 # the hand-off SDC check on its two bad inputs
 CI_HANDOFF_BAD := $(addprefix ci-handoff-bad-,$(ROUTED_LEVELS))
-$(CI_HANDOFF_BAD): ci-handoff-bad-%: ci-flow-%
+$(CI_HANDOFF_BAD): ci-handoff-bad-%: ci-handoff-%
 	+$(step) handoff-bad-$* $(step_make) DESIGN=$* handoff-bad
 ci-bumps-check: ci-flow-htf_top
 	+$(step) bumps-check $(step_make) DESIGN=htf_top bumps-check
@@ -112,7 +121,7 @@ ci-check-scan-htf_top: ci-flow-htf_tile ci-check-scan-htf_tile
 
 # the top's mutants take longest, so their step is named first
 CI_STEPS := ci-function-htf_top ci-function-htf_tile ci-place-htf_tile ci-check-bad ci-check-reset ci-check-bounds $(CI_HANDOFF_BAD) \
-  ci-flow-htf_tile ci-place-htf_top ci-flow-htf_top $(CI_EARLY) $(CI_LAYOUT) $(CI_CONSTRAINTS) $(CI_EQUIV) $(CI_LISTED) ci-bumps-check
+  ci-flow-htf_tile ci-place-htf_top ci-flow-htf_top $(CI_HANDOFF) $(CI_EARLY) $(CI_LAYOUT) $(CI_CONSTRAINTS) $(CI_EQUIV) $(CI_LISTED) ci-bumps-check
 .PHONY: $(CI_STEPS)
 ci-steps: $(CI_STEPS)
 
@@ -120,7 +129,7 @@ ci-steps: $(CI_STEPS)
 CI_GROUPS := ci-function ci-flow ci-early ci-layout ci-checks ci-equiv
 .PHONY: $(CI_GROUPS)
 ci-function: $(CI_FUNCTION)
-ci-flow: ci-flow-htf_tile ci-flow-htf_top
+ci-flow: ci-flow-htf_tile ci-flow-htf_top $(CI_HANDOFF)
 ci-early: $(CI_EARLY)
 ci-layout: $(CI_LAYOUT) $(CI_CONSTRAINTS)
 ci-checks: ci-check-bad ci-check-reset ci-check-bounds $(CI_HANDOFF_BAD) $(CI_LISTED) ci-bumps-check
@@ -139,16 +148,19 @@ ci:
 # and runs alone.
 SIGNOFF_LOGS := $(CI_DIR)/signoff-logs
 SIGNOFF_STEPS := signoff-flow-htf_tile signoff-flow-htf_top signoff-htf_tile signoff-htf_top \
-  signoff-checks-htf_tile signoff-checks-htf_top
+  signoff-checks-htf_tile signoff-checks-htf_top signoff-handoff-htf_tile signoff-handoff-htf_top
 .PHONY: $(SIGNOFF_STEPS)
 
 signoff-clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff $(SIGNOFF_LOGS)
 
 signoff-flow-htf_tile:
-	+$(step) flow-htf_tile $(step_make) DESIGN=htf_tile all handoff
+	+$(step) flow-htf_tile $(step_make) DESIGN=htf_tile all
 signoff-flow-htf_top: signoff-flow-htf_tile
-	+$(step) flow-htf_top $(step_make) DESIGN=htf_top all handoff
+	+$(step) flow-htf_top $(step_make) DESIGN=htf_top all
+SIGNOFF_HANDOFF := $(addprefix signoff-handoff-,$(LEVELS))
+$(SIGNOFF_HANDOFF): signoff-handoff-%: signoff-flow-%
+	+$(step) handoff-$* $(handoff_make) DESIGN=$* handoff
 
 signoff-htf_tile: signoff-flow-htf_tile
 	$(step) signoff-htf_tile $(SIGNOFF) run signoff/htf_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -160,7 +172,8 @@ signoff-checks-htf_tile: signoff-flow-htf_tile
 signoff-checks-htf_top: signoff-flow-htf_top signoff-checks-htf_tile
 	+$(step) checks-htf_top $(check_make) DESIGN=htf_top checks
 
-signoff-steps: signoff-htf_tile signoff-checks-htf_tile signoff-flow-htf_top signoff-checks-htf_top signoff-htf_top
+signoff-steps: signoff-htf_tile signoff-checks-htf_tile signoff-flow-htf_top signoff-checks-htf_top signoff-htf_top \
+  $(SIGNOFF_HANDOFF)
 
 signoff: signoff-clean
 	+CI_LOGS=$(SIGNOFF_LOGS) $(MAKE) --no-print-directory -k -j $(CI_JOBS) signoff-steps || \

@@ -109,6 +109,7 @@ each starts as soon as the files that it reads are built:
 | tile placement, then the rest of the tile's flow | nothing | 8 (`NUM_CORES`) |
 | own checks on their bad inputs, reset of the top RTL | nothing | 4, 1 |
 | top placement, then the rest of the top's flow | the tile's flow | 8 |
+| hand-off views and constraints, then their check on bad inputs | the level's flow | 4 sessions of 2 (`HANDOFF_JOBS`) |
 | early check | the level's placement | 4 (`EARLY_CORES`) |
 | layout checks, and beside them the constraint checks | the level's flow, and the top's function checks for the top's layout checks | 4 each (`LAYOUT_CORES`) |
 | equivalence proof | the level's flow | 8 |
