@@ -54,6 +54,7 @@ tile-signoff-6     htf_tile  whole sign-off      +22.7      0            +8.4   
 tile-signoff-7     htf_tile  whole sign-off      +22.7      0            +8.4     0         0      3,792
 top-signoff-6      htf_top   whole sign-off      +30.0      0            +10.4    0         0      10,511
 handoff-2          both      hand-off sessions   n/m        n/m          n/m      n/m       n/m    n/m
+ci-rebuild-3       both      GDS, CI steps       n/m        n/m          n/m      n/m       0      n/m
 =================  ========  ==================  =========  ===========  =======  ========  =====  ==========
 
 ``n/m`` marks a figure that the run did not measure or that was not kept.
@@ -767,3 +768,38 @@ each tile copy (latest 551.3 ps at SS, 408.8 ps at TT, 328.1 ps at FF) and
 the tile's views against flat timing (views +26.0 ps, flat +15.0 ps at SS,
 the flat worst inside tile 4). ``make DESIGN=htf_top handoff-bad`` failed
 the SDC check on both bad inputs.
+
+ci-rebuild-3
+------------
+
+``.ci/run`` from a fresh clone of commit ``8617aaf``, with an empty
+``HOME``, a bare environment (``PATH`` and the kit's variables only) and an
+empty build folder, ended with ``ci: every step passed`` in 3,203 s (53.4
+minutes). From its 24th minute the clean release run (release-1 below) ran
+beside it on the same 15 cores. Both final DEFs came out identical byte for
+byte to those that tile-signoff-7 and top-signoff-6 judged. A first start
+of the new schedule at commit ``e3c132c`` was stopped after ten minutes,
+because the tile's twelve hand-off sessions, one at a time inside the
+tile's flow step, held up the top's flow; they are now steps of their own.
+
+======================  ========  ========  ==================  ========  ========
+step                    minutes   largest   step                minutes   largest
+======================  ========  ========  ==================  ========  ========
+tile placement          0.8       0.8 GB    top placement       2.4       1.4 GB
+tile flow               2.1       0.8 GB    top flow            6.8       2.1 GB
+tile function checks    9.0       1.5 GB    top function        20.1      11.9 GB
+tile early check        4.5       0.6 GB    top early check     9.2       1.0 GB
+tile layout checks      8.6       3.6 GB    top layout checks   19.9      7.8 GB
+tile constraint checks  11.3      0.9 GB    top constraint      41.2      2.0 GB
+                                                                checks
+tile hand-off           5.4       0.7 GB    top hand-off        8.0       1.4 GB
+own checks, each        0.1-0.9   0.0-0.8   own checks, each    0.0-1.6   0.0-1.4
+======================  ========  ========  ==================  ========  ========
+
+The chain through the top sets the time: the tile's flow ends at 2.9
+minutes, the top's at 12.1, and the top's constraint checks (sign-off's
+``constrained``, ``sdc`` and ``exceptions``, one single-core trace for
+each mode) then take 41.2 minutes beside the release run, against about 33
+in a whole run alone (top-signoff-6). CI therefore stays above its
+30-minute aim by the length of that trace, which no thread count shortens.
+ci-rebuild-2 took 81 minutes with every step in series.

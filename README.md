@@ -164,5 +164,7 @@ Known weaknesses:
 - The flat clock check takes the memories' clock pins among the registers
   whose mean the port budgets count from, where the layout's database
   leaves them out, because it links the design from Liberty alone.
-- CI does not reach its 30-minute aim (see ci-rebuild-3 in
-  `runs/README.rst`).
+- CI takes 53 minutes (run ci-rebuild-3, beside another run), not the
+  30 that it aims at: after the top's flow (12 minutes) sign-off's
+  constraint checks of the top are one single-core trace of each mode,
+  about 33 minutes alone (ci-rebuild-2, with every step in series, took 81).
