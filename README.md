@@ -12,6 +12,13 @@ eight copies of one hardened tile, `htf_tile`, and eleven SRAM macros.
 
 The routed tile is in `runs/htf_tile.png`.
 
+Release 1.0 is built from commit `8617aaf`: `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder
+rebuilt both levels to GDS, passed every own check and gave `SIGNOFF PASS`
+under sign-off's release bars at both levels (run release-1 in
+`runs/README.rst`, 85 minutes). The figures below are those of that run,
+which equal those of the recorded runs.
+
 Both levels are signed off on their reshaped layouts: the whole sign-off
 run of each gives `SIGNOFF PASS` (`SIGNOFF PASS htf_tile` in run
 tile-signoff-7, `SIGNOFF PASS htf_top` in run top-signoff-6, on the
@@ -33,7 +40,7 @@ top-signoff-6, and the own checks from the layouts that those runs judged
 
 | target | limit | `htf_tile` | `htf_top` | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | tile-signoff-7, top-signoff-6 |
+| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | release-1 (tile-signoff-7, top-signoff-6) |
 | core clock setup, SS 0.63 V 100 C, 5% OCV | 678 ps, slack >= 0 | +22.7 ps | +30.0 ps | tile-signoff-7, top-signoff-6 |
 | hold at FF | slack >= 0 | +8.4 ps | +10.4 ps | tile-signoff-7, top-signoff-6 |
 | event interval, 256-stub events | 640 cycles | 533 | 533 | testbench `+test=workload`, in both runs |
