@@ -16,12 +16,19 @@ CHECK_LAYOUT ?= $(shell ls $(FINAL_DIR)/$(DESIGN_NAME).def 2>/dev/null || ls $(D
 # floorplan, pin, layer and scan targets of each level
 floorplan_htf_tile := CHECK_UTILIZATION="60 75" CHECK_SIGNAL_LAYER=M5 CHECK_SCAN_CHAINS=4 \
   CHECK_PIN_SIDES="spine_* south clk south strap_* south rst_n south scan_* south hit_* west"
-floorplan_htf_top := CHECK_UTILIZATION="54 69" CHECK_UTILIZATION_TARGET=62 CHECK_OUTLINE_RATIO="1.8 2.2" \
+# the top's regions start at 62% after placement, within two points, and
+# the final layout keeps under the band's upper end
+floorplan_htf_top := CHECK_UTILIZATION="60 69" CHECK_UTILIZATION_TARGET=62 CHECK_OUTLINE_RATIO="1.8 2.2" \
   CHECK_CHANNEL=10 CHECK_HALO=$(or $(MACRO_HALO),2) CHECK_SIGNAL_LAYER=M7 CHECK_SCAN_CHAINS=38 \
   CHECK_PIN_SIDES="stub_* west track_* east ahb_* north scan_* south"
 
+placed_floorplan_htf_top := CHECK_UTILIZATION="60 64"
+PLACED_LAYOUT ?= $(DB)/3_place.def
+
 check-floorplan:
 	CHECK_LAYOUT=$(CHECK_LAYOUT) $(floorplan_$(DESIGN)) $(LAYOUT_RUN) $(CHECKS)/floorplan.tcl
+	$(if $(placed_floorplan_$(DESIGN)),CHECK_LAYOUT=$(PLACED_LAYOUT) $(floorplan_$(DESIGN)) \
+	  $(placed_floorplan_$(DESIGN)) $(LAYOUT_RUN) $(CHECKS)/floorplan.tcl)
 
 # reset of the top RTL in four states
 RESET_FILES ?= $(CHECK_DIR)/reset/files.f

@@ -29,16 +29,14 @@ export NUM_CORES = 8
 
 # floorplan
 # CORE_UTILIZATION: each region's placed cells over its area less memories
-# and halos. Placement held 0.98 (west) and 1.12 (east) times the
-# synthesized area of each region in run top-flow-9, and the final layout
-# 1.15 times the placed one (run top-flow-11: 59.1% and 60.5% placed, 68.2%
-# and 69.3% final). Repair on the global routes adds most of that. The
-# regions are sized for 60% placed, under the 62% start target, so that
-# the final layout stays near 69%, the upper end of the floorplan check's
-# band.
-export CORE_UTILIZATION = 60
-export PLACED_AREA_GROWTH_WEST = 0.98
-export PLACED_AREA_GROWTH_EAST = 1.12
+# and halos, which is the start target of 62%. Placement held 0.92 (west)
+# and 1.09 (east) times the synthesized area of each region in run
+# top-flow-20 (56.3% and 58.2% placed for 60% set with 0.98 and 1.12), and
+# the final layout 1.075 times the placed one (60.5% and 62.6%), so 62%
+# placed ends near 67%, under the 69% upper bound of the floorplan check.
+export CORE_UTILIZATION = 62
+export PLACED_AREA_GROWTH_WEST = 0.92
+export PLACED_AREA_GROWTH_EAST = 1.09
 export CORE_MARGIN = 2.16
 export CHANNEL_WIDTH = 4.32
 export CENTRE_CHANNEL_WIDTH = 6.48
