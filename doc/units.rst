@@ -97,6 +97,49 @@ wrapper            ports
 A read and a write of the same address in one cycle of a 1R1W memory return
 the old word. The design never relies on that case.
 
+Tile clock gates
+----------------
+
+Each of the four columns of a tile (``htf_tile_column``) has 33 clock
+gates, all of them ``htf_clock_gate`` with ``scan_en`` on the test enable.
+
+=================================  ==========================  =================================
+gate                               enable                      registers
+=================================  ==========================  =================================
+``u_select_gate``                  ``update_next || update``   64 select bits, 8 layer bits
+``g_pair[p].u_clock_gate``         ``clear`` or a select of    layer maps and flags of bins
+                                   bin ``2p`` or ``2p + 1``    ``2p`` and ``2p + 1`` (18 flops)
+=================================  ==========================  =================================
+
+A nonzero ``select_next`` comes only with ``update_next``, because a bin
+that matches lies in 0 to 63 and so sets the range bit. Select is therefore
+zero whenever ``update`` is low, and the select gate only has to open on
+``update_next`` to load a select and on ``update`` to return it to zero.
+``update`` is held high in reset, so the gate loads the zeros of the reset
+command pipeline. The layer register is read only when a cell is selected,
+which implies that it was loaded in the same cycle as the select.
+
+The size of a cell group follows from the power of release 1.0 under the
+workload at TT. A cell flop clocked in every cycle draws about 1.68 uW
+(0.71 uW at the column gate's duty of 42%), a closed gate with its clock
+running draws 0.54 uW, a bin is selected in 0.92% of the cycles on average,
+and clear is high in 0.59%. Taking the duty of a group as the sum of its
+bins' duties, the gates and cell flops of one column draw:
+
+=================  =====  =========  ====================================  =======
+bins a gate        gates  duty       per gate                              column
+=================  =====  =========  ====================================  =======
+1                  64     1.51%      0.54 + 9 x 1.68 x 0.0151 = 0.77 uW    49 uW
+2                  32     2.43%      0.54 + 18 x 1.68 x 0.0243 = 1.27 uW   41 uW
+4                  16     4.27%      0.54 + 36 x 1.68 x 0.0427 = 3.12 uW   50 uW
+=================  =====  =========  ====================================  =======
+
+The two bins of a stub are equal or adjacent, so a pair often opens once for
+both and its true duty is lower still. A gate of a single bin would also
+drive only 9 flops, which the tree builder can leave with no clock buffer.
+With one gate a column, as in release 1.0, the 576 cell flops and their
+gated tree drew 568 uW a column.
+
 Instance names
 --------------
 

@@ -22,19 +22,31 @@ module htf_tile_column
   logic update;
   logic record_low;
   logic record_high;
-  logic column_clk;
+  logic select_clk;
   logic [LAYERS-1:0] layer_map [BINS];
   logic [BINS-1:0] flag;
 
   // select enables at the base of the column
-  // each column has its own layer register to keep its fanout to 64 cells,
-  // and select needs no reset because the reset command pipeline loads zeros
-  always_ff @(posedge clk) begin
+  // Select and the layer are clocked only on update_next or update. A nonzero
+  // select_next comes only with update_next, so select is zero whenever
+  // update is low, and the layer is read only in a cycle in which a cell is
+  // selected. Each column has its own layer register to keep its fanout to
+  // 64 cells, and select needs no reset because the reset command pipeline
+  // loads zeros.
+  htf_clock_gate u_select_gate (
+    .clk(clk),
+    .enable(update_next || update),
+    .test_enable(scan_en),
+    .gated_clk(select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     select <= select_next;
     layer_onehot <= LAYERS'(1) << layer_next;
   end
 
-  // clear and update are held high in reset so that the maps are cleared during it
+  // clear and update are held high in reset so that the maps are cleared and
+  // the select gate is open during it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear <= 1'b1;
@@ -50,29 +62,39 @@ module htf_tile_column
   end
 
   // cell array
-  htf_clock_gate u_clock_gate (
-    .clk(clk),
-    .enable(update),
-    .test_enable(scan_en),
-    .gated_clk(column_clk)
-  );
+  // One gate serves a pair of bins and opens on a clear or a select of
+  // either bin. Its free-running clock pin draws about as much as a cell's
+  // 9 flops clocked in 4% of the cycles, and a bin is selected in about 1%,
+  // so pairs draw less than single bins or groups of four.
+  for (genvar pair = 0; pair < BINS / 2; pair++) begin : g_pair
+    logic pair_clk;
 
-  // the flag rises only when a new layer joins a map of four, so the count
-  // comes from the stored map and the layer enters late in the path
-  for (genvar bin = 0; bin < BINS; bin++) begin : g_cell
-    logic four_layers;
-    logic new_layer;
+    htf_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(clear || select[2 * pair] || select[2 * pair + 1]),
+      .test_enable(scan_en),
+      .gated_clk(pair_clk)
+    );
 
-    assign four_layers = $countones(layer_map[bin]) == FLAG_LAYERS - 1;
-    assign new_layer = !(|(layer_map[bin] & layer_onehot));
+    // the flag rises only when a new layer joins a map of four, so the count
+    // comes from the stored map and the layer enters late in the path
+    for (genvar half = 0; half < 2; half++) begin : g_cell
+      localparam int BIN = 2 * pair + half;
 
-    always_ff @(posedge column_clk) begin
-      if (clear) begin
-        layer_map[bin] <= '0;
-        flag[bin] <= 1'b0;
-      end else if (select[bin]) begin
-        layer_map[bin] <= layer_map[bin] | layer_onehot;
-        flag[bin] <= flag[bin] || (four_layers && new_layer);
+      logic four_layers;
+      logic new_layer;
+
+      assign four_layers = $countones(layer_map[BIN]) == FLAG_LAYERS - 1;
+      assign new_layer = !(|(layer_map[BIN] & layer_onehot));
+
+      always_ff @(posedge pair_clk) begin
+        if (clear) begin
+          layer_map[BIN] <= '0;
+          flag[BIN] <= 1'b0;
+        end else if (select[BIN]) begin
+          layer_map[BIN] <= layer_map[BIN] | layer_onehot;
+          flag[BIN] <= flag[BIN] || (four_layers && new_layer);
+        end
       end
     end
   end
