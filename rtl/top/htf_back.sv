@@ -80,6 +80,7 @@ module htf_back
     ) u_lane (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .go(go),
       .half(lane_half),
       .closed(store_closed[n][lane_half]),
@@ -109,6 +110,7 @@ module htf_back
   ) u_west_bus (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .lane_valid(record_valid[3:0]),
     .lane_record(record[3:0]),
     .bus_valid(west_valid),
@@ -120,6 +122,7 @@ module htf_back
   ) u_east_bus (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .lane_valid(record_valid[7:4]),
     .lane_record(record[7:4]),
     .bus_valid(east_valid),
@@ -170,6 +173,7 @@ module htf_back
   htf_dup_filter u_dup_filter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .result_valid(result_valid),
     .result_angle(result_angle),
     .result_curvature(result_curvature),
@@ -238,6 +242,7 @@ module htf_back
   htf_track_out u_track_out (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(refit_start),
     .complete(complete),
     .reserve_ok(reserve_ok),

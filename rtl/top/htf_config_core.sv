@@ -89,6 +89,19 @@ module htf_config_core
       tap_track <= track_valid && track_ready && !track_last;
       tap_trailer <= track_valid && track_ready && track_last;
     end
+  end
+
+  // the trailer fields count only behind tap_trailer
+  logic tap_clk;
+
+  htf_clock_gate u_tap_gate (
+    .clk(clk),
+    .enable(track_valid),
+    .test_enable(scan_en),
+    .gated_clk(tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
     tap_stubs_dropped <= track_data[17:9];
     tap_tile_drops <= track_data[29:18];
     tap_store_drops <= track_data[39:30];
@@ -100,23 +113,40 @@ module htf_config_core
   logic [31:0] tile_drops;
   logic [31:0] store_drops;
   logic [31:0] tracks;
+  logic trailer_count_clk;
+  logic track_count_clk;
 
-  always_ff @(posedge clk) begin
+  htf_clock_gate u_trailer_count_gate (
+    .clk(clk),
+    .enable(tap_trailer || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(trailer_count_clk)
+  );
+
+  always_ff @(posedge trailer_count_clk) begin
     if (!rst_n) begin
       events <= '0;
       stubs_dropped <= '0;
       tile_drops <= '0;
       store_drops <= '0;
-      tracks <= '0;
     end else begin
-      if (tap_trailer) begin
-        events <= events + 32'd1;
-        stubs_dropped <= stubs_dropped + 32'(tap_stubs_dropped);
-        tile_drops <= tile_drops + 32'(tap_tile_drops);
-        store_drops <= store_drops + 32'(tap_store_drops);
-      end
-      if (tap_track) tracks <= tracks + 32'd1;
+      events <= events + 32'd1;
+      stubs_dropped <= stubs_dropped + 32'(tap_stubs_dropped);
+      tile_drops <= tile_drops + 32'(tap_tile_drops);
+      store_drops <= store_drops + 32'(tap_store_drops);
     end
+  end
+
+  htf_clock_gate u_track_count_gate (
+    .clk(clk),
+    .enable(tap_track || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(track_count_clk)
+  );
+
+  always_ff @(posedge track_count_clk) begin
+    if (!rst_n) tracks <= '0;
+    else tracks <= tracks + 32'd1;
   end
 
   // counter snapshot, held for the fabric side until the next request
@@ -129,16 +159,23 @@ module htf_config_core
     else counter_acknowledge <= counter_request_sync;
   end
 
-  always_ff @(posedge clk) begin
-    if (snapshot) begin
-      case (counter_select)
-        3'd0: counter_value <= events;
-        3'd1: counter_value <= stubs_dropped;
-        3'd2: counter_value <= tile_drops;
-        3'd3: counter_value <= store_drops;
-        default: counter_value <= tracks;
-      endcase
-    end
+  logic snapshot_clk;
+
+  htf_clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable(snapshot),
+    .test_enable(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    case (counter_select)
+      3'd0: counter_value <= events;
+      3'd1: counter_value <= stubs_dropped;
+      3'd2: counter_value <= tile_drops;
+      3'd3: counter_value <= store_drops;
+      default: counter_value <= tracks;
+    endcase
   end
 
 endmodule

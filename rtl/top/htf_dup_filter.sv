@@ -3,6 +3,7 @@ module htf_dup_filter
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic result_valid,
   input  logic signed [FIT_WIDTH-1:0] result_angle,
@@ -48,7 +49,17 @@ module htf_dup_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the track buffer takes the word only with track_write
+  logic word_clk;
+
+  htf_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(result_valid),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     track_word <= {result_entry, result_half, result_lane, event_number, curvature_out,
                    result_angle, result_count, column, bin};
   end

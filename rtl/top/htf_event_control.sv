@@ -66,8 +66,26 @@ module htf_event_control
     end
   end
 
-  // the lanes' descriptor is registered, since a bank changes only while its half is free
+  // The lanes' descriptor is registered, since a bank changes only while its
+  // half is free. It follows bank[lane_half] one cycle late, and that value
+  // moves only after a bank write, a half switch or the reset, so the
+  // register loads in the cycle after each of them.
+  logic descriptor_load;
+  logic descriptor_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) descriptor_load <= 1'b1;
+    else descriptor_load <= event_valid || release_half;
+  end
+
+  htf_clock_gate u_descriptor_gate (
+    .clk(clk),
+    .enable(descriptor_load),
+    .test_enable(scan_en),
+    .gated_clk(descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
     {lane_number, trailer_kept, trailer_dropped, trailer_aborted, trailer_tag, lane_step, lane_gains} <=
         bank[lane_half];
   end

@@ -183,6 +183,21 @@ module htf_feeder
       link_finish <= in_valid && in_last;
     end
     link_buffer <= in_buffer;
+  end
+
+  // Address, word and step go on only towards a buffer write, so each stage
+  // loads them with the write of the stage before. The buffer flag also
+  // marks a finished buffer and loads in every cycle.
+  logic link_clk;
+
+  htf_clock_gate u_link_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
     link_addr <= in_first ? 8'd0 : link_kept[7:0];
     link_word <= in_word;
     // the buffer's copy is written at this same edge for a first word
@@ -214,6 +229,18 @@ module htf_feeder
       partial_finish <= link_finish;
     end
     partial_buffer <= link_buffer;
+  end
+
+  logic partial_clk;
+
+  htf_clock_gate u_partial_gate (
+    .clk(clk),
+    .enable(link_write),
+    .test_enable(scan_en),
+    .gated_clk(partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
     partial_addr <= link_addr;
     partial_word <= link_word;
     partial_low <= link_r * link_step[STEP_LOW-1:0];
@@ -240,6 +267,18 @@ module htf_feeder
       product_finish <= partial_finish;
     end
     product_buffer <= partial_buffer;
+  end
+
+  logic product_clk;
+
+  htf_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(partial_write),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_addr <= partial_addr;
     product_word <= partial_word;
     product_rterm <= product[RTERM_SHIFT +: RTERM_WIDTH];
@@ -407,6 +446,18 @@ module htf_feeder
     for (int b = 0; b < 2; b++) begin
       sram_addr[b] <= (product_write && product_buffer == 1'(b)) ? product_addr : seq_index;
     end
+  end
+
+  logic wdata_clk;
+
+  htf_clock_gate u_wdata_gate (
+    .clk(clk),
+    .enable(product_write),
+    .test_enable(scan_en),
+    .gated_clk(wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     sram_wdata <= {(64 - STUB_RTERM_LSB - RTERM_WIDTH)'(0), product_rterm, product_word};
   end
 

@@ -3,6 +3,7 @@ module htf_hit_pipe
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic valid_in,
   input  logic last_in,
   input  logic [HIT_WIDTH-1:0] data_in,
@@ -19,6 +20,19 @@ module htf_hit_pipe
       valid_out <= valid_in;
       last_out <= last_in;
     end
+  end
+
+  // the data is read only beside its valid bit, so it holds between records
+  logic data_clk;
+
+  htf_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(valid_in),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     data_out <= data_in;
   end
 

@@ -34,6 +34,7 @@ module htf_hit_store
   logic in_valid;
   logic in_last;
   logic [HIT_WIDTH-1:0] in_data;
+  logic [COUNT_WIDTH-1:0] write_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -45,14 +46,26 @@ module htf_hit_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A record that reaches a full half is dropped unread, so the data loads
+  // only for trailers and for records that can still find room. The count
+  // only grows until a trailer clears it, and that trailer may sit in the
+  // input register as the record arrives.
+  logic in_clk;
+
+  htf_clock_gate u_in_gate (
+    .clk(clk),
+    .enable(hit_valid && (hit_last || !write_count[COUNT_WIDTH-1] || (in_valid && in_last))),
+    .test_enable(scan_en),
+    .gated_clk(in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_data <= hit_data;
   end
 
   // per-half state
   logic write_half;
   logic [1:0][STORE_CANDIDATES-1:0] entry_valid;
-  logic [COUNT_WIDTH-1:0] write_count;
   logic [1:0][STORE_DROP_WIDTH-1:0] store_drops;
   logic [1:0][TILE_DROP_WIDTH-1:0] tile_drops;
 
@@ -170,36 +183,83 @@ module htf_hit_store
     dropped_half <= write_half;
   end
 
+  // The valid bits and the record count change only with a record that has
+  // room, a trailer, a release or the reset. Between those the active bits
+  // still equal the valid bits of the write half, so holding them is the
+  // same as loading them.
+  logic valid_clk;
+
+  htf_clock_gate u_valid_gate (
+    .clk(clk),
+    .enable((in_valid && (in_last || has_room)) || release_half || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(valid_clk)
+  );
+
   // The record count serves only the half being written. The next half
   // cannot receive records before it has been released, so the count
   // restarts at each tile trailer.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge valid_clk) begin
     if (!rst_n || (in_valid && in_last)) write_count <= '0;
     else if (accept) write_count <= write_count + 1'b1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge valid_clk) begin
     if (!rst_n) begin
-      write_half <= 1'b0;
       entry_valid <= '0;
       active_valid <= '0;
-      store_drops <= '0;
+    end else begin
+      entry_valid <= valid_next;
+      for (int h = 0; h < 2; h++) begin
+        active_valid[h] <= write_half_next == h ? valid_next[h] : '0;
+      end
+    end
+  end
+
+  // half status, changed by trailers and releases
+  logic status_clk;
+
+  htf_clock_gate u_status_gate (
+    .clk(clk),
+    .enable((in_valid && in_last) || release_half || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (!rst_n) begin
+      write_half <= 1'b0;
       tile_drops <= '0;
       closed <= '0;
     end else begin
       write_half <= write_half_next;
-      entry_valid <= valid_next;
       for (int h = 0; h < 2; h++) begin
-        active_valid[h] <= write_half_next == h ? valid_next[h] : '0;
-
         if (release_half && read_half == h) begin
-          store_drops[h] <= '0;
           closed[h] <= 1'b0;
         end else if (write_half == h && in_valid && in_last) begin
           tile_drops[h] <= in_data[TILE_DROP_WIDTH-1:0];
           closed[h] <= 1'b1;
         end
+      end
+    end
+  end
 
+  // drop counts
+  logic drop_clk;
+
+  htf_clock_gate u_drop_gate (
+    .clk(clk),
+    .enable(dropped || release_half || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(drop_clk)
+  );
+
+  always_ff @(posedge drop_clk) begin
+    if (!rst_n) begin
+      store_drops <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (release_half && read_half == h) store_drops[h] <= '0;
         if (dropped && dropped_half == h && store_drops[h] != '1) begin
           store_drops[h] <= store_drops[h] + 1'b1;
         end
@@ -217,7 +277,18 @@ module htf_hit_store
     else write_enable <= accept;
   end
 
-  always_ff @(posedge clk) begin
+  // the memory takes address and data only with write_enable, which follows
+  // an accepted record
+  logic write_clk;
+
+  htf_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(is_record && has_room),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_addr <= {write_half, next_addr};
     write_data <= {7'd0, hit_any, prev_addr, in_data};
   end

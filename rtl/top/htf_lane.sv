@@ -6,6 +6,7 @@ module htf_lane
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic go,
   input  logic half,
@@ -109,9 +110,28 @@ module htf_lane
   end
 
   // cursor and record data
-  always_ff @(posedge clk) begin
-    if (arriving) rec_data <= read_data;
+  logic data_clk;
+  logic cursor_clk;
 
+  htf_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(arriving),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    rec_data <= read_data;
+  end
+
+  htf_clock_gate u_cursor_gate (
+    .clk(clk),
+    .enable(state == LOAD || issue),
+    .test_enable(scan_en),
+    .gated_clk(cursor_clk)
+  );
+
+  always_ff @(posedge cursor_clk) begin
     if (state == LOAD) begin
       rec_entry <= 4'd0;
       rec_left <= table_count;
@@ -139,11 +159,18 @@ module htf_lane
     else record_valid <= issue;
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      record <= {3'(LANE), rec_entry, half, rec_first, rec_final, rec_ordinal, rec_count,
-                 rec_cell, rec_data[HIT_R_LSB +: R_WIDTH], rec_data[HIT_PHI_LSB +: PHI_WIDTH]};
-    end
+  logic record_clk;
+
+  htf_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record <= {3'(LANE), rec_entry, half, rec_first, rec_final, rec_ordinal, rec_count,
+               rec_cell, rec_data[HIT_R_LSB +: R_WIDTH], rec_data[HIT_PHI_LSB +: PHI_WIDTH]};
   end
 
   assign done = state == FINISHED;

@@ -244,6 +244,7 @@ module htf_top
       htf_hit_pipe u_hit_pipe (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .valid_in(hit_valid[t]),
         .last_in(hit_last[t]),
         .data_in(hit_data[t]),
@@ -266,6 +267,7 @@ module htf_top
     htf_hit_pipe u_hit_pipe (
       .clk(clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .valid_in(channel_valid[t]),
       .last_in(channel_last[t]),
       .data_in(channel_data[t]),

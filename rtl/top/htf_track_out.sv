@@ -3,6 +3,7 @@ module htf_track_out
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic start,
   input  logic complete,
@@ -69,8 +70,17 @@ module htf_track_out
   assign trailer_word = {2'b00, trailer_tag, trailer_half, trailer_aborted, trailer_number, tracks,
                          trailer_store_drops, trailer_tile_drops, trailer_dropped, trailer_kept};
 
-  always_ff @(posedge clk) begin
-    if (track_write || trailer_write) last_flag[write_pointer[5:0]] <= trailer_write;
+  logic flag_clk;
+
+  htf_clock_gate u_flag_gate (
+    .clk(clk),
+    .enable(track_write || trailer_write),
+    .test_enable(scan_en),
+    .gated_clk(flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
+    last_flag[write_pointer[5:0]] <= trailer_write;
   end
 
   htf_sram_track u_sram (
@@ -92,7 +102,8 @@ module htf_track_out
   // slots so that the 2-bit pointers wrap by themselves and every pointer
   // value names a slot; at most three of them are full.
   logic [1:0] queue_count;
-  logic [63:0] queue_data [4];
+  // packed, since each slot is written on its own gated clock
+  logic [3:0][63:0] queue_data;
   logic [3:0] queue_last;
   logic [1:0] queue_head;
   logic [1:0] queue_tail;
@@ -121,9 +132,20 @@ module htf_track_out
 
   always_ff @(posedge clk) begin
     flight_last <= last_flag[read_pointer[5:0]];
+  end
 
-    if (in_flight) begin
-      queue_data[queue_tail] <= read_data;
+  for (genvar i = 0; i < 4; i++) begin : g_slot
+    logic slot_clk;
+
+    htf_clock_gate u_gate (
+      .clk(clk),
+      .enable(in_flight && queue_tail == i),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      queue_data[i] <= read_data;
     end
   end
 
