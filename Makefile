@@ -183,8 +183,9 @@ handoff-bad: $(SDC_DIR)/$(DESIGN_NAME).func.SS.slacks $(SDC_DIR)/$(DESIGN_NAME).
 	@echo "handoff-bad: the SDC check failed on both bad inputs"
 
 # the top timed with the tile's views against flat timing over both levels,
-# and the core clock at each tile copy, flat; both on the top's final layout
-REPORT_RUN ?= handoff-2
+# the core clock at each tile copy, flat, and the tile's worst path within
+# the top; all on the top's final layout
+REPORT_RUN ?= handoff-3
 REPORT_CORNERS := SS TT FF
 REPORTS_DIR := $(BUILD_DIR)/reports
 TILE_BUILD := build/htf_tile
@@ -202,13 +203,28 @@ $(REPORTS_DIR)/tile_clock_%.log: $(call top_inputs,%) scripts/handoff/tile_clock
 	mkdir -p $(REPORTS_DIR)
 	$(call top_sessions,$*) $(LAYOUT_RUN) scripts/handoff/tile_clock.tcl 2>&1 | tee $@
 
-.PHONY: model-vs-flat tile-clocks reports
+# the worst flat setup path inside a tile copy, then the same registers and
+# gates on the tile alone with its own constraints and SPEF
+TILE_SDC := constraints/htf_tile.func.sdc
+$(REPORTS_DIR)/tile_path_%.log $(REPORTS_DIR)/tile_alone_%.log: private NUM_CORES = $(HANDOFF_CORES)
+$(REPORTS_DIR)/tile_path_%.log: $(call top_inputs,%) scripts/handoff/tile_path.tcl scripts/handoff/path_parts.tcl
+	mkdir -p $(REPORTS_DIR)
+	$(call top_sessions,$*) $(LAYOUT_RUN) scripts/handoff/tile_path.tcl 2>&1 | tee $@
+$(REPORTS_DIR)/tile_alone_%.log: $(REPORTS_DIR)/tile_path_%.log $(TILE_BUILD)/final/htf_tile.v \
+  $(TILE_BUILD)/final/htf_tile_%.spef $(TILE_SDC) scripts/handoff/tile_alone.tcl scripts/handoff/path_parts.tcl \
+  scripts/checks/common.tcl
+	HANDOFF_CORNER=$* HANDOFF_PATH_LOG=$< HANDOFF_BLOCK_SDC=$(TILE_SDC) \
+	  HANDOFF_BLOCK_NETLIST=$(TILE_BUILD)/final/htf_tile.v HANDOFF_BLOCK_SPEF=$(TILE_BUILD)/final/htf_tile_$*.spef \
+	  $(LAYOUT_RUN) scripts/handoff/tile_alone.tcl 2>&1 | tee $@
+
+.PHONY: model-vs-flat tile-clocks tile-timing reports
 model-vs-flat: $(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/model_$(corner).log)
 	$(MAKE) -f Makefile -f checks.mk DESIGN=htf_top check-clock CLOCK_CORNERS="$(REPORT_CORNERS)"
 	$(PYTHON) scripts/handoff/reports.py model-vs-flat --run $(REPORT_RUN) --corners $(REPORT_CORNERS) \
 	  --model-dir $(REPORTS_DIR) --flat-dir $(BUILD_DIR)/checks --output $(REPORTS_DIR)/model_vs_flat.txt
 	cat $(REPORTS_DIR)/model_vs_flat.txt
 tile-clocks: $(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/tile_clock_$(corner).log)
+tile-timing: $(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/tile_path_$(corner).log $(REPORTS_DIR)/tile_alone_$(corner).log)
 
 # doc/handoff_reports.rst is written here from the sessions of both levels
 reports:
@@ -216,7 +232,7 @@ reports:
 	$(MAKE) DESIGN=htf_top handoff
 	mkdir -p $(TILE_BUILD)/reports
 	$(MAKE) -f Makefile -f checks.mk DESIGN=htf_tile check-cell-update 2>&1 | tee $(TILE_BUILD)/reports/cell_update.log
-	$(MAKE) DESIGN=htf_top model-vs-flat tile-clocks
+	$(MAKE) DESIGN=htf_top model-vs-flat tile-clocks tile-timing
 	$(PYTHON) scripts/handoff/reports.py rst --run $(REPORT_RUN) --build build \
 	  --cell-update $(TILE_BUILD)/reports/cell_update.log --report-dir build/htf_top/reports \
 	  --top-def build/htf_top/final/htf_top.def --model-report build/htf_top/reports/model_vs_flat.txt \
