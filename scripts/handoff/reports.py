@@ -148,6 +148,215 @@ def sdc_references(sdc_dir, design):
     return found
 
 
+PARTS = (
+    # name, label, sign in the slack
+    ("period", "period", 1),
+    ("pin_late", "launch clock at the tile pin (late)", -1),
+    ("tree_late", "launch clock from the pin to the register (late)", -1),
+    ("data", "data path from the launch clock pin", -1),
+    ("pin_early", "capture clock at the tile pin (early)", 1),
+    ("tree_early", "capture clock from the pin to the register (early)", 1),
+    ("crpr", "credit for the common clock path", 1),
+    ("setup", "setup time", -1),
+    ("uncertainty", "setup uncertainty", -1),
+)
+NUMBER = r"-?\d+\.\d+"
+TIMING_LINES = {
+    "pin": rf"^pin (SS|TT|FF) (\S+) late ({NUMBER}) early ({NUMBER}) slew ({NUMBER})$",
+    "port": rf"^port (SS|TT|FF) alone slew ({NUMBER})$",
+    "path": r"^path (SS|TT|FF) copy (\S+) launch (\S+) capture (\S+)$",
+    "part": rf"^part (SS|TT|FF) (flat|alone) (\w+) ({NUMBER})$",
+    "stage": rf"^stage (SS|TT|FF) (flat|alone) (\S+) (\S+) ({NUMBER})$",
+    "window": rf"^window (SS|TT|FF) (flat|alone) (\S+) (path|side) (?:early ({NUMBER}) late ({NUMBER})|none)$",
+    "between": rf"^between (SS|TT|FF) alone ({NUMBER})$",
+    "worst": rf"^worst (SS|TT|FF) alone ({NUMBER})$",
+}
+
+
+def parse_timing_log(path, name, corner):
+    """Every line that starts with a key of the sessions must be read, or the report stops."""
+    text = read(path)
+    verdict(text, f"{name}_{corner.lower()}", path)
+    found = {key: [] for key in TIMING_LINES}
+    for line in text.splitlines():
+        key = line.split(" ", 1)[0]
+        if key not in TIMING_LINES:
+            continue
+        match = re.match(TIMING_LINES[key], line)
+        if not match or match.group(1) != corner:
+            fail(f"unread line in {path}: {line}")
+        found[key].append(match.groups()[1:])
+    return found
+
+
+def session_parts(lines, side, path):
+    parts = {name: float(value) for label, name, value in lines["part"] if label == side}
+    expected = {name for name, _, _ in PARTS} | {"slack", "pin_slew"}
+    if set(parts) != expected:
+        fail(f"{path} gives the parts {sorted(parts)}")
+    total = sum(sign * parts[name] for name, _, sign in PARTS)
+    if abs(total - parts["slack"]) > 0.02:
+        fail(f"the parts in {path} add up to {total:.3f}, not to the slack {parts['slack']:.3f}")
+    stages = [(pin, cell, float(arrival)) for label, pin, cell, arrival in lines["stage"] if label == side]
+    windows = {pin: (kind, early, late) for label, pin, kind, early, late in lines["window"] if label == side}
+    if len(stages) < 3:
+        fail(f"no stages in {path}")
+    return parts, stages, windows
+
+
+def parse_tile_timing(report_dir, corner):
+    flat_path = Path(report_dir) / f"tile_path_{corner}.log"
+    alone_path = Path(report_dir) / f"tile_alone_{corner}.log"
+    flat = parse_timing_log(flat_path, "tile_path", corner)
+    alone = parse_timing_log(alone_path, "tile_alone", corner)
+    if len(flat["path"]) != 1 or not flat["pin"]:
+        fail(f"no path or no tile pins in {flat_path}")
+    if len(alone["pin"]) != 1 or len(alone["between"]) != 1 or len(alone["worst"]) != 1:
+        fail(f"no pin, no path between the registers or no worst slack in {alone_path}")
+    result = {
+        "copy": flat["path"][0][0], "launch": flat["path"][0][1], "capture": flat["path"][0][2],
+        "pins": {copy: tuple(float(value) for value in values) for copy, *values in flat["pin"]},
+        "assumed": tuple(float(value) for value in alone["pin"][0][1:]),
+        "between": float(alone["between"][0][0]), "worst": float(alone["worst"][0][0]),
+    }
+    result["flat"] = session_parts(flat, "flat", flat_path)
+    result["alone"] = session_parts(alone, "alone", alone_path)
+    if [pin for pin, _, _ in result["flat"][1]] != [pin for pin, _, _ in result["alone"][1]]:
+        fail(f"the path on the tile alone takes other pins than flat at {corner}")
+    return result
+
+
+def stage_delays(stages):
+    """Delay of each gate and wire on the path, keyed by the pin where it ends."""
+    return [(pin, cell, arrival - before) for (_, _, before), (pin, cell, arrival) in zip(stages, stages[1:])]
+
+
+def fmt(value, sign=False, digits=2):
+    value = round(value, digits) + 0.0
+    return f"{value:+.{digits}f}" if sign else f"{value:.{digits}f}"
+
+
+def tile_path_section(run, timing):
+    out = [
+        "Tile path within the top",
+        "------------------------",
+        "",
+        f"In run {run}, the worst setup path of the functional mode whose launch and capture",
+        "registers lie in the same tile copy is found flat over both levels, with",
+        "the netlist and SPEF of each level (``scripts/handoff/tile_path.tcl``).",
+        "The same registers, through the same gates, are then timed on the tile",
+        "alone with the tile's own constraints and SPEF",
+        "(``scripts/handoff/tile_alone.tcl``). Both sessions use the router's timer",
+        "and the derates of the functional constraints. Register names are those",
+        "within the tile.",
+        "",
+    ]
+    rows = []
+    for corner, result in timing.items():
+        alone, flat = result["alone"][0]["slack"], result["flat"][0]["slack"]
+        rows.append([corner, f"``{result['copy']}``", f"``{result['launch']}``", f"``{result['capture']}``",
+                     fmt(alone), fmt(flat), fmt(flat - alone, True), fmt(result["worst"])])
+    out += table(["corner", "copy", "launch", "capture", "alone", "flat", "difference", "tile's worst, alone"],
+                 rows)
+    out += ["", "Slacks are in ps. The last column is the worst setup slack of the tile alone in",
+            "the same session, on any path.", ""]
+
+    for corner, result in timing.items():
+        alone, alone_stages, alone_windows = result["alone"]
+        flat, flat_stages, flat_windows = result["flat"]
+        out += [f"Parts of the path at {corner} in ps. A part's effect is what it adds to the",
+                "slack of flat timing against that of the tile alone.", ""]
+        rows = []
+        total = 0.0
+        for name, label, sign in PARTS:
+            effect = sign * (flat[name] - alone[name])
+            total += effect
+            rows.append([label, fmt(alone[name]), fmt(flat[name]), fmt(effect, True)])
+        rows.append(["slack", fmt(alone["slack"]), fmt(flat["slack"]), fmt(flat["slack"] - alone["slack"], True)])
+        if abs(total - (flat["slack"] - alone["slack"])) > 0.05:
+            fail(f"the effects at {corner} add up to {total:.3f}")
+        out += table(["part", "alone", "flat", "effect"], rows)
+        top_tree = flat["pin_early"] - alone["pin_early"] - flat["pin_late"] + alone["pin_late"]
+        out += ["",
+                f"At {corner} the late and the early clock at the tile pin lie {fmt(flat['pin_late'] - flat['pin_early'])} ps "
+                f"apart flat and {fmt(alone['pin_late'] - alone['pin_early'])} ps alone,",
+                f"which costs {fmt(top_tree, True)} ps, while the credit for the common clock path grows by "
+                f"{fmt(flat['crpr'] - alone['crpr'], True)} ps.",
+                f"The clock slew at the pin is {alone['pin_slew']:.1f} ps alone and {flat['pin_slew']:.1f} ps flat.", ""]
+
+        changes = []
+        for (pin, cell, before), (_, _, after) in zip(stage_delays(alone_stages), stage_delays(flat_stages)):
+            changes.append((pin, cell, before, after, after - before))
+        shown = [change for change in changes if abs(change[4]) >= 0.5]
+        rest = sum(change[4] for change in changes if abs(change[4]) < 0.5)
+        if not shown:
+            out += [f"No gate or wire of the data path changes its delay by 0.5 ps or more at {corner}",
+                    f"(all of them together {fmt(rest, True)} ps).", ""]
+            continue
+        rows = [[f"``{pin}``", f"``{cell}``", fmt(before), fmt(after), fmt(delta, True)]
+                for pin, cell, before, after, delta in shown]
+        rows.append(["every other stage", "", "", "", fmt(rest, True)])
+        out += [f"Gates and wires of the data path at {corner} whose delay changes by 0.5 ps or",
+                "more, each by the pin where it ends (ps).", ""]
+        out += table(["to pin", "cell", "alone", "flat", "change"], rows)
+        out.append("")
+
+        largest = max(changes, key=lambda change: change[4])
+        inputs = [pin for pin, _, _ in alone_stages]
+        gate_input = inputs[inputs.index(largest[0]) - 1]
+        gate = gate_input.rsplit("/", 1)[0]
+        pins = [pin for pin in alone_windows if pin.rsplit("/", 1)[0] == gate]
+        if largest[4] >= 0.5 and gate_input in alone_windows and pins:
+            out += [f"Arrival windows at the inputs of ``{gate}`` at {corner}, the stage that",
+                    "grows most, as the earliest and latest edge of either sense (ps).", ""]
+            rows = []
+            for pin in pins:
+                kind, early, late = alone_windows[pin]
+                flat_window = flat_windows.get(pin)
+                if not flat_window:
+                    fail(f"no flat window at {pin}")
+                cells = [fmt(float(value), digits=1) if value else "-"
+                         for value in (early, late, flat_window[1], flat_window[2])]
+                rows.append([f"``{pin}``", "on the path" if kind == "path" else "other input", *cells])
+            out += table(["pin", "role", "early alone", "late alone", "early flat", "late flat"], rows)
+            out.append("")
+    return out
+
+
+def tile_pin_section(timing):
+    out = [
+        "Clock at the tile pins",
+        "----------------------",
+        "",
+        "The clock at the ``clk`` pin of each tile copy, flat over both levels with the",
+        "SPEF of each level and the functional constraints' derates, beside the clock",
+        "that the tile's own constraints give at the same pin when the tile is timed",
+        "alone. Each figure is read at the load of the pin's net, the input of the",
+        "tile's root clock buffer. Arrival is counted from the ``clk`` port of the",
+        "level that is timed, late over early, and the slew is the late rising one.",
+        "",
+    ]
+    headers = ["pin"]
+    for corner in timing:
+        headers += [f"arrival {corner}", f"slew {corner}"]
+    rows = [["tile alone, own constraints"] + [cell for result in timing.values()
+                              for cell in (f"{result['assumed'][0]:.1f} / {result['assumed'][1]:.1f}",
+                                           f"{result['assumed'][2]:.1f}")]]
+    copies = sorted(next(iter(timing.values()))["pins"],
+                    key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+    for copy in copies:
+        row = [f"``{copy}``"]
+        for corner, result in timing.items():
+            if copy not in result["pins"]:
+                fail(f"no {corner} clock for {copy}")
+            late, early, slew = result["pins"][copy]
+            row += [f"{late:.1f} / {early:.1f}", f"{slew:.1f}"]
+        rows.append(row)
+    out += table(headers, rows)
+    out += ["", "Times are in ps.", ""]
+    return out
+
+
 def table(headers, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(headers, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -272,6 +481,10 @@ def document(arguments):
             rows.append([f"``{name}``", corner, f"``{pin}``", f"{late:.1f}", f"{early:.1f}"])
     out += table(["level", "corner", "reference clock pin (func)", "late", "early"], rows)
     out.append("")
+
+    timing = {corner: parse_tile_timing(arguments.report_dir, corner) for corner in CORNERS}
+    out += tile_path_section(run, timing)
+    out += tile_pin_section(timing)
     Path(arguments.output).write_text("\n".join(out))
 
 
