@@ -311,12 +311,116 @@ timer and with the same constraints, at SS, TT and FF, and writes
 are in :doc:`handoff_reports` (Tile views against flat timing). Flat
 timing also covers the paths inside the tiles, which the views leave out:
 in run handoff-2 the worst flat setup path at SS (+15.0 ps) lies inside
-tile 4 (``edge_6`` of its edge pipeline), where the tile alone reads
-+22.7 ps (run tile-signoff-7), and the worst path that the views see is in
-the top's refit (+26.0 ps). The difference at a corner therefore bounds how
+tile 4 (``edge_6`` of its edge pipeline, see Tile timing within the top
+below), and the worst path that the views see is in the top's refit
+(+26.0 ps). The difference at a corner therefore bounds how
 far the views err on the top's worst path. An integrator who times the chip
 with the views should keep at least that much slack in hand at the block's
 ports.
+
+Tile timing within the top
+--------------------------
+
+The tile is signed off with an ideal clock at its ``clk`` port. Its
+functional constraints create the 678 ps clock on the port with no source
+latency and no transition of its own, drive the port with a
+``BUFx4_ASAP7_75t_R`` as they do every input, and set 20 ps of setup and
+8 ps of hold uncertainty with the 5% derates. The timer therefore sees at
+the tile pin the delay and slew of that buffer driving the pin's net. In
+the top the clock reaches each pin through the trunk and the three levels
+of tile branches (:doc:`clocking`, Core clock tree), under the same
+uncertainty and derates.
+
+The table sets the clock that the tile's constraints give at its pin
+against the clock that the top delivers there, flat over both levels with
+the SPEF of each level, in run handoff-3. Both are read at the load of the
+pin's net (the input of the tile's root clock buffer), with the late
+arrival over the early one and the late rising slew. The delivered figures
+span the eight copies. ``make reports`` regenerates them for every copy in
+:doc:`handoff_reports` (Clock at the tile pins).
+
+======  ===============  ==========  =====================  ===================  ==========
+corner  tile alone,      tile alone  top, late arrival      top, early arrival   top, slew
+        arrival (ps)     slew (ps)   (ps)                   (ps)                 (ps)
+======  ===============  ==========  =====================  ===================  ==========
+SS      3.4 / 2.5        16.1        309.2 to 313.4         274.2 to 278.0       13.5 to 13.9
+TT      2.3 / 1.7        10.9        231.7 to 234.9         205.5 to 208.4       9.6 to 9.9
+FF      1.8 / 1.4        8.1         187.2 to 190.0         166.1 to 168.6       8.0 to 8.2
+======  ===============  ==========  =====================  ===================  ==========
+
+The top delivers a sharper edge than the tile assumes at SS and TT and the
+same edge at FF, so the tile's own tree is no slower in the top than in its
+sign-off. The insertion up to the pin does not count on paths inside a
+tile, because both registers share it. It counts on the tile's ports, whose
+budgets are taken from the mean clock arrival at the registers of both
+levels (:doc:`clocking`, Budgets).
+
+In run handoff-3 the worst flat setup path at SS whose launch and capture
+registers lie in one tile copy runs from ``rterm_5[1]`` to
+``edge_6[1][17]`` in ``g_tile[4].u_tile``, with +15.0 ps of slack. Timed on
+the tile alone with its own constraints and SPEF, in the same timer and
+through the same gates, the path has +37.5 ps. The tile's worst setup path
+alone ends elsewhere (at ``base_5[14]``, +20.4 ps in this timer, and from
+``rterm_4[1]`` to ``base_5[14]`` at +22.7 ps in run tile-signoff-7), so the
+22.7 ps of the tile's sign-off and the 15.0 ps of flat timing belong to two
+different paths.
+The difference of 22.5 ps on the ``edge_6`` path splits as follows.
+
+=====================================================  ======  ======  ===========
+part                                                   alone   flat    effect on
+                                                       (ps)    (ps)    slack (ps)
+=====================================================  ======  ======  ===========
+launch clock at the tile pin, late                     3.40    310.80  -307.39
+capture clock at the tile pin, early                   2.48    275.53  +273.05
+credit for the common clock path                       8.34    42.55   +34.20
+launch clock from the pin to the register, late        225.70  225.00  +0.70
+capture clock from the pin to the register, early      194.71  194.16  -0.56
+setup time                                             32.14   32.56   -0.42
+setup uncertainty                                      20.00   20.00   0.00
+data path from the launch clock pin                    564.82  586.87  -22.05
+slack                                                  37.47   15.00   -22.47
+=====================================================  ======  ======  ===========
+
+The top's tree brings the launch clock to the tile pin 307.4 ps later than
+the driving cell of the tile's constraints, and the capture clock 273.1 ps
+later. The 35.3 ps between the two is the late and early derate on the
+shared trunk and branches, and it costs 34.3 ps of slack. Both registers
+hang on the same branch of the tile's tree down to its first level
+(``clkbuf_1_0__f_clk``), so the credit for the common clock path returns
+34.2 ps of it, and the clock up to the pin costs 0.1 ps in all.
+
+The sharper edge at the pin (13.9 ps flat against 16.1 ps alone) makes the
+tile's root buffer faster. The launch branch gains 0.70 ps and the capture
+branch 0.56 ps, which leaves +0.14 ps. The setup time grows by 0.42 ps with
+the slower edge at the capture register's data pin. The uncertainty is
+20 ps in both sets of constraints.
+
+The data path has the same cells and the same SPEF in both sessions, and
+every gate and wire on it keeps its delay to within 0.5 ps but the last
+one. The exclusive-or ``_22683_`` (``XOR2x2_ASAP7_75t_L``, pin ``A`` to
+``Y``) takes 37.75 ps alone and 59.80 ps flat. The router's timer adds
+delay to a gate whose other inputs may switch together with the edge on
+the path. Alone, the other input ``B`` settles by 379.8 ps, 10.1 ps before
+the earliest edge on ``A`` (389.9 ps), so nothing is added. Flat, ``B`` may
+switch until 686.5 ps and ``A`` from 662.4 ps. The two windows overlap
+because the earliest arrivals are taken with the early derate and the
+latest with the late one over the whole shared clock path, and the credit
+for the common path applies to the path's slack but not to these windows.
+The added 22.05 ps (21.0 ps before the derate) is thus pessimism of the
+flat timing and not a property of the tile.
+
+The parts add up to the difference: -34.34 ps of clock to the pin, +34.20 ps
+of credit, +0.14 ps in the tile's tree, -0.42 ps of setup time and
+-22.05 ps of data path give -22.47 ps.
+
+At TT and FF the worst path inside a tile copy ends at
+``g_fifo[3].u_fifo.count[4]``, from ``g_fifo[0].u_fifo.count[2]`` in
+``g_tile[1].u_tile`` at TT (+215.6 ps) and from ``g_fifo[0].u_fifo.count[1]``
+in ``g_tile[6].u_tile`` at FF (+318.7 ps).
+It reads the same alone and flat to 0.01 ps, since no gate on it is
+charged for switching inputs. The figures of each corner are regenerated
+by ``make reports`` (``make DESIGN=htf_top tile-timing`` for the sessions
+alone) in :doc:`handoff_reports` (Tile path within the top).
 
 What was checked
 ----------------
@@ -334,6 +438,9 @@ tile views against flat timing, SS, TT, FF     ``make DESIGN=htf_top model-vs-fl
                                                :doc:`handoff_reports`
 core clock insertion and skew at each tile     ``make reports``, :doc:`handoff_reports`
 copy, flat, SS, TT, FF
+clock at each tile pin and the tile's worst    ``make DESIGN=htf_top tile-timing``,
+path within the top, alone and flat, SS, TT,   :doc:`handoff_reports`
+FF
 worst cell-update path of the tile             ``make -f Makefile -f checks.mk
                                                DESIGN=htf_tile check-cell-update``,
                                                :doc:`handoff_reports`
