@@ -398,9 +398,10 @@ the slower edge at the capture register's data pin. The uncertainty is
 The data path has the same cells and the same SPEF in both sessions, and
 every gate and wire on it keeps its delay to within 0.5 ps but the last
 one. The exclusive-or ``_22683_`` (``XOR2x2_ASAP7_75t_L``, pin ``A`` to
-``Y``) takes 37.75 ps alone and 59.80 ps flat. The router's timer adds
-delay to a gate whose other inputs may switch together with the edge on
-the path. Alone, the other input ``B`` settles by 379.8 ps, 10.1 ps before
+``Y``) takes 37.75 ps alone and 59.80 ps flat. The router's timer is read
+here as adding delay to a gate whose other inputs may switch together with
+the edge on the path. Its reports show the added delay only where the
+windows below overlap, but no description of the rule was found. Alone, the other input ``B`` settles by 379.8 ps, 10.1 ps before
 the earliest edge on ``A`` (389.9 ps), so nothing is added. Flat, ``B`` may
 switch until 686.5 ps and ``A`` from 662.4 ps. The two windows overlap
 because the earliest arrivals are taken with the early derate and the

@@ -86,8 +86,9 @@ foreach gate $gates {
 puts "clock: $copies copies of clock gates"
 
 # gates to the middle of their registers
+# a gate of a channel register stage is fixed among its registers already
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} {
     continue
   }
   set points {}
