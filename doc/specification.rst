@@ -25,9 +25,11 @@ registers) against its estimate of 33,000, most of them in the candidate
 tables, the refit and the track buffer; at the frozen RTL it is 56,658
 cells (15,049 registers).
 
-The RTL is frozen at commit ``e92ce42``, on which both levels passed their
-whole sign-off runs. A later change to ``rtl/`` is an engineering change,
-made as a patch and a script on the frozen database.
+Release 1.0 froze the RTL at commit ``e92ce42``, on which both levels
+passed their whole sign-off runs. Release 1.1 changes the RTL only by clock
+gates that lower the power (Power and area of release 1.1, below), and
+rebuilds both levels from it. A change after a release is an engineering
+change, made as a patch and a script on that release's database.
 
 ================================  =====================================
 item                              value
@@ -327,3 +329,28 @@ In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is high. Scan is
 mux-D, one clock domain a chain, and every clock gate takes ``scan_en`` on
 its test enable. Each tile has four chains, and the top adds five core chains
 and one fabric chain.
+
+Power and area of release 1.1
+-----------------------------
+
+Release 1.1 keeps the function of release 1.0 and lowers the power at the
+workload. The trigger ASIC carries 18 blocks, so each figure counts 18
+times on the chip. Power is sign-off's ``power_mw`` at the typical corner
+on the testbench's workload run, with the SRAM views of release 1.0.
+
+=========================================  ====================  =====================
+figure                                     ``htf_tile``          ``htf_top``
+=========================================  ====================  =====================
+power at the workload                      6.7 mW at most        175 mW at most
+release 1.0, for comparison                7.87 mW               192.3 mW
+region utilization after placement         (68% at the start)    62% +- 2 points, west
+                                                                 and east
+die area                                   5,600 um2 at most     under 72,667 um2
+setup slack at SS, alone and flat          +15 ps at least       +15 ps at least
+hold slack at FF                           above 0               above 0
+=========================================  ====================  =====================
+
+Every target of the requirements stands as in release 1.0. The power is
+lowered by clock gates on registers that load only with a select, a valid
+bit or a write enable (:doc:`units`), and not by a change of function, so
+the testbench and the reference model are those of release 1.0.
