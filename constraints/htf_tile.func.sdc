@@ -27,10 +27,18 @@ set core_edge [at_mean_arrival clk]
 # the one at the region edge, and the 25 ps of skew between the levels. the
 # tile spends its half between the pin and its first or last register.
 
-# spine and core reset, from top registers in the centre channel
-set spine_inputs [get_ports {rst_n spine_*}]
+# spine, from top registers in the centre channel
+set spine_inputs [get_ports {spine_*}]
 set_input_delay {*}$core_edge -max 340 $spine_inputs
 set_input_delay {*}$core_edge -min 0 $spine_inputs
+
+# core reset, from the reset register of the nearest centre-channel spine
+# stage. rst_n reaches the enables of every register with a reset, and behind
+# the gated array the port registers clock about 30 ps before the mean, so
+# the tile takes 40 ps of the top's half. the top met these pins with 117 ps
+# or more to spare (run top-signoff-6).
+set_input_delay {*}$core_edge -max 300 [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
 
 # hit bus, to a top register at the region edge
 set hit_outputs [get_ports {hit_*}]

@@ -19,10 +19,12 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 
 # functional ports keep their functional budgets
-set spine_inputs [get_ports {rst_n spine_*}]
+set spine_inputs [get_ports {spine_*}]
 set hit_outputs [get_ports {hit_*}]
 set_input_delay {*}$core_edge -max 340 $spine_inputs
 set_input_delay {*}$core_edge -min 0 $spine_inputs
+set_input_delay {*}$core_edge -max 300 [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
 set_output_delay {*}$core_edge -max 340 $hit_outputs
 set_output_delay {*}$core_edge -min 0 $hit_outputs
 

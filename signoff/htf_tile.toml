@@ -28,9 +28,11 @@ load_ff = 10
 name = "spine_*"
 input_ns = [0.0, 0.340]
 
+# the core reset comes from the register of a spine stage beside the tile,
+# which leaves the top 378 ps to reach the pin and the tile 300 ps
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.340]
+input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = "hit_*"

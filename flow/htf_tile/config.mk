@@ -26,6 +26,9 @@ export CTS_MAX_SLEW = 50
 export CLOCK_WIRE_LAYER = M5
 
 # repair, both corners
-export SETUP_SLACK_MARGIN = 0
+# setup is repaired to 15 ps of margin, the floor that release 1.1 keeps at
+# sign-off, because the gated array moved the mean clock arrival later and
+# left less to spare than release 1.0 (run tile-flow-8)
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100

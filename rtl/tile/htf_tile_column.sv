@@ -25,7 +25,7 @@ module htf_tile_column
   logic record_low;
   logic record_high;
   logic select_clk;
-  logic [LAYERS-1:0] layer_map [BINS];
+  logic [BINS-1:0][LAYERS-1:0] layer_map;
   logic [BINS-1:0] flag;
 
   // select enables at the base of the column
