@@ -180,12 +180,13 @@ gave 2.38 to 1 (run top-flow-14).
 The floorplan step sizes each region from the synthesized area of its own
 cells (registers by their module, the gates that synthesis leaves unnamed
 shared out by register count), times the factor by which placement changes
-it (``PLACED_AREA_GROWTH_WEST`` 0.98 and ``PLACED_AREA_GROWTH_EAST`` 1.12,
-measured in run top-flow-9), at ``CORE_UTILIZATION``. Repair on the global
-routes and the hold buffers then add about 15% to the placed area, so the
-regions are sized for 60% placed, two points under the start target, to
-keep the final layout near the 69% that the floorplan check allows at its
-upper end.
+it, at ``CORE_UTILIZATION`` of 62%, the start target. The factors are
+those measured in run top-flow-20, 0.92 west (``PLACED_AREA_GROWTH_WEST``)
+and 1.09 east (``PLACED_AREA_GROWTH_EAST``). Repair on the global routes and
+the hold buffers then add about 7.5% to the placed area (60.5% and 62.6%
+final for 56.3% and 58.2% placed in that run), so a region placed at 62%
+ends near 67%. The floorplan check holds each region to 62% within two
+points after placement and under 69% in the final layout.
 
 Macros
 ------

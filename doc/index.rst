@@ -17,6 +17,7 @@ for the stub buffers, the hit stores and the track buffer.
    floorplan
    clocking
    power
+   power_report
    integration
    handoff_reports
    design_review
@@ -29,7 +30,8 @@ document               contents
 :doc:`units`           modules, files and internal interfaces
 :doc:`floorplan`       tile and top outlines, regions, channels, macros and layers
 :doc:`clocking`        clock trees, insertion and skew budgets, modes and resets
-:doc:`power`           supply grid, bumps and IR-drop budget
+:doc:`power`           supply grid, bumps, IR-drop budget and power at the workload
+:doc:`power_report`    generated power of both levels by unit and group
 :doc:`integration`     hand-off views, pins, constraints, resets, supply and scan
 :doc:`handoff_reports` generated figures of the hand-off: cell update, tile clocks,
                        tile views against flat timing, constraint check

@@ -76,7 +76,9 @@ tile pins to the tile's rails               1%
 
 The planned power at the typical corner is 120 mW (2.0 W/mm2). About
 104 mW of it comes from 305,000 cells at about 0.34 uW each at 1.475 GHz,
-and the rest from the eleven SRAMs, each taken at 1.5 mW.
+and the rest from the eleven SRAMs, each taken at 1.5 mW. The measured
+power is larger (Power at the workload, below), and the drop figures are
+measured at it.
 
 =============  =======  ===========
 region         SRAMs    SRAM power
@@ -99,3 +101,61 @@ against the 3% limit.
 Note that the SRAM power is an assumed figure and not a result of their
 models, so every drop figure at the top is an estimate until real memory
 views replace them.
+
+Power at the workload
+---------------------
+
+Sign-off measures power at the typical corner on the testbench's workload
+run, back-to-back events of 256 stubs with the track link always ready. The
+activity of an RTL simulation of that run is annotated on the final netlist
+with its parasitics, so glitches are left out. Each level's power by unit
+and group is in :doc:`power_report`, which ``make power-report`` writes from
+the whole sign-off runs of both levels.
+
+The top's figure is the sum of four parts:
+
+* its own cells, from the per-instance power of its netlist
+* each of the eight tiles, counted with the power of the tile's own sign-off
+  run, which takes the activity of copy 0 (``g_tile[0].u_tile``) in the
+  top's workload
+* the internal power that the typical Liberty views of the eleven SRAMs
+  state for the workload's activity at their pins
+* 1.5 mW for each SRAM, the figure of the requirements for the drop, which
+  the top's limits give sign-off and which it adds on top of the views
+
+===============================  ==================  =====================  ========================
+part                             release 1.0, mW     release 1.1, mW        rests on
+                                 (run release-1)     (run RUN11)
+===============================  ==================  =====================  ========================
+tile, clock network              1.71                T_CLK                  layout
+tile, registers                  4.43                T_SEQ                  layout
+tile, combinational              1.73                T_COMB                 layout
+**tile, total**                  **7.87**            **T_TOTAL**
+top's own cells, clock network   7.85                O_CLK                  layout
+top's own cells, registers       17.74               O_SEQ                  layout
+top's own cells, combinational   6.35                O_COMB                 layout
+eight tiles, each at its run     62.95               TILES                  the tile's run
+SRAMs, their Liberty             80.91               SRAM_LIB               typical views, estimate
+SRAMs, 1.5 mW each               16.50               16.50                  the requirements' figure
+**top, total**                   **192.31**          **TOP_TOTAL**
+===============================  ==================  =====================  ========================
+
+The SRAM views state 8.1 mW for each register file and 4.1 mW for each stub
+RAM at the workload, almost all of it internal power of read and write
+accesses, and sign-off adds the 1.5 mW of the requirements to each. Half of
+the top's figure (97.4 mW in release 1.0) therefore rests on the typical
+SRAM views and on the assumed figure, and is an estimate. The plan's
+120 mW took the SRAMs at 1.5 mW each alone, and 0.34 uW a cell for about
+305,000 cells. The block has about 206,000 cells (18,726 a tile and 56,552
+at the top in release 1.0), but registers run at 1.7 to 3.1 uW each when
+their clock runs free.
+
+A tile does not draw more at the top than in its own run. Sign-off's
+``macro`` group of the top (160.4 mW in release 1.0) holds the SRAMs'
+80.9 mW, the 16.5 mW that it adds for them and the eight tiles at 7.87 mW
+each (62.95 mW). Taking the SRAMs at their views' 80.9 mW alone leaves
+79.4 mW, or 9.9 mW a tile, for the tiles, which is where a reading of
+9.9 mW a tile comes from. Every copy counts with copy 0's activity. Copies
+4 and 7 were measured on the layout of run RUN11 with the same check, at
+COPY4 mW and COPY7 mW.
+
