@@ -61,7 +61,7 @@ $(DB)/2_floorplan.odb: $(STAMPS)/floorplan
 floorplan: $(DB)/2_floorplan.odb
 
 # placement, scan chains and repair
-$(eval $(call stamp,place,$(DB)/2_floorplan.odb flow/steps/place.tcl scripts/scan_stitch.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) PLACE_DENSITY SCAN_CHAINS SETUP_SLACK_MARGIN TNS_END_PERCENT KEEP_INPUT_BUFFERS))
+$(eval $(call stamp,place,$(DB)/2_floorplan.odb flow/steps/place.tcl scripts/scan_stitch.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) PLACE_DENSITY SCAN_CHAINS SCAN_SQUARE SETUP_SLACK_MARGIN TNS_END_PERCENT KEEP_INPUT_BUFFERS))
 # the DEF is for sign-off's early check, which cannot read the database
 $(DB)/3_place.odb $(DB)/3_place.def &: $(STAMPS)/place
 	$(call layout,place,3_place)

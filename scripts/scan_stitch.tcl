@@ -3,10 +3,38 @@ proc inst_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# snake through the entries {x y inst}: along each row of the given
+# height, alternating in direction, and over the rows upwards or downwards
+proc snake {entries row_height direction} {
+  set rows {}
+  foreach entry $entries {
+    dict lappend rows [expr {[lindex $entry 1] / $row_height}] $entry
+  }
+  set order [lsort -integer [dict keys $rows]]
+  if {$direction eq "down"} {
+    set order [lreverse $order]
+  }
+  set path {}
+  set turn 0
+  foreach row $order {
+    set line [lsort -integer -index 0 [dict get $rows $row]]
+    if {$turn % 2} {
+      set line [lreverse $line]
+    }
+    lappend path {*}$line
+    incr turn
+  }
+  return $path
+}
+
 # Flops are split into vertical bands, one a chain. Each chain climbs the
-# west half of its band and comes down the east half, snaking along the
-# rows, so that it starts and ends near the south edge.
-proc order_chains {flops chains row_height} {
+# west half of its band and comes down the east half, so that it starts and
+# ends near the south edge. Each half is cut into squares of about the size
+# of a clock leaf's cluster, and the chain snakes through one square after
+# the other, and along the rows within a square, so that neighbours on the
+# chain mostly share a clock leaf. A link between two leaves loses the
+# common clock path and sat a few ps above the hold margin.
+proc order_chains {flops chains row_height square} {
   set keyed [lmap inst $flops { list {*}[inst_centre $inst] $inst }]
   set keyed [lsort -integer -index 0 $keyed]
   set size [expr {int(ceil(double([llength $keyed]) / $chains))}]
@@ -18,22 +46,18 @@ proc order_chains {flops chains row_height} {
     set down [lrange $band $half end]
     set path {}
     foreach part [list $up $down] direction {up down} {
-      set rows {}
+      if {![llength $part]} {
+        continue
+      }
+      set x0 [lindex $part 0 0]
+      set squares {}
       foreach entry $part {
-        dict lappend rows [expr {[lindex $entry 1] / $row_height}] $entry
+        set column [expr {([lindex $entry 0] - $x0) / $square}]
+        set row [expr {[lindex $entry 1] / $square}]
+        dict lappend squares [list $row $column] $entry
       }
-      set order [lsort -integer [dict keys $rows]]
-      if {$direction eq "down"} {
-        set order [lreverse $order]
-      }
-      set turn 0
-      foreach row $order {
-        set line [lsort -integer -index 0 [dict get $rows $row]]
-        if {$turn % 2} {
-          set line [lreverse $line]
-        }
-        lappend path {*}[lmap entry $line { lindex $entry 2 }]
-        incr turn
+      foreach entry [snake [lmap key [dict keys $squares] { list [expr {[lindex $key 1] * $square}] [expr {[lindex $key 0] * $square}] $key }] $square $direction] {
+        lappend path {*}[lmap item [snake [dict get $squares [lindex $entry 2]] $row_height $direction] { lindex $item 2 }]
       }
     }
     lappend ordered $path
@@ -139,9 +163,10 @@ proc stitch_scan_chains {chains in_port out_port not_last} {
   }
   set row_height [[lindex [$block getRows] 0] getSite]
   set row_height [$row_height getHeight]
+  set square [expr {round($::env(SCAN_SQUARE) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 
   set index 0
-  foreach chain [order_chains $flops $chains $row_height] {
+  foreach chain [order_chains $flops $chains $row_height $square] {
     set chain [move_last_allowed $chain $not_last]
     set net [port_net "$in_port\[$index\]"]
     foreach inst $chain {

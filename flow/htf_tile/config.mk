@@ -17,6 +17,9 @@ export MIN_CLK_ROUTING_LAYER = M3
 # placement
 export PLACE_DENSITY = 0.70
 export SCAN_CHAINS = 4
+# chains snake through squares of about a clock leaf's cluster: the tile's
+# leaves hold a median of 9 sinks within 7.8 um (run tile-flow-11)
+export SCAN_SQUARE = 6
 
 # clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

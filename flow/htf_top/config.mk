@@ -64,6 +64,9 @@ export PLACE_DENSITY = 0.84
 # timing repair took the buffer off rst_n, which then met two synchronizer stages bare
 export KEEP_INPUT_BUFFERS = 1
 export SCAN_CHAINS = 6
+# chains snake through squares of about a clock leaf's cluster: the top's
+# leaves hold a median of 14 sinks within 5.4 um (run top-flow-24)
+export SCAN_SQUARE = 6
 
 # clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
