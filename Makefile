@@ -68,7 +68,7 @@ $(DB)/3_place.odb $(DB)/3_place.def &: $(STAMPS)/place
 place: $(DB)/3_place.odb $(DB)/3_place.def
 
 # clock tree and repair at both corners
-$(eval $(call stamp,cts,$(DB)/3_place.odb flow/steps/cts.tcl $(BLOCK)/clock.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_MAX_SLEW CTS_TOOL_ARGS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
+$(eval $(call stamp,cts,$(DB)/3_place.odb flow/steps/cts.tcl scripts/scan_stitch.tcl $(BLOCK)/clock.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_MAX_SLEW CTS_TOOL_ARGS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
 $(DB)/4_cts.odb: $(STAMPS)/cts
 	$(call layout,cts,4_cts)
 cts: $(DB)/4_cts.odb

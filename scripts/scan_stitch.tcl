@@ -178,3 +178,202 @@ proc stitch_scan_chains {chains in_port out_port not_last} {
     incr index
   }
 }
+
+proc scan_flop {inst} {
+  expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm QN] ne "NULL"}
+}
+
+# Scan inputs and output ports that a net reaches through buffers and
+# inverters, each with the pin or port on the net itself that leads there.
+proc chain_loads {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port $bterm $bterm]
+    }
+  }
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[[$pin getMTerm] getName] eq "SI" && [scan_flop $inst]} {
+      lappend found [list flop $inst $pin]
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach item [chain_loads [$output getNet]] {
+            lappend found [lreplace $item 2 2 $pin]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# flops of the chain from one scan input port, the net on the first scan
+# input and the pin or port that takes the last flop's output
+proc trace_chain {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return {}
+  }
+  set flops {}
+  set tail ""
+  set items [chain_loads [$bterm getNet]]
+  while {1} {
+    set next {}
+    foreach item $items {
+      lassign $item kind target entry
+      if {$kind eq "flop"} {
+        lappend next $target
+      } elseif {[string match "$::scan_out_port\\\[*" [$target getName]]} {
+        set tail $entry
+      }
+    }
+    if {[llength $next] > 1} {
+      error "scan: [lindex $flops end] feeds [llength $next] scan inputs"
+    }
+    if {![llength $next]} {
+      break
+    }
+    if {![llength $flops]} {
+      set head [[[lindex $next 0] findITerm SI] getNet]
+    }
+    lappend flops [lindex $next 0]
+    if {[llength $flops] > 100000} {
+      error "scan: the chain from $port does not end"
+    }
+    set items [chain_loads [output_net [lindex $flops end]]]
+  }
+  if {![llength $flops]} {
+    return {}
+  }
+  if {$tail eq ""} {
+    error "scan: the chain from $port reaches no scan output"
+  }
+  list $flops $head $tail
+}
+
+# removes the buffers and inverters that fed only scan inputs
+proc remove_unloaded_buffers {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      return
+    }
+    set driver [$pin getInst]
+  }
+  if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    return
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  if {$input ne "NULL"} {
+    remove_unloaded_buffers $input
+  }
+}
+
+proc clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  $net getName
+}
+
+# summed distance between neighbours in a chain, um
+proc chain_length {flops} {
+  set length 0
+  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+    lassign [inst_centre $from] x0 y0
+    lassign [inst_centre $to] x1 y1
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  expr {round(double($length) / [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc leaf_changes {flops} {
+  set changes 0
+  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+    if {[clock_leaf $from] ne [clock_leaf $to]} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+# Once the clock tree is built, each chain takes the flops of one clock
+# leaf in a row, the leaves in the order that the stitch first reached them.
+# A link between two leaves loses the common clock path and meets the hold
+# margin narrowly, which had the repair pad most of the shift paths.
+proc order_chains_by_leaf {in_port not_last} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp "^$in_port\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} {
+      lappend ports [list $bit [$bterm getName]]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $ports] {
+    set port [lindex $entry 1]
+    set chain [trace_chain $port]
+    if {![llength $chain]} {
+      continue
+    }
+    lassign $chain flops head tail
+    set leaves [dict create]
+    foreach inst $flops {
+      dict lappend leaves [clock_leaf $inst] $inst
+    }
+    set ordered [move_last_allowed [concat {*}[dict values $leaves]] $not_last]
+    puts "scan: $port has [llength $flops] flops on [dict size $leaves] clock leaves,\
+      [leaf_changes $flops] changes of leaf before and [leaf_changes $ordered] after,\
+      [chain_length $flops] um between flops before and [chain_length $ordered] after"
+    if {$ordered eq $flops} {
+      continue
+    }
+
+    # A link that stays keeps its net and the buffers that repair gave it.
+    # A new link takes the flop's output directly, and the buffers that fed
+    # only a scan input that moved are removed.
+    set next_of [dict create]
+    foreach inst $flops next [lrange $flops 1 end] {
+      dict set next_of $inst $next
+    }
+    set previous ""
+    set moved {}
+    foreach inst $ordered {
+      set kept [expr {$previous eq "" ? $inst eq [lindex $flops 0] : [dict get $next_of $previous] eq $inst}]
+      if {!$kept} {
+        lappend moved $previous $inst
+      }
+      set previous $inst
+    }
+    set old_nets {}
+    foreach {previous inst} $moved {
+      set pin [$inst findITerm SI]
+      lappend old_nets [$pin getNet]
+      $pin disconnect
+    }
+    foreach {previous inst} $moved {
+      if {$previous eq ""} {
+        [$inst findITerm SI] connect $head
+      } else {
+        [$inst findITerm SI] connect [output_net $previous]
+      }
+    }
+    if {[lindex $ordered end] ne [lindex $flops end]} {
+      lappend old_nets [$tail getNet]
+      $tail disconnect
+      $tail connect [output_net [lindex $ordered end]]
+    }
+    foreach net [lsort -unique $old_nets] {
+      remove_unloaded_buffers $net
+    }
+  }
+}

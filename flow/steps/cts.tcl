@@ -1,7 +1,9 @@
 source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(SCRIPTS_DIR)/scan_stitch.tcl
 
 load_stage 3_place
 source [file join $::env(BLOCK_DIR) clock.tcl]
+order_chains_by_leaf $::scan_in_port $::scan_not_last
 
 # Port budgets count from the mean clock arrival, which the constraints
 # find only once the tree is built, so they are read again.
@@ -9,6 +11,7 @@ set ::clock_tree_built 1
 read_constraints
 
 estimate_parasitics -placement
+repair_design
 detailed_placement
 repair_timing_both
 detailed_placement
