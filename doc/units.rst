@@ -100,15 +100,15 @@ the old word. The design never relies on that case.
 Tile clock gates
 ----------------
 
-Each of the four columns of a tile (``htf_tile_column``) has 33 clock
+Each of the four columns of a tile (``htf_tile_column``) has 17 clock
 gates, all of them ``htf_clock_gate`` with ``scan_en`` on the test enable.
 
 =================================  ==========================  =================================
 gate                               enable                      registers
 =================================  ==========================  =================================
 ``u_select_gate``                  ``update_next || update``   64 select bits, 8 layer bits
-``g_pair[p].u_clock_gate``         ``clear`` or a select of    layer maps and flags of bins
-                                   bin ``2p`` or ``2p + 1``    ``2p`` and ``2p + 1`` (18 flops)
+``g_group[g].u_clock_gate``        ``clear`` or a select of    layer maps and flags of bins
+                                   bins ``4g`` to ``4g + 3``   ``4g`` to ``4g + 3`` (36 flops)
 =================================  ==========================  =================================
 
 A nonzero ``select_next`` comes only with ``update_next``, because a bin
@@ -117,28 +117,33 @@ zero whenever ``update`` is low, and the select gate only has to open on
 ``update_next`` to load a select and on ``update`` to return it to zero.
 ``update`` is held high in reset, so the gate loads the zeros of the reset
 command pipeline. The layer register is read only when a cell is selected,
-which implies that it was loaded in the same cycle as the select.
+which implies that it was loaded in the same cycle as the select. The
+select test inside a group stays, because a gate opens for all four bins.
 
-The size of a cell group follows from the power of release 1.0 under the
-workload at TT. A cell flop clocked in every cycle draws about 1.68 uW
-(0.71 uW at the column gate's duty of 42%), a closed gate with its clock
-running draws 0.54 uW, a bin is selected in 0.92% of the cycles on average,
-and clear is high in 0.59%. Taking the duty of a group as the sum of its
-bins' duties, the gates and cell flops of one column draw:
+The size of a group follows from the workload's power at TT. A cell flop
+clocked in every cycle draws about 1.68 uW (0.71 uW at the duty of 42% of
+the single column gate of release 1.0), a bin is selected in 0.92% of the
+cycles on average and clear is high in 0.59%. Each gate draws 0.54 to
+0.65 uW with its clock running, and the tree builder puts a clock buffer
+under it. Gates on pairs of bins and on groups of four were both laid out,
+and their gates, buffers and cell flops drew per column:
 
-=================  =====  =========  ====================================  =======
-bins a gate        gates  duty       per gate                              column
-=================  =====  =========  ====================================  =======
-1                  64     1.51%      0.54 + 9 x 1.68 x 0.0151 = 0.77 uW    49 uW
-2                  32     2.43%      0.54 + 18 x 1.68 x 0.0243 = 1.27 uW   41 uW
-4                  16     4.27%      0.54 + 36 x 1.68 x 0.0427 = 3.12 uW   50 uW
-=================  =====  =========  ====================================  =======
+===========  =====  ======  ========================================  =======
+bins a gate  gates  duty    gate + buffer + flops                     column
+===========  =====  ======  ========================================  =======
+1            64     1.5%    0.94 + 9 x 1.68 x 0.015 = 1.17 uW         75 uW
+2            32     2.5%    0.59 + 0.35 + 18 x 0.042 = 1.70 uW        54 uW
+4            16     3.75%   0.65 + 0.83 + 36 x 0.063 = 3.75 uW        60 uW
+===========  =====  ======  ========================================  =======
 
-The two bins of a stub are equal or adjacent, so a pair often opens once for
-both and its true duty is lower still. A gate of a single bin would also
-drive only 9 flops, which the tree builder can leave with no clock buffer.
-With one gate a column, as in release 1.0, the 576 cell flops and their
-gated tree drew 568 uW a column.
+The row for single bins is estimated from the duty of a bin and the gate
+and buffer of a pair. The duty of a group is less than four times a bin's,
+because the two bins of a stub are equal or adjacent. Pairs draw 0.02 mW a
+tile less than groups of four, but their 64 more gates, buffers and enable
+gates added 61 um2 of routed cells, which would fill 75.4% of the core of
+the release 1.0 outline, above the limit of 75%. Groups of four keep that
+outline at 74.7%. With one gate a column, as in release 1.0, the
+576 cell flops and their gated tree drew 568 uW a column.
 
 Instance names
 --------------
