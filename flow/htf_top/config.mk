@@ -75,12 +75,17 @@ export CTS_MAX_SKEW = 20
 export CTS_MAX_SLEW = 50
 export CLOCK_WIRE_LAYER = M6
 # branch balance (clock.tcl): the tile's mean clock insertion at SS, 235 ps
-# flat in run top-flow-9 (its own report: 193 to 244 ps), and the gap that
-# earns a branch one more buffer of about 30 ps
-export TILE_CLOCK_LATENCY = 235
+# flat in run top-flow-9 (its own report: 193 to 244 ps), and 15 ps later
+# behind the tile's gated array (its own mean arrival 215.3 ps in run
+# tile-signoff-7, 229.9 ps in run tile-flow-11); and the gap that earns a
+# branch one more buffer of about 30 ps
+export TILE_CLOCK_LATENCY = 250
 export CLOCK_PAD_THRESHOLD = 18
 
 # repair, both corners
-export SETUP_SLACK_MARGIN = 0
+# setup is repaired to 15 ps of margin, the floor that release 1.1 keeps at
+# sign-off: with the regions at 62% and the gated registers moving the mean
+# clock arrival later, sign-off read +8.5 ps with no margin (run top-flow-24)
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
