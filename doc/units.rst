@@ -139,11 +139,12 @@ bins a gate  gates  duty    gate + buffer + flops                     column
 The row for single bins is estimated from the duty of a bin and the gate
 and buffer of a pair. The duty of a group is less than four times a bin's,
 because the two bins of a stub are equal or adjacent. Pairs draw 0.02 mW a
-tile less than groups of four, but their 64 more gates, buffers and enable
-gates added 61 um2 of routed cells, which would fill 75.4% of the core of
-the release 1.0 outline, above the limit of 75%. Groups of four keep that
-outline at 74.7%. With one gate a column, as in release 1.0, the
-576 cell flops and their gated tree drew 568 uW a column.
+tile less than groups of four, but their 128 gates and enables added
+49 um2 of synthesized cells, which at the start utilization of 68% took the
+die to 61.344 x 92.88 um (5,698 um2), over the tile's goal of 5,600 um2.
+Groups of four need half the gates and give a die of 61.344 x 90.72 um
+(5,565 um2). With one gate a column, as in release 1.0, the 576 cell flops
+and their gated tree drew 568 uW a column.
 
 Instance names
 --------------
