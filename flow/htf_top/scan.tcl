@@ -65,9 +65,10 @@ proc stitch_scan_chains {chains in_port out_port not_last} {
   set west_chains [expr {max(1, round(double($sides) * $west / ($west + $east)))}]
   set counts [dict create west $west_chains array 1 east [expr {$sides - $west_chains}] fabric 1]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set square [expr {round($::env(SCAN_SQUARE) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   set ordered {}
   foreach group {west array east fabric} {
-    lappend ordered {*}[order_chains [dict get $groups $group] [dict get $counts $group] $row_height]
+    lappend ordered {*}[order_chains [dict get $groups $group] [dict get $counts $group] $row_height $square]
   }
 
   set index [expr {[llength [bus_ports $in_port]] - $chains}]
