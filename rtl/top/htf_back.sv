@@ -104,13 +104,34 @@ module htf_back
   logic east_valid;
   logic [RECORD_WIDTH-1:0] west_record;
   logic [RECORD_WIDTH-1:0] east_record;
+  logic west_clk;
+  logic east_clk;
+
+  // The refit reads a record only with its valid bit, and an idle refit
+  // slot passes no fit state on to a later record, so a bus holds its last
+  // record while no lane sends. The gates stand outside the buses, because
+  // the floorplan fixes every cell of the west bus in its box and the clock
+  // tree step then moves each gate to the middle of its registers.
+  htf_clock_gate u_west_gate (
+    .clk(clk),
+    .enable(|record_valid[3:0]),
+    .test_enable(scan_en),
+    .gated_clk(west_clk)
+  );
+
+  htf_clock_gate u_east_gate (
+    .clk(clk),
+    .enable(|record_valid[7:4]),
+    .test_enable(scan_en),
+    .gated_clk(east_clk)
+  );
 
   htf_record_bus #(
     .WIDTH(RECORD_WIDTH)
   ) u_west_bus (
     .clk(clk),
+    .record_clk(west_clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .lane_valid(record_valid[3:0]),
     .lane_record(record[3:0]),
     .bus_valid(west_valid),
@@ -121,8 +142,8 @@ module htf_back
     .WIDTH(RECORD_WIDTH)
   ) u_east_bus (
     .clk(clk),
+    .record_clk(east_clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .lane_valid(record_valid[7:4]),
     .lane_record(record[7:4]),
     .bus_valid(east_valid),

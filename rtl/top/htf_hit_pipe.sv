@@ -2,8 +2,8 @@ module htf_hit_pipe
   import htf_pkg::*;
 (
   input  logic clk,
+  input  logic data_clk,
   input  logic rst_n,
-  input  logic scan_en,
   input  logic valid_in,
   input  logic last_in,
   input  logic [HIT_WIDTH-1:0] data_in,
@@ -22,16 +22,7 @@ module htf_hit_pipe
     end
   end
 
-  // the data is read only beside its valid bit, so it holds between records
-  logic data_clk;
-
-  htf_clock_gate u_data_gate (
-    .clk(clk),
-    .enable(valid_in),
-    .test_enable(scan_en),
-    .gated_clk(data_clk)
-  );
-
+  // data_clk runs only with valid_in, and the data is read only beside its valid bit
   always_ff @(posedge data_clk) begin
     data_out <= data_in;
   end

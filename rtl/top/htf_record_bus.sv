@@ -2,8 +2,8 @@ module htf_record_bus #(
   parameter int WIDTH = 59
 ) (
   input  logic clk,
+  input  logic record_clk,
   input  logic rst_n,
-  input  logic scan_en,
   input  logic [3:0] lane_valid,
   input  logic [3:0][WIDTH-1:0] lane_record,
   output logic bus_valid,
@@ -25,18 +25,7 @@ module htf_record_bus #(
     else bus_valid <= |lane_valid;
   end
 
-  // The refit reads a record only with its valid bit, and an idle refit slot
-  // passes no fit state on to a later record, so the bus holds its last
-  // record while no lane sends.
-  logic record_clk;
-
-  htf_clock_gate u_record_gate (
-    .clk(clk),
-    .enable(|lane_valid),
-    .test_enable(scan_en),
-    .gated_clk(record_clk)
-  );
-
+  // record_clk runs only with a valid lane
   always_ff @(posedge record_clk) begin
     bus_record <= merged;
   end

@@ -232,10 +232,41 @@ module htf_top
     );
   end
 
-  // hit buses of the inner tiles cross a vertical channel before their side region
+  // hit data clocks
+  // The gates stand outside the pipes, because the floorplan fixes every
+  // cell of a pipe in its box and the clock tree step then moves each gate
+  // to the middle of its registers.
   logic [TILES-1:0] channel_valid;
   logic [TILES-1:0] channel_last;
   logic [TILES-1:0][HIT_WIDTH-1:0] channel_data;
+  logic [TILES-1:0] channel_clk;
+  logic [TILES-1:0] entry_clk;
+
+  for (genvar t = 0; t < TILES; t++) begin : g_channel_gate
+    localparam int ARRAY_COLUMN = t / 2;
+
+    if (ARRAY_COLUMN == 1 || ARRAY_COLUMN == 2) begin : g_stage
+      htf_clock_gate u_gate (
+        .clk(clk),
+        .enable(hit_valid[t]),
+        .test_enable(scan_en),
+        .gated_clk(channel_clk[t])
+      );
+    end else begin : g_direct
+      assign channel_clk[t] = 1'b0;
+    end
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : g_entry_gate
+    htf_clock_gate u_gate (
+      .clk(clk),
+      .enable(channel_valid[t]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[t])
+    );
+  end
+
+  // hit buses of the inner tiles cross a vertical channel before their side region
 
   for (genvar t = 0; t < TILES; t++) begin : g_hit_channel
     localparam int ARRAY_COLUMN = t / 2;
@@ -243,8 +274,8 @@ module htf_top
     if (ARRAY_COLUMN == 1 || ARRAY_COLUMN == 2) begin : g_stage
       htf_hit_pipe u_hit_pipe (
         .clk(clk),
+        .data_clk(channel_clk[t]),
         .rst_n(core_rst_n),
-        .scan_en(scan_en),
         .valid_in(hit_valid[t]),
         .last_in(hit_last[t]),
         .data_in(hit_data[t]),
@@ -266,8 +297,8 @@ module htf_top
   for (genvar t = 0; t < TILES; t++) begin : g_hit_entry
     htf_hit_pipe u_hit_pipe (
       .clk(clk),
+      .data_clk(entry_clk[t]),
       .rst_n(core_rst_n),
-      .scan_en(scan_en),
       .valid_in(channel_valid[t]),
       .last_in(channel_last[t]),
       .data_in(channel_data[t]),
