@@ -23,7 +23,10 @@ its largest allowed value and the planned size of a tile is taken as about
 19,000 cells. The top's own logic synthesized to 56,223 cells (14,984
 registers) against its estimate of 33,000, most of them in the candidate
 tables, the refit and the track buffer; at the frozen RTL it is 56,658
-cells (15,049 registers).
+cells (15,049 registers). Gating the top's data registers by their load
+enables for release 1.1 turned load multiplexers into clock gates, and the
+top's own logic now synthesizes to 55,459 cells (15,050 registers, 116
+clock gates).
 
 Release 1.0 froze the RTL at commit ``e92ce42``, on which both levels
 passed their whole sign-off runs. Release 1.1 changes the RTL only by clock
@@ -324,6 +327,12 @@ the first ``stub_last``. That cut event becomes an event with no stubs, marked
 aborted, so the first track word after a core reset is an aborted trailer and
 a cut event never merges with the next. Event numbers restart at 0 with that
 aborted event.
+
+A register of the top that loads only with a valid bit or an enable is
+clocked through a clock gate whose enable is that load condition. A data
+register behind such a gate holds its last value while its valid bit is
+low, and no reader takes it then. :doc:`units` (Clock gates) lists the
+gates of the top.
 
 In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is high. Scan is
 mux-D, one clock domain a chain, and every clock gate takes ``scan_en`` on

@@ -146,6 +146,59 @@ Groups of four need half the gates and give a die of 61.344 x 90.72 um
 (5,565 um2). With one gate a column, as in release 1.0, the 576 cell flops
 and their gated tree drew 568 uW a column.
 
+Top clock gates
+---------------
+
+Registers of the top that load only now and then sit behind a clock gate
+whose enable is their load condition. Every gate is an ``htf_clock_gate``
+with ``scan_en`` on its test enable. Each enable comes from registers
+through at most a few gates, because it must settle before the clock edge
+at the gate, which comes earlier than at the registers behind it. A
+register behind a gate keeps its value between loads.
+
+Registers marked as held in the table loaded in every cycle before they
+were gated. Each of their readers takes them only together with a valid
+bit or a write enable, so the value held in the other cycles is never
+used. The load rates are those of the testbench's workload run.
+
+=====================  ==========================================  ========================================  ==========
+unit                   registers                                   enable                                    load rate
+=====================  ==========================================  ========================================  ==========
+``htf_hit_pipe``       ``data_out``, held                          ``valid_in``                              54%
+``htf_hit_store``      ``in_data``, held                           a trailer, or a record while the half     10%
+                                                                   has room
+\                      ``write_addr``, ``write_data``, held        ``is_record`` while the half has room     10%
+\                      ``entry_valid``, ``active_valid``,          a record while the half has room, a       10%
+                       ``write_count``                             trailer, a release or the reset
+\                      ``write_half``, ``closed``, ``tile_drops``  a trailer, a release or the reset         0.2%
+\                      ``store_drops``                             a drop, a release or the reset            43%
+\                      ``entry_cell``, ``entry_count``,            a record while the half has room, for     10%
+                       ``entry_last``, a gate for each half        the half being written
+``htf_lane``           ``rec_data``                                ``arriving``                              10%
+\                      cursor and ``read_addr``                    the ``LOAD`` state or ``issue``           10%
+\                      ``record``                                  ``issue``                                 10%
+``htf_record_bus``     ``bus_record``, held                        a valid lane                              41%
+``htf_refit``          none                                                                                  82% busy
+``htf_dup_filter``     ``track_word``, held                        ``result_valid``                          22%
+``htf_track_out``      ``last_flag``                               a track or trailer write                  19%
+\                      output queue, a gate for each slot          ``in_flight`` into that slot              5%
+``htf_event_control``  lanes' event descriptor                     the cycle after an event descriptor, a    0.4%
+                                                                   half switch or the reset
+\                      descriptor banks, a gate for each half      an event descriptor into the bank         0.2%
+``htf_feeder``         link, partial and product words, address    the write of the stage before             43%
+                       and step, held
+\                      ``sram_wdata``, held                        ``product_write``                         43%
+\                      configuration copies and event descriptor   the first word, ``issue_descriptor``      0.4%
+``htf_config_core``    ``tap_*``, held                             ``track_valid``                           19%
+\                      counters of trailers and of tracks          their count or the reset                  0.2%, 19%
+\                      ``counter_value``, loaded set               a snapshot, a load                        rare
+=====================  ==========================================  ========================================  ==========
+
+The spine stages, the hit stores' table read and the feeder's stub input
+register load in nearly every cycle and stay on the free clock, as does the
+refit. The stub input register would also need ``stub_valid`` from its port
+for an enable.
+
 Instance names
 --------------
 
