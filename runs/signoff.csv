@@ -1,18 +1,18 @@
 name,figure,value
 htf_tile,bench_event_cycles,533
-htf_tile,cell_area_um2,3792.07
-htf_tile,core_area_um2,5203.08
-htf_tile,die_area_um2,5525.94
+htf_tile,cell_area_um2,3774.85
+htf_tile,core_area_um2,5241.34
+htf_tile,die_area_um2,5565.13
 htf_tile,excepted_endpoints,92
 htf_tile,exceptions,6
-htf_tile,hold_slack_ns,0.008438
+htf_tile,hold_slack_ns,0.012848
 htf_tile,max_delays_ns,10.678
 htf_tile,period_ns,0.678
-htf_tile,power_mw,7.86885
-htf_tile,setup_slack_ns,0.022662
-htf_tile,synth_cells,18726
-htf_tile,timed_endpoints,24148
-htf_tile,wire_length_um,94969.3
+htf_tile,power_mw,5.71862
+htf_tile,setup_slack_ns,0.029411
+htf_tile,synth_cells,18904
+htf_tile,timed_endpoints,24276
+htf_tile,wire_length_um,105632
 htf_top,bench_event_cycles,533
 htf_top,cell_area_um2,10511.5
 htf_top,core_area_um2,70221.9
