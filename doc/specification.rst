@@ -25,7 +25,7 @@ registers) against its estimate of 33,000, most of them in the candidate
 tables, the refit and the track buffer; at the frozen RTL it is 56,658
 cells (15,049 registers). Gating the top's data registers by their load
 enables for release 1.1 turned load multiplexers into clock gates, and the
-top's own logic now synthesizes to 55,459 cells (15,050 registers, 116
+top's own logic now synthesizes to 55,932 cells (15,050 registers, 116
 clock gates).
 
 Release 1.0 froze the RTL at commit ``e92ce42``, on which both levels
@@ -331,7 +331,7 @@ aborted event.
 A register of the top that loads only with a valid bit or an enable is
 clocked through a clock gate whose enable is that load condition. A data
 register behind such a gate holds its last value while its valid bit is
-low, and no reader takes it then. :doc:`units` (Clock gates) lists the
+low, and no reader takes it then. :doc:`units` (Top clock gates) lists the
 gates of the top.
 
 In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is high. Scan is
