@@ -279,6 +279,20 @@ proc remove_unloaded_buffers {net} {
   }
 }
 
+# whether the pin that takes a chain's last output belongs to a cell whose
+# output reaches more than the scan output port
+proc tail_shared {tail} {
+  if {[string match "*dbBTerm*" $tail]} {
+    return 0
+  }
+  foreach pin [[$tail getInst] getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clock_leaf {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
@@ -331,6 +345,13 @@ proc order_chains_by_leaf {in_port not_last} {
       dict lappend leaves [clock_leaf $inst] $inst
     }
     set ordered [move_last_allowed [concat {*}[dict values $leaves]] $not_last]
+    # A chain that reaches its scan output through a cell that also drives
+    # other loads keeps its last flop, since moving that cell's input would
+    # move functional loads to another flop.
+    if {[tail_shared $tail]} {
+      set last [lindex $flops end]
+      set ordered [concat [lsearch -all -inline -not -exact $ordered $last] [list $last]]
+    }
     puts "scan: $port has [llength $flops] flops on [dict size $leaves] clock leaves,\
       [leaf_changes $flops] changes of leaf before and [leaf_changes $ordered] after,\
       [chain_length $flops] um between flops before and [chain_length $ordered] after"
