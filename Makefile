@@ -185,7 +185,7 @@ handoff-bad: $(SDC_DIR)/$(DESIGN_NAME).func.SS.slacks $(SDC_DIR)/$(DESIGN_NAME).
 # the top timed with the tile's views against flat timing over both levels,
 # the core clock at each tile copy, flat, and the tile's worst path within
 # the top; all on the top's final layout
-REPORT_RUN ?= handoff-3
+REPORT_RUN ?= handoff-4
 REPORT_CORNERS := SS TT FF
 REPORTS_DIR := $(BUILD_DIR)/reports
 TILE_BUILD := build/htf_tile
