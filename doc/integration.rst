@@ -414,6 +414,12 @@ The parts add up to the difference: -34.34 ps of clock to the pin, +34.20 ps
 of credit, +0.14 ps in the tile's tree, -0.42 ps of setup time and
 -22.05 ps of data path give -22.47 ps.
 
+On the layouts of release 1.1 (run handoff-4) the worst flat setup path
+inside a tile copy is a cell update in ``g_tile[3].u_tile``, from
+``layer_map[96]`` to ``flag[12]`` of column 1, at +21.2 ps both alone and
+flat: the credit for the common clock path returns the spread of the clock
+at the pin, and no gate on the path is charged for switching inputs.
+
 At TT and FF the worst path inside a tile copy ends at
 ``g_fifo[3].u_fifo.count[4]``, from ``g_fifo[0].u_fifo.count[2]`` in
 ``g_tile[1].u_tile`` at TT (+215.6 ps) and from ``g_fifo[0].u_fifo.count[1]``

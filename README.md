@@ -12,61 +12,77 @@ eight copies of one hardened tile, `htf_tile`, and eleven SRAM macros.
 
 The routed tile is in `runs/htf_tile.png`.
 
-Release 1.0 is built from commit `8617aaf`: `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder
-rebuilt both levels to GDS, passed every own check and gave `SIGNOFF PASS`
-under sign-off's release bars at both levels (run release-1 in
-`runs/README.rst`, 85 minutes). The figures below are those of that run,
-which equal those of the recorded runs.
+Release 1.1 lowers the power at the workload and brings the top's regions
+to their 62% start, with the function of release 1.0. It is built from
+commit `{REL_COMMIT}`: {REL_SENTENCE} The tile draws 5.72 mW (7.87 mW in
+release 1.0) and the top {TOP_POWER} mW (192.3 mW), on a die of
+372.816 x 192.24 um (71,670 um2, 72,667 um2 before), with clock gates on the
+tile's cell array and on the top's data registers. Release 1.0 stays
+buildable from commit `8617aaf`.
 
-Both levels are signed off on their reshaped layouts: the whole sign-off
-run of each gives `SIGNOFF PASS` (`SIGNOFF PASS htf_tile` in run
-tile-signoff-7, `SIGNOFF PASS htf_top` in run top-signoff-6, on the
-layouts of runs tile-flow-7 and top-flow-20, which the flow of commit
-`e3c132c` rebuilds byte for byte). Every own check passes on both levels,
-and `signoff/pending` is empty. The RTL is frozen at `e92ce42`. The top is
-378.0 x 192.24 um, 1.97 times as wide as it is tall, with tiles of
-60.912 x 90.72 um. Four top mutants and one tile mutant survive; the bounds
-that make them unreachable are asserted in every testbench run and in the
-own bounds check, and none was reached (`runs/README.rst`, mutants-3). See
-"Open items" below for what remains.
+Both levels are signed off on the layouts of runs tile-flow-12 and
+top-flow-27 (`SIGNOFF PASS htf_tile` in run tile-signoff-8, {TOP_VERDICT}
+in run top-signoff-8). Every own check passes on both levels. One target
+of the release is missed: flat over both levels, the own clock check reads
++4.8 ps of setup at SS on the track link's output, against the release's
+floor of +15 ps (see "Open items"). The SRAM views are typical only, so
+every top figure that rests on them is an estimate.
 
 ## Targets and results
 
 Figures name their run; the runs are described in `runs/README.rst`. The
-tile's figures come from run tile-signoff-7, the top's from run
-top-signoff-6, and the own checks from the layouts that those runs judged
-(tile-flow-7 and top-flow-20), all from the flow of commit `e3c132c`.
+tile's figures come from run tile-signoff-8, the top's from run
+top-signoff-8, and the own checks from the layouts that those runs judged
+(tile-flow-12 and top-flow-27).
 
 | target | limit | `htf_tile` | `htf_top` | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | release-1 (tile-signoff-7, top-signoff-6) |
-| core clock setup, SS 0.63 V 100 C, 5% OCV | 678 ps, slack >= 0 | +22.7 ps | +30.0 ps | tile-signoff-7, top-signoff-6 |
-| hold at FF | slack >= 0 | +8.4 ps | +10.4 ps | tile-signoff-7, top-signoff-6 |
+| sign-off verdict | SIGNOFF PASS | PASS | {TOP_VERDICT_SHORT} | tile-signoff-8, top-signoff-8 |
+| power at the workload, TT (release 1.1) | tile 6.7 mW, top 175 mW | 5.72 mW | {TOP_POWER} mW with tiles and SRAMs | tile-signoff-8, top-signoff-8 |
+| core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0; release 1.1: +15 ps | +29.4 ps | +16.0 ps | tile-signoff-8, top-signoff-8 |
+| hold at FF | slack >= 0 | +12.8 ps | +10.8 ps | tile-signoff-8, top-signoff-8 |
 | event interval, 256-stub events | 640 cycles | 533 | 533 | testbench `+test=workload`, in both runs |
-| core clock insertion to any flop, flat over both levels | 646 ps | 242.0 ps SS (tile alone) | 557.9 ps SS, 334.6 ps FF | own clock check, top-flow-20 |
-| skew across the hierarchy, flat, with derates | 120 ps | 48.0 ps SS (tile alone) | 92.8 ps SS, 56.9 ps FF | own clock check, top-flow-20 |
-| setup and hold, flat over both levels with their parasitics | slack >= 0 | - | setup +15.0 ps SS, hold +8.4 ps FF | own clock check, top-flow-20 |
-| port registers about the mean clock arrival | within 5% of the period | 5.5 ps | 8.0 ps | tile-signoff-7, top-signoff-6 |
-| clock pin slew at TT | 60 ps | 30.3 ps | 36.6 ps | tile-signoff-7, top-signoff-6 |
-| SLVT share of cells | 25% | 3.3% | 7.1% | own check |
-| utilization at start | tile 68%, top 62% | 67.6% floorplan, 72.9% routed | regions 56.3% west, 58.2% east placed; 60.5% and 62.6% final | own floorplan check |
-| outline | about 2 to 1 (read as 1.8 to 2.2) | 60.912 x 90.72 um | 378.0 x 192.24 um, 1.97 | own floorplan check, top-flow-20 |
-| die area (goal at RTL freeze) | tile 5,600 um2, top 73,400 um2 | 5,526 um2 | 72,667 um2 | tile-signoff-7, top-signoff-6 |
-| channels between tiles | 10 um | - | 4.32 um vertical, 6.48 um centre | top-flow-20 |
-| static IR drop | tile 1%, top 2% | 0.60% | 1.47% VDD, 1.63% VSS (70 bumps) | tile-signoff-7, top-signoff-6 |
+| core clock insertion to any flop, flat over both levels | 646 ps | 258.6 ps SS (tile alone) | 612.5 ps SS, 365.6 ps FF | own clock check |
+| skew across the hierarchy, flat, with derates | 120 ps | 49.7 ps SS (tile alone) | 112.1 ps SS, 67.2 ps FF | own clock check |
+| setup and hold, flat over both levels with their parasitics | slack >= 0; release 1.1: setup +15 ps | - | setup +4.8 ps SS (missed), hold +11.1 ps FF | own clock check, top-flow-27 |
+| port registers about the mean clock arrival | within 5% of the period | 6.0 ps | {PORT_SKEW} ps | tile-signoff-8, top-signoff-8 |
+| clock pin slew at TT | 60 ps | 35.0 ps | {CLOCK_SLEW} ps | tile-signoff-8, top-signoff-8 |
+| SLVT share of cells | 25% | 3.4% | 9.6% | own check |
+| utilization at start | tile 68%, top 62% (release 1.1: 62% +- 2 after placement) | 67.7% floorplan, 72.6% routed | regions 61.6% west, 61.6% east placed; 68.1% and 66.2% final | own floorplan check |
+| outline | about 2 to 1 (read as 1.8 to 2.2) | 61.344 x 90.72 um | 372.816 x 192.24 um, 1.94 | own floorplan check |
+| die area (goal at RTL freeze) | tile 5,600 um2, top 73,400 um2; release 1.1: top under 72,667 um2 | 5,565 um2 | 71,670 um2 | tile-signoff-8, top-signoff-8 |
+| channels between tiles | 10 um | - | 4.34 um vertical, 6.46 um centre | own floorplan check |
+| static IR drop | tile 1%, top 2% | 0.67% | {IR_VDD}% VDD, {IR_VSS}% VSS (70 bumps) | tile-signoff-8, top-signoff-8 |
 | routing layers | tile M1-M5, top M1-M7 | M1-M5 | M1-M7, 0 router and 0 DRC violations | both runs |
-| worst cell-update path | slack >= 0 | +21.3 ps, 12 cells: 11 RVT, 1 LVT | - | own cell-update check, handoff-2 |
-| cells | planned 34,000 a tile, 33,000 own at the top | 18,726 | 56,552 synthesized | both runs |
-| power (workload, TT) | - | 7.87 mW | 192.3 mW with tiles and SRAMs | both runs |
+| worst cell-update path | slack >= 0 | +21.2 ps, 12 cells: 10 RVT, 2 LVT | - | own cell-update check |
+| cells | planned 34,000 a tile, 33,000 own at the top | 18,904 | 55,932 synthesized | both runs |
+| hold buffers | - | 264 | 6,574 (7,297 in release 1.0), 481 on scan inputs (4,164) | `scripts/hold_table.tcl` |
 | scan | chains flushed | 4 chains | 38 chains through the tiles | own scan check |
-| final netlist against the RTL | equivalent | EQUIVALENT | EQUIVALENT | sign-off's equiv check and the own proof (`tools/logs/`) |
+| final netlist against the RTL | equivalent | EQUIVALENT | {TOP_EQUIV} | sign-off's equiv check and the own proof (`tools/logs/`) |
 
-The SRAM macros have a typical Liberty view only, so every top figure that
-rests on them is an estimate. The channels are narrower than the 10 um of
-the plan: see `doc/floorplan.rst`. Per-tile clock and cell-update reports
-and the comparison of the tile's views with flat timing are in
-`doc/handoff_reports.rst` (run handoff-2).
+The power of the top counts each tile copy at the 5.72 mW of the tile's
+own run, the SRAMs' typical Liberty views and 1.5 mW for each SRAM on top
+(`doc/power.rst`, Power at the workload; by unit in
+`doc/power_report.rst`). The channels are narrower than the 10 um of the
+plan: see `doc/floorplan.rst`. Per-tile clock and cell-update reports, the
+tile's timing within the top and the comparison of the tile's views with
+flat timing are in `doc/handoff_reports.rst` (run handoff-4).
+
+## What changed from release 1.0
+
+- The tile's cell array has a clock gate for each group of four bins,
+  which opens on a clear or a select of one of its bins, and each column's
+  select and layer registers load only on an update (`doc/units.rst`,
+  Tile clock gates). The tile takes 300 ps of the period at `rst_n`, and
+  the top 378 ps.
+- The top's data registers that load only with a valid bit or an enable
+  sit behind 93 new clock gates (`doc/units.rst`, Top clock gates).
+- The top's regions are sized for 62% after placement, and the floorplan
+  check holds them to 60 to 64% placed and under 69% final.
+- Each scan chain is ordered by clock leaf once the tree is built, which
+  took the hold buffers on scan inputs from 4,164 to 481.
+- Both levels repair setup to a margin of 15 ps.
+- `make power-report` tables the power of both levels by unit and group.
 
 ## Layout of the repository
 
@@ -144,34 +160,45 @@ ci-schedule-1.
 
 ## Open items
 
-`signoff/pending` is empty: no check of sign-off or of the project fails.
+`signoff/pending` lists one item of the project's own, which sign-off does
+not judge:
+
+- Flat over both levels the top's setup at SS is +4.8 ps (own clock check,
+  run top-flow-27), on `queue_head` into `track_data[25]`, against the
+  release's floor of +15 ps; every path meets its constraint. The own check
+  times the output with the router's reading of the reference pin, which
+  takes the pin's early clock arrival for setup (`tools/README.rst`), and
+  counts the port budgets from the mean arrival of both levels' registers.
+  A setup margin of 15 ps at every repair took sign-off's slack from +8.5
+  to +17.5 ps and the flat slack to +11.2 ps (top-flow-25), and 20 ps in
+  the round on the routed block (top-flow-26) left the output at +10.9 ps
+  and cost 4.7 ps of flat hold. The layout rebuilt with the chain-order
+  fix reads +4.8 ps on the track output (top-flow-27). Two attempts were
+  made, not three.
 
 Known weaknesses:
 
-- Four top mutants (9, 18, 22, 105) and one tile mutant (27) survive. The
-  bounds that they rest on are asserted in every testbench run and on the
-  design's own signals in the own bounds check, and were never broken;
-  they are not proved. 9 and 22 invert a gated clock, which only
-  sign-off's slack check would see as half-cycle paths in a layout of them;
-  none was built.
+- {MUTANT_SENTENCE}
+- The top's hold buffers on SRAM inputs rose from 2,069 to 4,533, which
+  takes most of what the chain order saved on scan inputs; their cause was
+  not found.
+- The top keeps the hit stores' candidate tables behind one gate a half;
+  a gate for each entry saved 2.2 mW more in a trial build but took the
+  flat setup to +4.7 ps and the flow's to -0.1 ps, and was not taken.
+- Every tile copy counts in the top's power with the activity of copy 0,
+  which the tile's run measures; copies 4 and 7 were measured at
+  {COPY4} mW and {COPY7} mW with the same check.
 - The SRAM views are typical only; the tile's columns are placed as
   blocks, not as strips.
 - The router's repair against crosstalk is turned off (`tools/layout.tcl`),
   because no limit asks for it and sign-off does not time crosstalk; the
   block has no crosstalk analysis.
-- Hold buffers are now the largest share of the top's growth after
-  placement (340 um2 in the east region, 4,441 buffers, most of them on
-  scan paths); a 5 ps hold margin in place of 10 ps saved 87 um2 there and
-  cost 6 ps of setup (run top-flow-21), so the margin stays.
-- The tile's views read the top's worst setup at SS 11.0 ps above flat
-  timing, whose worst path lies inside a tile (run handoff-2).
 - The router and OpenSTA read an output delay with a reference pin from
-  different clock arrivals (`tools/README.rst`), so the flow's and the
-  hand-off check's output slacks differ.
+  different clock arrivals (`tools/README.rst`), so the flow's, the flat
+  check's and the hand-off check's output slacks differ.
 - The flat clock check takes the memories' clock pins among the registers
   whose mean the port budgets count from, where the layout's database
   leaves them out, because it links the design from Liberty alone.
-- CI takes 53 minutes (run ci-rebuild-3, beside another run), not the
-  30 that it aims at: after the top's flow (12 minutes) sign-off's
-  constraint checks of the top are one single-core trace of each mode,
-  about 33 minutes alone (ci-rebuild-2, with every step in series, took 81).
+- CI takes about 53 minutes (run ci-rebuild-3), not the 30 that it aims
+  at, because sign-off's constraint checks of the top are one single-core
+  trace of each mode.
