@@ -94,9 +94,10 @@ the top's 2% is left for M7 down to the rails and for the vias, which such
 an estimate does not capture. The level figures are measured by sign-off's
 drop check, the top's at the top workload's power with the bumps above as
 its only sources, and the tile's with its M5 pins as sources. Sign-off
-reads 1.47% on ``VDD`` and 1.63% on ``VSS`` at the top (run top-signoff-6)
-and 0.60% in the tile (run tile-signoff-7), so the worst sum is 2.23%
-against the 3% limit.
+reads 1.48% on ``VDD`` and 1.67% on ``VSS`` at the top (run top-signoff-8)
+and 0.67% in the tile (run tile-signoff-8), so the worst sum is 2.34%
+against the 3% limit. Release 1.0 read 1.47%, 1.63% and 0.60% (runs
+top-signoff-6 and tile-signoff-7).
 
 Note that the SRAM power is an assumed figure and not a result of their
 models, so every drop figure at the top is an estimate until real memory
@@ -123,22 +124,27 @@ The top's figure is the sum of four parts:
 * 1.5 mW for each SRAM, the figure of the requirements for the drop, which
   the top's limits give sign-off and which it adds on top of the views
 
-===============================  ==================  =====================  ========================
-part                             release 1.0, mW     release 1.1, mW        rests on
-                                 (run release-1)     (run RUN11)
-===============================  ==================  =====================  ========================
-tile, clock network              1.71                T_CLK                  layout
-tile, registers                  4.43                T_SEQ                  layout
-tile, combinational              1.73                T_COMB                 layout
-**tile, total**                  **7.87**            **T_TOTAL**
-top's own cells, clock network   7.85                O_CLK                  layout
-top's own cells, registers       17.74               O_SEQ                  layout
-top's own cells, combinational   6.35                O_COMB                 layout
-eight tiles, each at its run     62.95               TILES                  the tile's run
-SRAMs, their Liberty             80.91               SRAM_LIB               typical views, estimate
-SRAMs, 1.5 mW each               16.50               16.50                  the requirements' figure
-**top, total**                   **192.31**          **TOP_TOTAL**
-===============================  ==================  =====================  ========================
+=================================  ===============  ====================  ========================
+part                               release 1.0, mW  release 1.1, mW       rests on
+=================================  ===============  ====================  ========================
+tile, clock network                1.71             1.46                  layout
+tile, registers                    4.43             2.64                  layout
+tile, combinational                1.73             1.62                  layout
+**tile, total**                    **7.87**         **5.72**
+top's own cells, clock network     7.85             8.77                  layout
+top's own cells, registers         17.74            12.07                 layout
+top's own cells, combinational     6.35             6.20                  layout
+eight tiles, each at its own run   62.95            45.75                 the tile's run
+SRAMs, their Liberty               80.91            80.92                 typical views, estimate
+SRAMs, 1.5 mW each                 16.50            16.50                 the requirements' figure
+**top, total**                     **192.31**       **170.21**
+=================================  ===============  ====================  ========================
+
+Release 1.0's figures are those of run release-1 (the layouts of
+tile-signoff-7 and top-signoff-6), release 1.1's those of runs
+tile-signoff-8 and top-signoff-8. The top's own clock network grew by
+0.92 mW with its 93 new clock gates and the deeper tree behind them, while
+its registers drew 5.67 mW less.
 
 The SRAM views state 8.1 mW for each register file and 4.1 mW for each stub
 RAM at the workload, almost all of it internal power of read and write
@@ -155,7 +161,8 @@ A tile does not draw more at the top than in its own run. Sign-off's
 80.9 mW, the 16.5 mW that it adds for them and the eight tiles at 7.87 mW
 each (62.95 mW). Taking the SRAMs at their views' 80.9 mW alone leaves
 79.4 mW, or 9.9 mW a tile, for the tiles, which is where a reading of
-9.9 mW a tile comes from. Every copy counts with copy 0's activity. Copies
-4 and 7 were measured on the layout of run RUN11 with the same check, at
-COPY4 mW and COPY7 mW.
+9.9 mW a tile comes from. Every copy counts with copy 0's activity. With
+copies 4 and 7 as the measured instance, the tile's power check read
+5.73 mW and 5.75 mW on the layout of tile-signoff-8 (run tile-copies-1),
+against 5.72 mW for copy 0.
 

@@ -14,16 +14,16 @@ htf_tile,synth_cells,18904
 htf_tile,timed_endpoints,24276
 htf_tile,wire_length_um,105632
 htf_top,bench_event_cycles,533
-htf_top,cell_area_um2,10511.5
-htf_top,core_area_um2,70221.9
-htf_top,die_area_um2,72666.7
+htf_top,cell_area_um2,10484.2
+htf_top,core_area_um2,69247.8
+htf_top,die_area_um2,71670.1
 htf_top,excepted_endpoints,1108
 htf_top,exceptions,18
-htf_top,hold_slack_ns,0.010395
+htf_top,hold_slack_ns,0.010847
 htf_top,max_delays_ns,13.178
 htf_top,period_ns,0.678
-htf_top,power_mw,192.31
-htf_top,setup_slack_ns,0.029976
-htf_top,synth_cells,56552
-htf_top,timed_endpoints,63036
-htf_top,wire_length_um,447328
+htf_top,power_mw,170.208
+htf_top,setup_slack_ns,0.016035
+htf_top,synth_cells,55913
+htf_top,timed_endpoints,63232
+htf_top,wire_length_um,456739

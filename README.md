@@ -15,13 +15,13 @@ The routed tile is in `runs/htf_tile.png`.
 Release 1.1 lowers the power at the workload and brings the top's regions
 to their 62% start, with the function of release 1.0. It is built from
 commit `{REL_COMMIT}`: {REL_SENTENCE} The tile draws 5.72 mW (7.87 mW in
-release 1.0) and the top {TOP_POWER} mW (192.3 mW), on a die of
+release 1.0) and the top 170.2 mW (192.3 mW), on a die of
 372.816 x 192.24 um (71,670 um2, 72,667 um2 before), with clock gates on the
 tile's cell array and on the top's data registers. Release 1.0 stays
 buildable from commit `8617aaf`.
 
 Both levels are signed off on the layouts of runs tile-flow-12 and
-top-flow-27 (`SIGNOFF PASS htf_tile` in run tile-signoff-8, {TOP_VERDICT}
+top-flow-27 (`SIGNOFF PASS htf_tile` in run tile-signoff-8, `SIGNOFF PASS htf_top`
 in run top-signoff-8). Every own check passes on both levels. One target
 of the release is missed: flat over both levels, the own clock check reads
 +4.8 ps of setup at SS on the track link's output, against the release's
@@ -37,28 +37,28 @@ top-signoff-8, and the own checks from the layouts that those runs judged
 
 | target | limit | `htf_tile` | `htf_top` | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | {TOP_VERDICT_SHORT} | tile-signoff-8, top-signoff-8 |
-| power at the workload, TT (release 1.1) | tile 6.7 mW, top 175 mW | 5.72 mW | {TOP_POWER} mW with tiles and SRAMs | tile-signoff-8, top-signoff-8 |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | tile-signoff-8, top-signoff-8 |
+| power at the workload, TT (release 1.1) | tile 6.7 mW, top 175 mW | 5.72 mW | 170.2 mW with tiles and SRAMs | tile-signoff-8, top-signoff-8 |
 | core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0; release 1.1: +15 ps | +29.4 ps | +16.0 ps | tile-signoff-8, top-signoff-8 |
 | hold at FF | slack >= 0 | +12.8 ps | +10.8 ps | tile-signoff-8, top-signoff-8 |
 | event interval, 256-stub events | 640 cycles | 533 | 533 | testbench `+test=workload`, in both runs |
 | core clock insertion to any flop, flat over both levels | 646 ps | 258.6 ps SS (tile alone) | 612.5 ps SS, 365.6 ps FF | own clock check |
 | skew across the hierarchy, flat, with derates | 120 ps | 49.7 ps SS (tile alone) | 112.1 ps SS, 67.2 ps FF | own clock check |
 | setup and hold, flat over both levels with their parasitics | slack >= 0; release 1.1: setup +15 ps | - | setup +4.8 ps SS (missed), hold +11.1 ps FF | own clock check, top-flow-27 |
-| port registers about the mean clock arrival | within 5% of the period | 6.0 ps | {PORT_SKEW} ps | tile-signoff-8, top-signoff-8 |
-| clock pin slew at TT | 60 ps | 35.0 ps | {CLOCK_SLEW} ps | tile-signoff-8, top-signoff-8 |
+| port registers about the mean clock arrival | within 5% of the period | 6.0 ps | 15.4 ps | tile-signoff-8, top-signoff-8 |
+| clock pin slew at TT | 60 ps | 35.0 ps | 34.6 ps | tile-signoff-8, top-signoff-8 |
 | SLVT share of cells | 25% | 3.4% | 9.6% | own check |
 | utilization at start | tile 68%, top 62% (release 1.1: 62% +- 2 after placement) | 67.7% floorplan, 72.6% routed | regions 61.6% west, 61.6% east placed; 68.1% and 66.2% final | own floorplan check |
 | outline | about 2 to 1 (read as 1.8 to 2.2) | 61.344 x 90.72 um | 372.816 x 192.24 um, 1.94 | own floorplan check |
 | die area (goal at RTL freeze) | tile 5,600 um2, top 73,400 um2; release 1.1: top under 72,667 um2 | 5,565 um2 | 71,670 um2 | tile-signoff-8, top-signoff-8 |
 | channels between tiles | 10 um | - | 4.34 um vertical, 6.46 um centre | own floorplan check |
-| static IR drop | tile 1%, top 2% | 0.67% | {IR_VDD}% VDD, {IR_VSS}% VSS (70 bumps) | tile-signoff-8, top-signoff-8 |
+| static IR drop | tile 1%, top 2% | 0.67% | 1.48% VDD, 1.67% VSS (70 bumps) | tile-signoff-8, top-signoff-8 |
 | routing layers | tile M1-M5, top M1-M7 | M1-M5 | M1-M7, 0 router and 0 DRC violations | both runs |
 | worst cell-update path | slack >= 0 | +21.2 ps, 12 cells: 10 RVT, 2 LVT | - | own cell-update check |
-| cells | planned 34,000 a tile, 33,000 own at the top | 18,904 | 55,932 synthesized | both runs |
+| cells | planned 34,000 a tile, 33,000 own at the top | 18,904 | 55,913 synthesized | both runs |
 | hold buffers | - | 264 | 6,574 (7,297 in release 1.0), 481 on scan inputs (4,164) | `scripts/hold_table.tcl` |
 | scan | chains flushed | 4 chains | 38 chains through the tiles | own scan check |
-| final netlist against the RTL | equivalent | EQUIVALENT | {TOP_EQUIV} | sign-off's equiv check and the own proof (`tools/logs/`) |
+| final netlist against the RTL | equivalent | EQUIVALENT | EQUIVALENT | sign-off's equiv check and the own proof (`tools/logs/`) |
 
 The power of the top counts each tile copy at the 5.72 mW of the tile's
 own run, the SRAMs' typical Liberty views and 1.5 mW for each SRAM on top
@@ -178,7 +178,11 @@ not judge:
 
 Known weaknesses:
 
-- {MUTANT_SENTENCE}
+- Three top mutants (17, 19, 22) and three tile mutants (2, 28, 106)
+  survive (`runs/README.rst`, mutants-4). 2, 17 and 106 change only when a
+  clock gate opens and no output reads what they change; 19, 22 and 28 are
+  release 1.0's survivors, whose bounds are asserted in every testbench
+  run and in the own bounds check. None is proved.
 - The top's hold buffers on SRAM inputs rose from 2,069 to 4,533, which
   takes most of what the chain order saved on scan inputs; their cause was
   not found.
@@ -187,7 +191,7 @@ Known weaknesses:
   flat setup to +4.7 ps and the flow's to -0.1 ps, and was not taken.
 - Every tile copy counts in the top's power with the activity of copy 0,
   which the tile's run measures; copies 4 and 7 were measured at
-  {COPY4} mW and {COPY7} mW with the same check.
+  5.73 mW and 5.75 mW with the same check.
 - The SRAM views are typical only; the tile's columns are placed as
   blocks, not as strips.
 - The router's repair against crosstalk is turned off (`tools/layout.tcl`),
