@@ -240,12 +240,14 @@ order at the die edge in :doc:`integration`.
 Measured floorplan
 ------------------
 
-In run top-flow-20 the die is 378.0 um by 192.24 um (72,667 um2), 1.97
-times as wide as it is tall. The west region is 52.704 um wide, the tile
-array 256.608 um and the east region 64.368 um. The regions hold 56.3%
-(west) and 58.2% (east) of their free area after placement and 60.5% and
-62.6% in the final layout. The channels stay at 4.32 um (vertical) and
-6.48 um (centre). The layout routes on M1 to M7 with no router violation.
+In run top-flow-27 (release 1.1) the die is 372.816 um by 192.24 um
+(71,670 um2), 1.94 times as wide as it is tall. The west region is
+49.248 um wide, the tile array 258.336 um and the east region 60.912 um.
+The regions hold 61.6% (west) and 61.6% (east) of their free area after
+placement and 68.1% and 66.2% in the final layout. The channels stay at
+4.34 um (vertical) and 6.46 um (centre). The layout routes on M1 to M7 with
+no router violation. In release 1.0 (run top-flow-20) the die was 378.0 um
+by 192.24 um (72,667 um2), with 56.3% and 58.2% after placement.
 
 The first placed top (run top-flow-3), sized at 62% for the whole top with
 the channels included, left the regions at 91.1% and 94.2% of their free

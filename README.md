@@ -112,7 +112,12 @@ make DESIGN=htf_tile          # tile from RTL to GDS, views and picture
 make DESIGN=htf_top           # top, after the tile
 make ci                       # the test command: what CI runs
 make signoff                  # clean rebuild of both levels and the whole sign-off
+make reports                  # hand-off reports of both levels into doc/handoff_reports.rst
+make power-report             # power by unit into doc/power_report.rst, after make signoff
 ```
+
+`make DESIGN=htf_top run SCRIPT=scripts/hold_table.tcl` tables the hold
+buffers of a level's final database by the class of endpoint they lead to.
 
 `make ci` runs sign-off's function checks (lock, design, testbench,
 coverage and mutants) on the RTL of both levels, the flow of both levels at
