@@ -14,7 +14,12 @@ The routed tile is in `runs/htf_tile.png`.
 
 Release 1.1 lowers the power at the workload and brings the top's regions
 to their 62% start, with the function of release 1.0. It is built from
-commit `{REL_COMMIT}`: {REL_SENTENCE} The tile draws 5.72 mW (7.87 mW in
+commit `fd934a0`: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
+with an empty build folder rebuilt both levels to GDS, passed every own
+check and gave `SIGNOFF PASS` under sign-off's release bars at both levels
+(run release-2 in `runs/README.rst`, 108 minutes). The clone was taken at
+`aeba445` and moved to `fd934a0`, which adds only the top's recorded figures
+and documents, before the top's whole run compared them. The tile draws 5.72 mW (7.87 mW in
 release 1.0) and the top 170.2 mW (192.3 mW), on a die of
 372.816 x 192.24 um (71,670 um2, 72,667 um2 before), with clock gates on the
 tile's cell array and on the top's data registers. Release 1.0 stays
@@ -37,7 +42,7 @@ top-signoff-8, and the own checks from the layouts that those runs judged
 
 | target | limit | `htf_tile` | `htf_top` | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | tile-signoff-8, top-signoff-8 |
+| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | release-2 (tile-signoff-8, top-signoff-8) |
 | power at the workload, TT (release 1.1) | tile 6.7 mW, top 175 mW | 5.72 mW | 170.2 mW with tiles and SRAMs | tile-signoff-8, top-signoff-8 |
 | core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0; release 1.1: +15 ps | +29.4 ps | +16.0 ps | tile-signoff-8, top-signoff-8 |
 | hold at FF | slack >= 0 | +12.8 ps | +10.8 ps | tile-signoff-8, top-signoff-8 |
