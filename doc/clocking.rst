@@ -40,20 +40,24 @@ late and broke the clock slew limit (runs top-signoff-1 and top-flow-6 in
 
 Each branch has three buffers along the centre channel before its region
 tree. The depth of the tree that the tree builder grows in a region follows
-the region's size, so the flow then balances the three groups: it measures
-the mean arrival of the west registers, of the east registers and of the
-tile registers (each tile's clock pin plus ``TILE_CLOCK_LATENCY``, 235 ps,
-the tile's own mean insertion at SS), and a group whose mean lies more than
-``CLOCK_PAD_THRESHOLD`` (18 ps) before the latest group's gets one more
-buffer at its root, in up to three rounds. In run top-flow-20 the three
-groups came within 7 ps of each other and no buffer was added. As built
-there, flat timing over both levels gives a latest insertion of 557.9 ps
-and a skew of 92.8 ps at SS, 334.6 ps and 56.9 ps at FF, with derates,
-setup +15.0 ps at SS and hold +8.4 ps at FF. In run top-flow-14, whose
-tiles were shorter and array wider, the east group was the latest, the
-west branch got one buffer and the tile trees one ahead of both tile
-branches, and the skew was 100.0 ps at SS. Without the balance (run
-top-flow-15) the skew was 112.4 ps.
+the region's size and the delay behind its clock gates, so the flow then
+balances the three groups. It measures the mean late arrival of the west
+registers, of the east registers and of the tile registers (each tile's
+clock pin plus ``TILE_CLOCK_LATENCY``), and a group whose mean lies more
+than ``CLOCK_PAD_THRESHOLD`` (18 ps) before the latest group's gets one more
+buffer at its root, in up to three rounds. In run top-flow-27, with 250 ps
+for the tile, the first round read 602.3 ps for the west group, 582.4 ps
+for the east and 562.0 ps for the tiles on placement parasitics, so the
+east branch and the tile tree got one buffer each, and the second round
+read 590.3, 593.9 and 598.0 ps. The two buffers add about 15 ps to every
+east register and about 36 ps to every tile register at SS. Routed and
+flat, the mean late arrivals of the six groups of the budget table lie
+between 588.0 and 593.1 ps at SS, and the tile registers arrive 245.0 ps
+after their clock pin on average (run top-flow-27 with tile-flow-12). In
+run top-flow-14, whose tiles were shorter and array wider, the east group
+was the latest, the west branch got one buffer and the tile trees one
+ahead of both tile branches, and the skew was 100.0 ps at SS. Without the
+balance (run top-flow-15) the skew was 112.4 ps.
 
 The port budgets count from the mean arrival at all registers of the
 block. Flat, three quarters of them are tile flops, while the flow's view
@@ -69,38 +73,68 @@ top-flow-9, before the balance.
 Budgets
 -------
 
-Insertion is counted at SS from the ``clk`` port.
+Insertion is counted from the ``clk`` port to the clock pin of a flop, flat
+over both levels with each level's parasitics and the 5% derates of the
+constraints. The registers fall into six groups by branch and by whether a
+clock gate lies on their path, and each group's latest register is split
+into the segments of its path. A segment holds its cells and the wires into
+them, a gate's input wire counts in the tree above the gate, and the branch
+to a tile ends at the tile's clock pin. Every path has at most one clock
+gate. The figures are those of release 1.1 at SS (run top-flow-27 with
+tile-flow-12), in ps with the number of cells in parentheses, and
+``scripts/clock_budget.tcl`` writes the same rows for any pair of layouts.
+
+====================  =============  =============  =============  =============  =============  =============
+segment               west gated     west ungated   east gated     east ungated   tiles gated    tiles ungated
+====================  =============  =============  =============  =============  =============  =============
+flops                 5032           505            7228           1808           43776          4024
+earliest              502.4          504.4          500.5          514.5          512.6          513.3
+mean, midway          551.1          554.1          552.7          553.8          555.6          554.7
+mean, late            588.0          588.9          590.5          589.1          593.1          590.6
+latest                598.5          599.9          600.8          612.5          603.4          598.8
+
+trunk                 225.5 (6)      225.5 (6)      225.5 (6)      225.5 (6)      225.5 (6)      225.5 (6)
+branch                102.4 (3)      102.4 (3)      119.9 (4)      119.9 (4)      123.9 (3)      123.9 (3)
+tree to gate or leaf  194.8 (4)      272.0 (6)      145.2 (3)      267.1 (6)      144.4 (4)      249.3 (7)
+gate 1                39.9 (1)       \-             42.0 (1)       \-             33.3 (1)       \-
+tree below gate 1     35.9 (1)       \-             68.2 (2)       \-             76.2 (2)       \-
+total                 598.5          599.9          600.8          612.5          603.4          598.8
+====================  =============  =============  =============  =============  =============  =============
+
+The latest register of the block is an ungated one in the east region, at
+612.5 ps, against the limit of 646 ps and the release's target of 600 ps.
+At FF the latest insertion is 365.6 ps (run top-flow-27 with tile-flow-12).
+Against release 1.0 (run top-flow-20) the latest insertion grew by 54.6 ps,
+of which 43.2 ps lie in the region tree, whose ungated leaves now sit six
+buffers below the tap (four in top-flow-20) to match the gated leaves
+beside them, 12.9 ps in the buffer that the balance added to the east
+branch, and -1.4 ps in the trunk. The tiles moved by about the same, 36 ps
+in the buffer ahead of the tile tree and 15 ps more below the tile pin
+behind the tile's gated array.
+
+Skew is read between the latest late arrival and the earliest early arrival
+at any flop, with no credit for the path that the two share. In run
+top-flow-27 both are east registers, so the trunk and the east branch
+contribute their derates only.
 
 ============================================  ==========
-segment                                       budget
+share at SS, run top-flow-27                  skew
 ============================================  ==========
-port to the trunk's end                       230 ps
-trunk's end to a tile clock pin               100 ps
-tile clock pin to a tile register             230 ps
-sum                                           560 ps
-sum with the 5% late derate                   588 ps
-limit                                         646 ps
-============================================  ==========
-
-A top register gets the same 560 ps, with 330 ps below the trunk's end
-shared between its region branch and local tree.
-
-Skew is shared out as follows.
-
-============================================  ==========
-share                                         budget
-============================================  ==========
-registers inside one tile                     25 ps
-between the eight tile clock pins             25 ps
-between top registers and tile registers      25 ps
-derates                                       45 ps
+trunk, shared, derates only                   25.2 ps
+east branch, shared, derates only             13.3 ps
+east region below its tap                     73.5 ps
+sum                                           112.1 ps
 limit                                         120 ps
 ============================================  ==========
 
-Below the trunk's end each register has about 330 ps of clock path that it
-shares with no register in another tile or region. A 5% late derate on one
-side and a 5% early derate on the other add 2 x 0.05 x 330 = 33 ps, which
-leaves 12 ps of the derate share unused.
+Of the 112.1 ps, 55.5 ps are the derates, 5% late on the latest path and
+5% early on the earliest (0.05 x (583.3 + 526.8) ps at nominal delay), and
+56.5 ps are the nominal spread below the east tap. That spread lies between
+gated registers whose gate sits three buffers below the tap and ungated
+registers six buffers below it. In release 1.0 (run top-flow-20) the two
+extremes were a west register and a tile register, 34.4 ps apart at their
+branches and 33.0 ps below them, for a skew of 92.8 ps. The release's
+target for the skew is 105 ps at SS.
 
 Port budgets count from the mean clock arrival at the registers, so the
 insertion delay does not come off the 300 ps input budget of the stub link

@@ -363,3 +363,141 @@ Every target of the requirements stands as in release 1.0. The power is
 lowered by clock gates on registers that load only with a select, a valid
 bit or a write enable (:doc:`units`), and not by a change of function, so
 the testbench and the reference model are those of release 1.0.
+
+Threshold flavours
+------------------
+
+Both levels are built from the RVT, LVT and SLVT cells of the ASAP7 kit.
+The three flavours of a cell share its footprint and pins, so a cell can
+change flavour in place after routing. Synthesis and repair are given all
+three. Tie cells, taps and fill are RVT. SLVT may be at most 25% of the
+cells at each level.
+
+Each step to a faster flavour costs about ten times the leakage of the
+cell. The figures below are read from the kit's Liberty, leakage at TT and
+delay at SS for an input slew of 40 ps. The ratios are much the same for
+every kind in the table.
+
+========  =========  =====  ======  ======  ======  ======  ======  ======
+cell      arc        load   RVT     LVT     SLVT    RVT     LVT     SLVT
+                     (fF)   (pW)    (pW)    (pW)    (ps)    (ps)    (ps)
+========  =========  =====  ======  ======  ======  ======  ======  ======
+INVx2     A, Y       4      102     1,006   10,207  28.1    21.8    17.6
+BUFx4     A, Y       4      239     2,348   23,828  51.7    40.3    33.4
+BUFx12    A, Y       16     716     7,044   71,483  52.7    41.2    34.2
+NAND2x1   A, Y       4      91      853     8,539   42.0    32.6    26.6
+XOR2x1    A, Y       4      232     2,269   22,945  40.1    30.2    24.1
+AO22x1    A1, Y      4      110     1,054   10,696  64.5    48.9    39.8
+OA21x2    A1, Y      4      178     1,673   16,984  52.3    39.6    32.2
+DFFHQNx1  CLK, QN    4      230     2,223   22,540  109.8   81.7    64.8
+SDFHx1    CLK, QN    4      271     2,605   26,414  112.3   83.5    66.2
+ICGx1     CLK, GCLK  8      319     3,098   31,486  70.0    54.0    45.1
+========  =========  =====  ======  ======  ======  ======  ======  ======
+
+LVT leaks 9.3 to 9.8 times as much as RVT and SLVT 10.0 to 10.2 times as
+much as LVT. LVT is 22% to 26% faster than RVT and SLVT 35% to 41%.
+
+Mix of release 1.1
+~~~~~~~~~~~~~~~~~~
+
+The final netlists of release 1.1 (layouts of runs tile-flow-12 and
+top-flow-27) have the mix below, with leakage at TT from the kit's Liberty.
+The clock network is counted apart. It holds the buffers, inverters and
+clock gates between the clock ports and the register clock pins. A cell
+without a module name in its instance name is counted in the unit of the
+nearest register in its fanout.
+
+========================  ======  =====  =====  =====  ============
+unit                      cells   RVT    LVT    SLVT   leakage (uW)
+========================  ======  =====  =====  =====  ============
+tile, ``g_column``        12,509  94.2%  4.3%   1.5%   9.54
+tile, ``g_fifo``          4,176   91.7%  4.2%   4.2%   7.14
+tile, ``u_arbiter``       2,093   70.5%  21.5%  8.1%   4.14
+tile, own registers       1,234   71.1%  15.4%  13.5%  5.18
+tile, clock network       587     22.5%  77.5%  0.0%   2.42
+tile, all                 20,599  87.9%  8.8%   3.4%   28.41
+top, ``u_back.g_lane``    47,885  78.8%  12.5%  8.7%   65.73
+top, ``u_back.u_refit``   4,895   69.1%  22.3%  8.6%   7.52
+top, ``u_feeder``         4,182   84.8%  8.4%   6.8%   5.54
+top, ``u_config``         3,196   81.6%  6.9%   11.5%  6.07
+top, clock network        1,344   11.1%  29.7%  59.2%  69.35
+top, all                  68,598  77.2%  13.2%  9.6%   165.01
+========================  ======  =====  =====  =====  ============
+
+The top's clock network is 2% of its cells and 42% of its leakage, because
+796 of its clock buffers are SLVT. In the tile, SLVT cells are 3.4% of the
+cells and 75% of the leakage.
+
+Gain at 625 ps
+~~~~~~~~~~~~~~
+
+With the functional constraints at a period of 625 ps, the layouts of runs
+tile-flow-12 and top-flow-27 miss setup at SS. Every failing endpoint was
+taken with its worst path, and the cells on those paths were swapped in
+memory to the faster flavour, one class at a time, with the parasitics of
+the layout. The launch and capture registers are counted with the path.
+Slack is the worst of the class before and after the swap, and leakage is
+the rise at TT.
+
+=================  ========  ======  =====  ==========  ==========  =========  =========
+class              failing   worst   cells  after SLVT  SLVT        after LVT  LVT
+                   ends      (ps)           (ps)        (uW)        (ps)       (uW)
+=================  ========  ======  =====  ==========  ==========  =========  =========
+tile, cell update  33        -31.8   392    +106.5      +5.61       +82.7      +0.46
+tile, ports        39        -26.7   195    -5.5        +2.38       -25.0      +0.04
+tile, rest         17        -11.8   160    +15.1       +1.98       -1.1       +0.09
+top, refit         97        -34.5   497    -6.9        +7.10       -32.1      +0.36
+top, ports         107       -36.4   530    -35.2       +6.29       -36.6      +0.50
+top, rest          80        -29.1   660    +4.6        +4.80       -15.0      +0.25
+=================  ========  ======  =====  ==========  ==========  =========  =========
+
+The cell-update path is the tile's path into the ``layer_map`` and
+``flag`` registers of the cell array. The refit is ``u_back.u_refit`` of
+the top. The ports class holds the paths that start or end at a port of
+the level, and the rest class every other path. Each swapped cell adds 14
+to 20 nW at TT as SLVT and 1.3 to 2.1 nW as LVT. The worst cell-update path
+(12 cells, 10 RVT and 2 LVT) gains 120 ps as LVT and 195 ps as SLVT.
+
+The tile's ports class is set by the spine inputs into
+``u_arbiter.hit_data``, and the top's by the track link outputs
+(``track_data``). Their cells are mostly LVT and SLVT already, and the port budgets
+stay in picoseconds at the faster grade, so a change of flavour does not
+close them.
+
+Rules
+~~~~~
+
+================================  ============  ===========================================
+path                              flavour       rule
+================================  ============  ===========================================
+tile cell update                  LVT           LVT closes it with 82.7 ps to spare. SLVT
+                                                is allowed only on a cell where LVT leaves
+                                                the path short.
+tile and top, other failing       SLVT          Only cells on paths that fail at SS may be
+paths                                           swapped, and the swap is followed by the
+                                                hold check at FF.
+top refit                         SLVT          A swap leaves 6.9 ps missing, so the refit
+                                                also needs sizing or a change of logic.
+port paths                        as repaired   A swap gains little. The port budgets are
+                                                set again for the grade instead.
+top clock network                 as built      Its SLVT buffers are kept, because the flat
+                                                insertion at SS (612.5 ps on the layout of
+                                                run top-flow-27) is within 34 ps of its
+                                                646 ps limit.
+tile clock network                as built      A flavour changes only for a whole level
+                                                of the tree, never for one path, to avoid
+                                                skew between leaves.
+hold buffers, scan-only paths     RVT or LVT    A faster cell there only shortens a path
+and the fabric domain                           that has slack to spare.
+every other cell                  RVT or LVT    SLVT is not used off failing paths.
+================================  ============  ===========================================
+
+With these rules the swaps at 625 ps add 278 SLVT and 329 LVT cells to the
+tile and 646 SLVT cells to the top. The SLVT share then becomes 4.7% of the
+tile and 10.6% of the top, and the leakage at TT rises by 4.8 uW in the
+tile and 11.9 uW in the top's own cells. Hold at FF after the swaps is not
+yet checked.
+
+The mix is reported by ``scripts/vt_table.py`` from a final netlist, and
+the gains by ``scripts/vt_gain.tcl`` in a router session at one corner,
+which writes no database.
