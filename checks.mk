@@ -3,6 +3,12 @@ CHECK_CASES := tests/cases/checks
 CHECK_DIR := $(BUILD_DIR)/checks
 CHECK_CORES ?= 4
 CHECK_MAKE ?= $(MAKE) -f Makefile -f checks.mk
+
+# speed grades, core periods in ps: checks where the period enters run at
+# each, with the flat setup floor of the release at each grade
+CHECK_GRADES ?= 678 625
+setup_floor_678 := 15
+setup_floor_625 := 0
 YOSYS ?= yosys
 
 .PHONY: checks check-floorplan check-reset check-bounds check-slvt check-cell-update check-clock check-scan check-bad
@@ -62,9 +68,12 @@ CELL_LAYOUT ?= build/htf_tile/final/htf_tile.def
 CELL_SPEF ?= build/htf_tile/final/htf_tile_SS.spef
 CELL_SDC ?= constraints/htf_tile.func.sdc
 check-cell-update:
-	CHECK_LAYOUT=$(CELL_LAYOUT) CELL_SPEF=$(CELL_SPEF) CELL_SDC=$(CELL_SDC) \
+	failed=""; \
+	$(foreach grade,$(CHECK_GRADES),echo "grade $(grade) ps"; CORE_PERIOD=$(grade) \
+	  CHECK_LAYOUT=$(CELL_LAYOUT) CELL_SPEF=$(CELL_SPEF) CELL_SDC=$(CELL_SDC) \
 	  CELL_REGISTERS="layer_map flag" CELL_RTL="rtl/tile/*.sv" DESIGN_NAME=htf_tile \
-	  $(LAYOUT_RUN) $(CHECKS)/cell_update.tcl
+	  $(LAYOUT_RUN) $(CHECKS)/cell_update.tcl || failed=1;) \
+	[ -z "$$failed" ]
 
 # core clock insertion and skew over both levels, a session for each corner
 CLOCK_CORNERS ?= SS TT FF
@@ -76,13 +85,19 @@ clock_htf_tile = CHECK_LAYOUT=$(CHECK_LAYOUT) CLOCK_TOP_SPEF="$(call tile_clock_
 clock_htf_top = CLOCK_TOP_NETLIST=build/htf_top/final/htf_top.v CLOCK_TOP_SPEF="$(call spef_of,htf_top,$(1))" \
   CLOCK_BLOCK_NETLIST=build/htf_tile/final/htf_tile.v CLOCK_BLOCK_SPEF="$(call spef_of,htf_tile,$(1))"
 CLOCK_SDC ?= $(FLOW_SDC)
+# the release's flat targets, inside the specification's 646 and 120 ps
+CLOCK_INSERTION_LIMIT ?= 600
+CLOCK_SKEW_LIMIT ?= 105
+clock_logs = $(foreach grade,$(CHECK_GRADES),$(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(grade)_$(corner).log))
 check-clock:
 	mkdir -p $(CHECK_DIR)
 	failed=""; \
-	$(foreach corner,$(CLOCK_CORNERS),CLOCK_CORNER=$(corner) $(call clock_$(DESIGN),$(corner)) \
-	  CLOCK_SDC=$(CLOCK_SDC) CLOCK_PATHS_REPORT=$(CHECK_DIR)/clock_$(corner).paths.rpt CLOCK_INSERTION_LIMIT=646 CLOCK_SKEW_LIMIT=120 \
-	  $(LAYOUT_RUN) $(CHECKS)/clock_tree.tcl 2>&1 | tee $(CHECK_DIR)/clock_$(corner).log || failed=1;) \
-	reasons=$$(sed -n 's/^CHECK clock_[a-z]* FAIL: //p' $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(corner).log) | awk 'NR > 1 { printf ", " } { printf "%s", $$0 }'); \
+	$(foreach grade,$(CHECK_GRADES),$(foreach corner,$(CLOCK_CORNERS),CORE_PERIOD=$(grade) CLOCK_CORNER=$(corner) \
+	  $(call clock_$(DESIGN),$(corner)) CLOCK_SETUP_FLOOR=$(setup_floor_$(grade)) \
+	  CLOCK_SDC=$(CLOCK_SDC) CLOCK_PATHS_REPORT=$(CHECK_DIR)/clock_$(grade)_$(corner).paths.rpt \
+	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  $(LAYOUT_RUN) $(CHECKS)/clock_tree.tcl 2>&1 | tee $(CHECK_DIR)/clock_$(grade)_$(corner).log || failed=1;)) \
+	reasons=$$(sed -n 's/^CHECK clock_[a-z]* FAIL: //p' $(clock_logs) | awk 'NR > 1 { printf ", " } { printf "%s", $$0 }'); \
 	if [ -z "$$failed" ]; then echo "CHECK clock PASS"; else echo "CHECK clock FAIL: $${reasons:-a session ended without a verdict}"; exit 1; fi
 
 # scan shift through the final netlist, against the chains of the database

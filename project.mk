@@ -2,6 +2,11 @@
 
 LEVELS := htf_tile htf_top
 
+# speed grades, core periods in ps: one layout of each level is signed off
+# at both, and sign-off's configurations take the grade as a variable
+GRADES := 678 625
+FAST_GRADE := 625
+
 # both levels run to GDS and their views in CI, and both are held to the
 # layout checks and the equivalence proof
 TOP_CI_STAGE ?= all
@@ -79,6 +84,12 @@ $(CI_LAYOUT): ci-layout-%: ci-flow-%
 # checks. TOP_LAYOUT_AFTER empty lets them start with the rest.
 TOP_LAYOUT_AFTER ?= ci-function-htf_top
 ci-layout-htf_top: | $(TOP_LAYOUT_AFTER)
+# the faster grade's slack on the same layouts
+CI_FAST_GRADE := $(addprefix ci-grade-$(FAST_GRADE)-,$(ROUTED_LEVELS))
+$(CI_FAST_GRADE): ci-grade-$(FAST_GRADE)-%: ci-flow-%
+	$(step) grade-$(FAST_GRADE)-$* $(SIGNOFF) run signoff/$*.toml -D grade=$(FAST_GRADE) -j $(LAYOUT_CORES) \
+	  --only slack --out $(CI_DIR)/$*-$(FAST_GRADE)-slack
+ci-grade-$(FAST_GRADE)-htf_top: | $(TOP_LAYOUT_AFTER)
 CI_CONSTRAINTS := $(addprefix ci-constraints-,$(ROUTED_LEVELS))
 $(CI_CONSTRAINTS): ci-constraints-%: ci-flow-%
 	$(step) constraints-$* $(SIGNOFF) run signoff/$*.toml -j $(LAYOUT_CORES) \
@@ -121,7 +132,7 @@ ci-check-scan-htf_top: ci-flow-htf_tile ci-check-scan-htf_tile
 
 # the top's mutants take longest, so their step is named first
 CI_STEPS := ci-function-htf_top ci-function-htf_tile ci-place-htf_tile ci-check-bad ci-check-reset ci-check-bounds $(CI_HANDOFF_BAD) \
-  ci-flow-htf_tile ci-place-htf_top ci-flow-htf_top $(CI_HANDOFF) $(CI_EARLY) $(CI_LAYOUT) $(CI_CONSTRAINTS) $(CI_EQUIV) $(CI_LISTED) ci-bumps-check
+  ci-flow-htf_tile ci-place-htf_top ci-flow-htf_top $(CI_HANDOFF) $(CI_EARLY) $(CI_LAYOUT) $(CI_FAST_GRADE) $(CI_CONSTRAINTS) $(CI_EQUIV) $(CI_LISTED) ci-bumps-check
 .PHONY: $(CI_STEPS)
 ci-steps: $(CI_STEPS)
 
@@ -131,7 +142,7 @@ CI_GROUPS := ci-function ci-flow ci-early ci-layout ci-checks ci-equiv
 ci-function: $(CI_FUNCTION)
 ci-flow: ci-flow-htf_tile ci-flow-htf_top $(CI_HANDOFF)
 ci-early: $(CI_EARLY)
-ci-layout: $(CI_LAYOUT) $(CI_CONSTRAINTS)
+ci-layout: $(CI_LAYOUT) $(CI_FAST_GRADE) $(CI_CONSTRAINTS)
 ci-checks: ci-check-bad ci-check-reset ci-check-bounds $(CI_HANDOFF_BAD) $(CI_LISTED) ci-bumps-check
 ci-equiv: $(CI_EQUIV)
 
@@ -142,12 +153,14 @@ ci:
 	@echo "ci: every step passed"
 
 # full sign-off from a clean build
-# The tile's whole run must come first and stay in build/signoff/htf_tile,
-# where the top's levels check looks for it. The top's whole run needs far
-# more memory than any other step, so it also waits for the top's own checks
-# and runs alone.
+# The tile's whole run of a grade must come first and stay in
+# build/signoff/htf_tile-GRADE, where the top's levels check of that grade
+# looks for it. The top's whole runs need far more memory than any other
+# step (12 GB each in run release-2), so they also wait for the top's own
+# checks, and the two grades then run side by side.
 SIGNOFF_LOGS := $(CI_DIR)/signoff-logs
-SIGNOFF_STEPS := signoff-flow-htf_tile signoff-flow-htf_top signoff-htf_tile signoff-htf_top \
+SIGNOFF_RUNS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),signoff-$(level)-$(grade)))
+SIGNOFF_STEPS := signoff-flow-htf_tile signoff-flow-htf_top $(SIGNOFF_RUNS) \
   signoff-checks-htf_tile signoff-checks-htf_top signoff-handoff-htf_tile signoff-handoff-htf_top
 .PHONY: $(SIGNOFF_STEPS)
 
@@ -162,24 +175,26 @@ SIGNOFF_HANDOFF := $(addprefix signoff-handoff-,$(LEVELS))
 $(SIGNOFF_HANDOFF): signoff-handoff-%: signoff-flow-%
 	+$(step) handoff-$* $(handoff_make) DESIGN=$* handoff
 
-signoff-htf_tile: signoff-flow-htf_tile
-	$(step) signoff-htf_tile $(SIGNOFF) run signoff/htf_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-signoff-htf_top: signoff-flow-htf_top signoff-htf_tile signoff-checks-htf_top
-	$(step) signoff-htf_top $(SIGNOFF) run signoff/htf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+# each grade's whole run of the top reads the same grade's run of the tile
+define signoff_run
+signoff-$(1)-$(2): signoff-flow-$(1) $(3)
+	$$(step) signoff-$(1)-$(2) $$(SIGNOFF) run signoff/$(1).toml -D grade=$(2) -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS)
+endef
+$(foreach grade,$(GRADES),$(eval $(call signoff_run,htf_tile,$(grade))))
+$(foreach grade,$(GRADES),$(eval $(call signoff_run,htf_top,$(grade),signoff-htf_tile-$(grade) signoff-checks-htf_top)))
 
 signoff-checks-htf_tile: signoff-flow-htf_tile
 	+$(step) checks-htf_tile $(check_make) DESIGN=htf_tile checks
 signoff-checks-htf_top: signoff-flow-htf_top signoff-checks-htf_tile
 	+$(step) checks-htf_top $(check_make) DESIGN=htf_top checks
 
-signoff-steps: signoff-htf_tile signoff-checks-htf_tile signoff-flow-htf_top signoff-checks-htf_top signoff-htf_top \
-  $(SIGNOFF_HANDOFF)
+signoff-steps: $(SIGNOFF_RUNS) signoff-checks-htf_tile signoff-flow-htf_top signoff-checks-htf_top $(SIGNOFF_HANDOFF)
 
 signoff: signoff-clean
 	+CI_LOGS=$(SIGNOFF_LOGS) $(MAKE) --no-print-directory -k -j $(CI_JOBS) signoff-steps || \
 	  { echo "signoff: failed steps:"; grep FAILED $(SIGNOFF_LOGS)/steps.txt; exit 1; }
 	@echo "signoff: every step passed"
 
-# renews runs/signoff.csv from whole runs of both levels
+# renews runs/signoff.csv from whole runs of both levels at both grades
 record:
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --record &&) true
+	$(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(SIGNOFF) run signoff/$(level).toml -D grade=$(grade) --record &&)) true

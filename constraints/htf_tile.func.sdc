@@ -1,5 +1,10 @@
 # clocks
-create_clock -name clk -period 678 [get_ports clk]
+# the core period is that of the speed grade, 678 ps unless CORE_PERIOD gives another
+set core_period 678
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -20,12 +25,13 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 
-# the top's tree places the tile registers level with its own (330 ps to the
-# tile pin and 230 ps inside), so both sides of a tile port count from the
-# same edge. each side gets half of the 678 ps period. the top spends its half
-# on clock to output, the wire from the register in the centre channel or to
-# the one at the region edge, and the 25 ps of skew between the levels. the
-# tile spends its half between the pin and its first or last register.
+# the top's tree places the tile registers level with its own, so both sides
+# of a tile port count from the same edge. the budgets are half of the 678 ps
+# grade and stay in picoseconds at the 625 ps grade, where the tile's side
+# takes the difference. the top spends its part on clock to output, the wire
+# from the register in the centre channel or to the one at the region edge,
+# and the skew between the levels. the tile spends its part between the pin
+# and its first or last register.
 
 # spine, from top registers in the centre channel
 set spine_inputs [get_ports {spine_*}]
@@ -54,7 +60,7 @@ set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 # straps
 # strap_first_column is tied at the top and never switches, and each of the
 # eight copies has its own value, so case analysis cannot stand for it. its
-# paths are bounded by one core period from the pin, and hold is cut because
-# the pin has no clock.
+# paths are bounded by 678 ps from the pin at either grade, and hold is cut
+# because the pin has no clock.
 set_max_delay -ignore_clock_latency 678 -from [get_ports {strap_*}]
 set_false_path -hold -from [get_ports {strap_*}]

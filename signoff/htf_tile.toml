@@ -1,6 +1,12 @@
 include = "signoff/htf_tile.limits.toml"
 design = "designs/htf_tile.json"
 
+# one layout serves two speed grades: 678 ps, and 625 ps with -D grade=625
+name = "htf_tile-$grade"
+
+[vars]
+grade = "678"
+
 [files]
 synth = "build/htf_tile/synth/htf_tile.v"
 def = "build/htf_tile/final/htf_tile.def"
@@ -9,6 +15,7 @@ gds = "build/htf_tile/final/htf_tile.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/htf_tile.func.sdc"]
+vars = { CORE_PERIOD = "$grade" }
 
 [[mode]]
 name = "shift"

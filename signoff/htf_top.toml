@@ -2,6 +2,12 @@
 include = ["signoff/htf_top.limits.toml", "signoff/htf_top.bumps.toml"]
 design = "designs/htf_top.json"
 
+# one layout serves two speed grades: 678 ps, and 625 ps with -D grade=625
+name = "htf_top-$grade"
+
+[vars]
+grade = "678"
+
 [files]
 synth = "build/htf_top/synth/htf_top.v"
 def = "build/htf_top/final/htf_top.def"
@@ -10,6 +16,7 @@ gds = "build/htf_top/final/htf_top.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/htf_top.func.sdc"]
+vars = { CORE_PERIOD = "$grade" }
 
 [[mode]]
 name = "shift"
@@ -31,6 +38,7 @@ model = ["sim/macros/fakeregfile_64x64.v"]
 name = "htf_tile"
 lef = "build/htf_tile/views/htf_tile.lef"
 gds = "build/htf_tile/final/htf_tile.gds"
+report = "build/signoff/htf_tile-$grade/report.json"
 lib = { slow = "build/htf_tile/views/htf_tile_SS.lib", typical = "build/htf_tile/views/htf_tile_TT.lib", fast = "build/htf_tile/views/htf_tile_FF.lib" }
 
 # port budgets beside the specification's

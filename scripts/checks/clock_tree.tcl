@@ -126,17 +126,19 @@ run_check clock_[string tolower $corner] {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
 
-  puts "clock $clock at $corner, $source"
+  set period [get_property [get_clocks $clock] period]
+  puts "clock $clock at $corner, period $period ps, $source"
   puts "[llength $pins] flops"
   set widths {28 12 10 8}
   table_row $widths {item ps limit result}
   set insertion_limit [require_env CLOCK_INSERTION_LIMIT]
   set skew_limit [require_env CLOCK_SKEW_LIMIT]
+  set setup_floor [optional_env CLOCK_SETUP_FLOOR 0]
   set checks [list \
     "latest insertion" $latest "<= $insertion_limit" [expr {$latest <= $insertion_limit}] \
     "earliest insertion" $earliest "" 1 \
     "skew" $skew "<= $skew_limit" [expr {$skew <= $skew_limit}] \
-    "setup slack" $setup ">= 0" [expr {$setup >= 0}] \
+    "setup slack" $setup ">= $setup_floor" [expr {$setup >= $setup_floor}] \
     "hold slack" $hold ">= 0" [expr {$hold >= 0}]]
   dict for {level sum} $sums {
     lassign $sum total count
@@ -148,7 +150,7 @@ run_check clock_[string tolower $corner] {
     set result [expr {$limit eq "" ? "report" : ($ok ? "ok" : "FAIL")}]
     table_row $widths [list $item [format %.1f $value] $limit $result]
     if {!$ok} {
-      fail [format "%s %.1f ps at %s" $item $value $corner]
+      fail [format "%s %.1f ps at %s and %g ps" $item $value $corner $period]
     }
   }
   puts "latest at $latest_pin"
