@@ -66,6 +66,13 @@ The handshake is the same as the stub link's, with the block as the source.
 Every event sends its tracks and then exactly one trailer word with
 ``track_last`` high. Tracks of one event come in any order.
 
+``track_valid``, ``track_data`` and ``track_last`` are driven by flops, with
+at most a buffer between a flop and its port. ``track_ready`` reaches only
+the block's control logic and clock gates, and never the path of a data bit.
+While ``track_ready`` is held high and the track buffer holds words, a word
+is taken in every cycle. A word is offered four cycles after it is written
+into the track buffer at the earliest (:doc:`units`, Track output).
+
 =======  ==========================================================
 bits     track word (``track_last`` low)
 =======  ==========================================================

@@ -97,6 +97,50 @@ wrapper            ports
 A read and a write of the same address in one cycle of a 1R1W memory return
 the old word. The design never relies on that case.
 
+Track output
+------------
+
+``htf_track_out`` holds the track buffer, its reservations and the output
+stage of the track link. A read of the buffer frees the entry and moves the
+word and its last flag into one of four queue slots. A read starts only
+while fewer than three slots are full or awaited, which is judged from
+registers, so that the read does not wait on ``track_ready``. A full head
+slot loads into the output register whenever that register is empty or its
+word is taken (``load``), so a receiver that is always ready takes a word
+in every cycle. The words outside the buffer, at most three in the slots and
+one in the output register, hold no entry, and the reservations count only
+the entries.
+
+=====  ===================================================================
+cycle  register written
+=====  ===================================================================
+0      buffer entry and ``write_pointer``
+1      buffer read address, by the SRAM, with ``read_pointer`` and
+       ``in_flight``
+2      queue slot at ``queue_tail``, and ``queue_count``
+3      output register
+=====  ===================================================================
+
+A word is read at the earliest in the cycle after its write and is offered
+on the ports three cycles after its read. The ports come from these
+registers:
+
+===============  =================================  ==========================
+port             register                           loads
+===============  =================================  ==========================
+``track_valid``  ``track_valid``                    every cycle, low in reset
+``track_data``   ``track_data``, behind             on ``load``
+                 ``u_output_gate``
+``track_last``   ``track_last``                     on ``load``, low in reset
+===============  =================================  ==========================
+
+``track_ready`` enters ``load``, ``track_valid``, the head pointer and the
+count. The output register selects its slot by ``queue_head``, a register,
+so ``track_ready`` reaches neither a select nor the input of a data bit.
+The enable of ``u_output_gate`` comes from the ``track_ready`` port, so it
+must settle in what the 340 ps input budget leaves of the period, before the
+gate's clock edge.
+
 Tile clock gates
 ----------------
 
@@ -153,7 +197,8 @@ Registers of the top that load only now and then sit behind a clock gate
 whose enable is their load condition. Every gate is an ``htf_clock_gate``
 with ``scan_en`` on its test enable. Each enable comes from registers
 through at most a few gates, because it must settle before the clock edge
-at the gate, which comes earlier than at the registers behind it. A
+at the gate, which comes earlier than at the registers behind it. The
+track link's output register is the exception (Track output). A
 register behind a gate keeps its value between loads.
 
 Registers marked as held in the table loaded in every cycle before they
@@ -182,6 +227,7 @@ unit                   registers                                   enable       
 ``htf_dup_filter``     ``track_word``, held                        ``result_valid``                          22%
 ``htf_track_out``      ``last_flag``                               a track or trailer write                  19%
 \                      output queue, a gate for each slot          ``in_flight`` into that slot              5%
+\                      ``track_data``                              ``load``                                  19%
 ``htf_event_control``  lanes' event descriptor                     the cycle after an event descriptor, a    0.4%
                                                                    half switch or the reset
 \                      descriptor banks, a gate for each half      an event descriptor into the bank         0.2%

@@ -42,6 +42,9 @@ module htf_track_out
   logic [7:0] tracks;
   logic read_enable;
 
+  // A read frees its entry, because the word moves on into the output
+  // queue. The queue and the output register hold at most four words
+  // outside the buffer and take no part in the count.
   assign occupied = write_pointer - read_pointer;
   assign available = 8'(TRACK_ENTRIES) - occupied - reserved;
 
@@ -95,10 +98,9 @@ module htf_track_out
   );
 
   // output queue
-  // Three words cover a read in flight while the head waits, so the read
-  // does not depend on track_ready in the same cycle. The words stay where
-  // they are written and a head pointer moves, so track_ready reaches only
-  // the pointers and the count, not the 64 data bits. The ring has four
+  // Three words cover a read in flight while the output register waits, so
+  // the read does not depend on track_ready in the same cycle. The words
+  // stay where they are written and a head pointer moves. The ring has four
   // slots so that the 2-bit pointers wrap by themselves and every pointer
   // value names a slot; at most three of them are full.
   logic [1:0] queue_count;
@@ -109,10 +111,10 @@ module htf_track_out
   logic [1:0] queue_tail;
   logic in_flight;
   logic flight_last;
-  logic pop;
+  logic load;
 
   assign read_enable = occupied != '0 && {1'b0, queue_count} + in_flight < 3'd3;
-  assign pop = track_valid && track_ready;
+  assign load = queue_count != '0 && (!track_valid || track_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,12 +122,10 @@ module htf_track_out
       queue_count <= '0;
       queue_head <= '0;
       queue_tail <= '0;
-      track_valid <= 1'b0;
     end else begin
       in_flight <= read_enable;
-      queue_count <= queue_count + in_flight - pop;
-      track_valid <= queue_count + in_flight - pop != 2'd0;
-      if (pop) queue_head <= queue_head + 2'd1;
+      queue_count <= queue_count + in_flight - load;
+      if (load) queue_head <= queue_head + 2'd1;
       if (in_flight) queue_tail <= queue_tail + 2'd1;
     end
   end
@@ -146,19 +146,36 @@ module htf_track_out
 
     always_ff @(posedge slot_clk) begin
       queue_data[i] <= read_data;
+      queue_last[i] <= flight_last;
     end
+  end
+
+  // output register
+  // Every track link output comes from a flop. track_ready reaches the
+  // count, the head pointer, track_valid and the gate of the data register,
+  // and never the select or the input of the data bits.
+  logic output_clk;
+
+  htf_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    track_data <= queue_data[queue_head];
   end
 
   // track_last is a control output, so it is known from reset on
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_last <= '0;
-    end else if (in_flight) begin
-      queue_last[queue_tail] <= flight_last;
+      track_valid <= 1'b0;
+      track_last <= 1'b0;
+    end else begin
+      track_valid <= queue_count != '0 || (track_valid && !track_ready);
+      if (load) track_last <= queue_last[queue_head];
     end
   end
-
-  assign track_data = queue_data[queue_head];
-  assign track_last = queue_last[queue_head];
 
 endmodule
