@@ -1,3 +1,7 @@
+# the layouts close at the faster grade and serve both: constraints and
+# checks take 678 ps where CORE_PERIOD is not given
+export CORE_PERIOD ?= 625
+
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 

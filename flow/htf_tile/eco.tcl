@@ -4,6 +4,9 @@ proc eco_edits {} {
   foreach corner $::env(CORNERS) {
     if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
       repair_timing_both
+      speed_up_failing_paths $::env(SETUP_SLACK_MARGIN) 3
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+      speed_up_failing_paths $::env(SETUP_SLACK_MARGIN) 2
       return
     }
   }

@@ -7,13 +7,18 @@ set ::scan_not_last {*stage1*}
 
 # The functional constraints hold scan_en at 0. The layout frees it and
 # times it as a spine input, so that hold is also repaired on the shift
-# paths, which sign-off times in its shift mode.
+# paths, which sign-off times in its shift mode. Its setup gets eight core
+# cycles, as at the top, because at one cycle of the 625 ps grade its tree to
+# the clock gates led the repair (run tile-flow-14), while sign-off never
+# times it in functional mode and gives it 10 ns in shift mode.
 proc adjust_constraints {} {
   set enable [get_ports $::scan_enable_port]
   unset_case_analysis $enable
   set edge [at_mean_arrival clk]
   set_input_delay {*}$edge -max 340 $enable
   set_input_delay {*}$edge -min 0 $enable
+  set_multicycle_path -setup 8 -from $enable
+  set_multicycle_path -hold 7 -from $enable
 }
 
 # instance groups whose placement is reported, as name and pattern

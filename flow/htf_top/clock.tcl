@@ -48,14 +48,20 @@ set gap_x [lmap left [lrange $tile_xs 0 end-1] right [lrange $tile_xs 1 end] {
 }]
 
 # clock gates
-# a gate gets a copy for each further 100 um cell that holds some of its
-# registers. one tree behind a gate across the die came 300 ps late.
+# every gate takes the SLVT flavour of the RTL's cell, whose footprint is
+# the same: the RVT gate took about 40 ps at SS, a third of a gated branch
+# below the region trees (run top-flow-27)
+set gate_master [$db findMaster $::env(CLOCK_GATE_MASTER)]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
     lappend gates $inst
   }
 }
+
+# a gate gets a copy for each further 100 um cell that holds some of its
+# registers. one tree behind a gate across the die came 300 ps late.
 set copies 0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
@@ -243,9 +249,130 @@ foreach net [$block getNets] {
     lappend leaves [list {*}[box_centre [$driver getBBox]] $net]
   }
 }
+
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# registers that launch into a net, back through combinational cells
+proc launching_registers {net} {
+  set name [$net getName]
+  if {[dict exists $::launch_cache $name]} {
+    return [dict get $::launch_cache $name]
+  }
+  dict set ::launch_cache $name {}
+  set found {}
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    if {[$inst findITerm SI] ne "NULL"} {
+      lappend found $inst
+    } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[launching_registers [$input getNet]]
+        }
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  dict set ::launch_cache $name $found
+  return $found
+}
+
+# the clock gate in front of a register, through buffers
+proc register_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Where most of the registers that launch into a memory sit behind one
+# clock gate, the memory's buffer is fed from the net into that gate's CLK
+# pin. The tree builder feeds gates early, so their registers arrive before
+# the ungated leaves, and a memory on such a leaf took its address and data
+# 21 to 43 ps late at FF and needed 4,533 hold buffers (run top-flow-27).
+set ::launch_cache [dict create]
+proc gate_feed {macro} {
+  set launchers {}
+  foreach pin [$macro getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ne "CLOCK"} {
+      lappend launchers {*}[launching_registers [$pin getNet]]
+    }
+  }
+  set launchers [lsort -unique $launchers]
+  set counts [dict create]
+  foreach register $launchers {
+    set gate [register_gate $register]
+    if {$gate ne ""} {
+      dict incr counts $gate
+    }
+  }
+  set best ""
+  set most 0
+  dict for {gate count} $counts {
+    if {$count > $most} {
+      set best $gate
+      set most $count
+    }
+  }
+  if {$best eq "" || 2 * $most < [llength $launchers]} {
+    return ""
+  }
+  set feed [[$best findITerm CLK] getNet]
+  if {[clock_source $feed] ne "clk"} {
+    return ""
+  }
+  list $feed $best $most [llength $launchers]
+}
+
 set sram_buffers [dict create]
 foreach pin $sram_pins {
   lassign [box_centre [$pin getBBox]] x y
+  set macro [[$pin getInst] getName]
+  if {[dict exists $sram_buffers $macro]} {
+    lassign [dict get $sram_buffers $macro] name net
+    $pin connect $net
+    continue
+  }
+  set name "clock_sram_[dict size $sram_buffers]"
+  set gated [gate_feed [$pin getInst]]
+  if {[llength $gated]} {
+    lassign $gated feed gate count total
+    set feed_driver [[driver_of $feed] getInst]
+    set net [clock_buffer $name [$feed_driver getMaster] [list $x $y] $feed]
+    dict set sram_buffers $macro [list $name $net]
+    $pin connect $net
+    puts [format "clock: %s on %s, fed with %s beside %s, which gates %d of its %d launching registers" \
+      $macro $name [$feed getName] [$gate getName] $count $total]
+    continue
+  }
   set best ""
   set distance 0
   foreach leaf $leaves {
@@ -257,25 +384,16 @@ foreach pin $sram_pins {
     }
   }
   if {$best eq ""} {
-    error "clock: no ungated clk leaf for [[$pin getInst] getName]"
+    error "clock: no ungated clk leaf for $macro"
   }
   # the memory gets a buffer of its own at its pin, fed from the net that
   # feeds the nearest leaf's driver: hung on the leaf itself, its pin and wire
   # made that leaf's registers up to 40 ps later than the rest and broke the
   # skew limit
-  set leaf_driver ""
-  foreach term [$best getITerms] {
-    if {[$term isOutputSignal]} {
-      set leaf_driver [$term getInst]
-    }
-  }
-  set macro [[$pin getInst] getName]
-  if {![dict exists $sram_buffers $macro]} {
-    set name "clock_sram_[dict size $sram_buffers]"
-    set feed [[$leaf_driver findITerm A] getNet]
-    dict set sram_buffers $macro [list $name [clock_buffer $name [$leaf_driver getMaster] [list $x $y] $feed]]
-  }
-  lassign [dict get $sram_buffers $macro] name net
+  set leaf_driver [[driver_of $best] getInst]
+  set feed [[$leaf_driver findITerm A] getNet]
+  set net [clock_buffer $name [$leaf_driver getMaster] [list $x $y] $feed]
+  dict set sram_buffers $macro [list $name $net]
   $pin connect $net
   puts [format "clock: %s on %s, fed with %s, %.1f um from it" $macro $name [$best getName] $distance]
 }
@@ -289,14 +407,6 @@ foreach pin $sram_pins {
 # CLOCK_PAD_THRESHOLD ps before the latest group's gets a buffer at its
 # root, in up to three rounds. A tile's registers are counted at its clock
 # pin plus TILE_CLOCK_LATENCY, the tile's own mean insertion.
-proc driver_of {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return $pin
-    }
-  }
-  return ""
-}
 
 # the tap that a clock net hangs from, through buffers and gates
 proc tap_of {net taps cache_name} {

@@ -8,7 +8,7 @@ export FLOW_SDC = constraints/htf_top.func.sdc
 TILE_VIEW_FILES = $(TILE_VIEWS)/htf_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/htf_tile_$(corner).lib)
 BLOCK_FILES = $(BLOCK_DIR)/layout.tcl $(BLOCK_DIR)/scan.tcl $(TILE_VIEW_FILES)
 SYNTH_FILES = $(TILE_VIEW_FILES)
-BLOCK_VARS = PLACED_AREA_GROWTH_WEST PLACED_AREA_GROWTH_EAST TILE_CLOCK_LATENCY CLOCK_PAD_THRESHOLD CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO TILE_VIEWS
+BLOCK_VARS = PLACED_AREA_GROWTH_WEST PLACED_AREA_GROWTH_EAST TILE_CLOCK_LATENCY CLOCK_GATE_MASTER CLOCK_PAD_THRESHOLD CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO TILE_VIEWS
 export RESET_PORT = rst_n ahb_hresetn
 
 # macros
@@ -69,17 +69,20 @@ export SCAN_CHAINS = 6
 export SCAN_SQUARE = 6
 
 # clock tree
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
+# SLVT buffers, also on the trunk and branches: in LVT the flat latest
+# insertion at SS reached 612.5 ps (run top-flow-27), and the tile's own
+# tree in SLVT came 31 to 37 ps earlier than in LVT (runs tile-flow-12, -15)
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUF = BUFx12_ASAP7_75t_SL
 export CTS_MAX_SKEW = 20
 export CTS_MAX_SLEW = 50
 export CLOCK_WIRE_LAYER = M6
-# branch balance (clock.tcl): the tile's mean clock insertion at SS, 235 ps
-# flat in run top-flow-9 (its own report: 193 to 244 ps), and 15 ps later
-# behind the tile's gated array (its own mean arrival 215.3 ps in run
-# tile-signoff-7, 229.9 ps in run tile-flow-11); and the gap that earns a
-# branch one more buffer of about 30 ps
-export TILE_CLOCK_LATENCY = 250
+# branch balance (clock.tcl): the tile's mean clock insertion at SS, and the
+# gap that earns a branch one more buffer of about 30 ps. 250 ps held for
+# the tile's LVT tree (its own arrivals 208.9 to 258.6 ps in run
+# tile-flow-12); its SLVT tree arrives 177.8 to 221.6 ps (tile-flow-15)
+export TILE_CLOCK_LATENCY = 215
+export CLOCK_GATE_MASTER = ICGx1_ASAP7_75t_SL
 export CLOCK_PAD_THRESHOLD = 18
 
 # repair, both corners
