@@ -33,7 +33,7 @@ all: gds views image $(DB)/3_place.def
 
 # A stage runs again when the content of its inputs or its settings change.
 # Its stamp holds their hash and is rewritten only when that changes.
-COMMON_VARS := DESIGN_NAME NUM_CORES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS
+COMMON_VARS := DESIGN_NAME CORE_PERIOD NUM_CORES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS
 LAYOUT_VARS := $(COMMON_VARS) LAYOUT_RUN CORNERS SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT CLOCK_WIRE_LAYER SET_RC_TCL \
   LAYOUT_TOOL_TCL $(BLOCK_VARS)
@@ -126,11 +126,16 @@ views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := $(patsubst constraints/$(DESIGN_NAME).%.sdc,%,$(wildcard constraints/$(DESIGN_NAME).*.sdc))
+# the functional constraints are resolved at each speed grade, as MODE.GRADE
+HANDOFF_GRADES ?= 678 625
+HANDOFF_SETS := $(foreach mode,$(HANDOFF_MODES),$(if $(filter func,$(mode)),$(addprefix $(mode).,$(HANDOFF_GRADES)),$(mode)))
+set_mode = $(word 1,$(subst ., ,$(1)))
+set_period = $(or $(word 2,$(subst ., ,$(1))),678)
 HANDOFF_CORES ?= 4
 STA ?= sta
 SDC_DIR := $(BUILD_DIR)/sdc
 PIN_ORDER := $(VIEWS_DIR)/$(DESIGN_NAME).pins.txt
-handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(SDC_DIR)/$(DESIGN_NAME).$(mode).$(corner).$(1)))
+handoff_sdc = $(foreach set,$(HANDOFF_SETS),$(foreach corner,$(HANDOFF_CORNERS),$(SDC_DIR)/$(DESIGN_NAME).$(set).$(corner).$(1)))
 HANDOFF_FILES = $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/$(DESIGN_NAME).v \
   $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).pins.tcl $(PIN_ORDER) \
   $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
@@ -151,42 +156,45 @@ $(PIN_ORDER): $(FINAL_DIR)/$(DESIGN_NAME).def scripts/handoff/pin_order.py
 # session without sign-off's helper then reads it and must give the worst
 # slacks that the project's constraints give.
 resolve_inputs = scripts/handoff/resolve_sdc.tcl scripts/handoff/slacks.tcl scripts/checks/common.tcl
-# $(1) mode, $(2) corner
+# $(1) mode or mode and grade, $(2) corner
 define handoff_sdc_rules
-$(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).sdc $(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).slacks &: constraints/$(DESIGN_NAME).$(1).sdc \
+$(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).sdc $(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).slacks &: constraints/$(DESIGN_NAME).$(call set_mode,$(1)).sdc \
   $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME)_$(2).spef $(resolve_inputs)
 	mkdir -p $(SDC_DIR)
-	HANDOFF_CORNER=$(2) HANDOFF_SDC=$$< HANDOFF_SDC_OUT=$(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).sdc \
+	CORE_PERIOD=$(call set_period,$(1)) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$< HANDOFF_SDC_OUT=$(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).sdc \
 	  HANDOFF_SLACKS=$(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).slacks HANDOFF_LAYOUT=$(FINAL_DIR)/$(DESIGN_NAME).def \
 	  HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_$(2).spef \
 	  $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_CORES) -exit scripts/handoff/resolve_sdc.tcl \
 	  2>&1 | tee $(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).log
 $(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).check: $(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).sdc scripts/handoff/sdc_check.tcl
-	env -u SDC_READ_DIR HANDOFF_CORNER=$(2) HANDOFF_SDC_OUT=$$< HANDOFF_SLACKS=$(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).slacks \
+	env -u SDC_READ_DIR CORE_PERIOD=$(call set_period,$(1)) HANDOFF_CORNER=$(2) HANDOFF_SDC_OUT=$$< HANDOFF_SLACKS=$(SDC_DIR)/$(DESIGN_NAME).$(1).$(2).slacks \
 	  HANDOFF_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_$(2).spef \
 	  $(STA) -no_init -no_splash -threads $(HANDOFF_CORES) -exit scripts/handoff/sdc_check.tcl \
 	  2>&1 | tee $$@.log | sed -n '/worst slack in ps$$$$/,/^CHECK /p' > $$@
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rules,$(mode),$(corner)))))
+$(foreach set,$(HANDOFF_SETS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rules,$(set),$(corner)))))
 
-# the SDC check on two bad inputs: the project's own constraints, which lean
+# the SDC check on three bad inputs: the project's own constraints, which lean
 # on sign-off's helper, and the SS session given the file resolved at FF
-sdc_check_bad = { env -u SDC_READ_DIR HANDOFF_CORNER=SS HANDOFF_SDC_OUT=$(1) \
-  HANDOFF_SLACKS=$(SDC_DIR)/$(DESIGN_NAME).func.SS.slacks HANDOFF_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v \
+sdc_check_bad = { env -u SDC_READ_DIR CORE_PERIOD=678 HANDOFF_CORNER=SS HANDOFF_SDC_OUT=$(1) \
+  HANDOFF_SLACKS=$(SDC_DIR)/$(DESIGN_NAME).func.678.SS.slacks HANDOFF_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v \
   HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_SS.spef \
   $(STA) -no_init -no_splash -threads $(HANDOFF_CORES) -exit scripts/handoff/sdc_check.tcl || true; } 2>&1 \
   | grep '^CHECK sdc_ss FAIL: .*$(2)'
 .PHONY: handoff-bad
-handoff-bad: $(SDC_DIR)/$(DESIGN_NAME).func.SS.slacks $(SDC_DIR)/$(DESIGN_NAME).func.FF.sdc scripts/handoff/sdc_check.tcl
+handoff-bad: $(SDC_DIR)/$(DESIGN_NAME).func.678.SS.slacks $(SDC_DIR)/$(DESIGN_NAME).func.678.FF.sdc \
+  $(SDC_DIR)/$(DESIGN_NAME).func.625.SS.sdc scripts/handoff/sdc_check.tcl
 	$(call sdc_check_bad,constraints/$(DESIGN_NAME).func.sdc,still names signoff)
-	$(call sdc_check_bad,$(SDC_DIR)/$(DESIGN_NAME).func.FF.sdc,slack .* ps with $(DESIGN_NAME).func.FF.sdc)
-	@echo "handoff-bad: the SDC check failed on both bad inputs"
+	$(call sdc_check_bad,$(SDC_DIR)/$(DESIGN_NAME).func.678.FF.sdc,slack .* ps with $(DESIGN_NAME).func.678.FF.sdc)
+	$(call sdc_check_bad,$(SDC_DIR)/$(DESIGN_NAME).func.625.SS.sdc,slack .* ps with $(DESIGN_NAME).func.625.SS.sdc)
+	@echo "handoff-bad: the SDC check failed on all three bad inputs"
 
 # the top timed with the tile's views against flat timing over both levels,
 # the core clock at each tile copy, flat, and the tile's worst path within
 # the top; all on the top's final layout
 REPORT_RUN ?= handoff-4
 REPORT_CORNERS := SS TT FF
+REPORT_GRADES := 678 625
 REPORTS_DIR := $(BUILD_DIR)/reports
 TILE_BUILD := build/htf_tile
 top_sessions = DESIGN_NAME=htf_top HANDOFF_CORNER=$(1) HANDOFF_SDC=$(FLOW_SDC) \
@@ -194,11 +202,10 @@ top_sessions = DESIGN_NAME=htf_top HANDOFF_CORNER=$(1) HANDOFF_SDC=$(FLOW_SDC) \
   HANDOFF_BLOCK_NETLIST=$(TILE_BUILD)/final/htf_tile.v HANDOFF_BLOCK_SPEF=$(TILE_BUILD)/final/htf_tile_$(1).spef
 top_inputs = $(FINAL_DIR)/htf_top.v $(FINAL_DIR)/htf_top_$(1).spef $(TILE_BUILD)/final/htf_tile.v \
   $(TILE_BUILD)/final/htf_tile_$(1).spef $(FLOW_SDC) scripts/handoff/read_top.tcl scripts/checks/common.tcl
+report_logs = $(foreach grade,$(REPORT_GRADES),$(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/$(1)_$(grade)_$(corner).log))
 # private, so that a stage rebuilt for these keeps the flow's own settings
 $(REPORTS_DIR)/model_%.log $(REPORTS_DIR)/tile_clock_%.log: private NUM_CORES = $(HANDOFF_CORES)
-$(REPORTS_DIR)/model_%.log: $(call top_inputs,%) scripts/handoff/model_timing.tcl
-	mkdir -p $(REPORTS_DIR)
-	$(call top_sessions,$*) $(LAYOUT_RUN) scripts/handoff/model_timing.tcl 2>&1 | tee $@
+# the clock arrivals do not depend on the period, so these run at the flow's grade
 $(REPORTS_DIR)/tile_clock_%.log: $(call top_inputs,%) scripts/handoff/tile_clock.tcl
 	mkdir -p $(REPORTS_DIR)
 	$(call top_sessions,$*) $(LAYOUT_RUN) scripts/handoff/tile_clock.tcl 2>&1 | tee $@
@@ -207,33 +214,50 @@ $(REPORTS_DIR)/tile_clock_%.log: $(call top_inputs,%) scripts/handoff/tile_clock
 # gates on the tile alone with its own constraints and SPEF
 TILE_SDC := constraints/htf_tile.func.sdc
 $(REPORTS_DIR)/tile_path_%.log $(REPORTS_DIR)/tile_alone_%.log: private NUM_CORES = $(HANDOFF_CORES)
-$(REPORTS_DIR)/tile_path_%.log: $(call top_inputs,%) scripts/handoff/tile_path.tcl scripts/handoff/path_parts.tcl
+
+# sessions at the grade $(1), each logged as NAME_GRADE_CORNER.log
+define report_rules
+$(REPORTS_DIR)/model_$(1)_%.log: $(call top_inputs,%) scripts/handoff/model_timing.tcl
 	mkdir -p $(REPORTS_DIR)
-	$(call top_sessions,$*) $(LAYOUT_RUN) scripts/handoff/tile_path.tcl 2>&1 | tee $@
-$(REPORTS_DIR)/tile_alone_%.log: $(REPORTS_DIR)/tile_path_%.log $(TILE_BUILD)/final/htf_tile.v \
+	CORE_PERIOD=$(1) $(call top_sessions,$$*) $$(LAYOUT_RUN) scripts/handoff/model_timing.tcl 2>&1 | tee $$@
+$(REPORTS_DIR)/tile_path_$(1)_%.log: $(call top_inputs,%) scripts/handoff/tile_path.tcl scripts/handoff/path_parts.tcl
+	mkdir -p $(REPORTS_DIR)
+	CORE_PERIOD=$(1) $(call top_sessions,$$*) $$(LAYOUT_RUN) scripts/handoff/tile_path.tcl 2>&1 | tee $$@
+$(REPORTS_DIR)/tile_alone_$(1)_%.log: $(REPORTS_DIR)/tile_path_$(1)_%.log $(TILE_BUILD)/final/htf_tile.v \
   $(TILE_BUILD)/final/htf_tile_%.spef $(TILE_SDC) scripts/handoff/tile_alone.tcl scripts/handoff/path_parts.tcl \
   scripts/checks/common.tcl
-	HANDOFF_CORNER=$* HANDOFF_PATH_LOG=$< HANDOFF_BLOCK_SDC=$(TILE_SDC) \
-	  HANDOFF_BLOCK_NETLIST=$(TILE_BUILD)/final/htf_tile.v HANDOFF_BLOCK_SPEF=$(TILE_BUILD)/final/htf_tile_$*.spef \
-	  $(LAYOUT_RUN) scripts/handoff/tile_alone.tcl 2>&1 | tee $@
+	CORE_PERIOD=$(1) HANDOFF_CORNER=$$* HANDOFF_PATH_LOG=$$< HANDOFF_BLOCK_SDC=$(TILE_SDC) \
+	  HANDOFF_BLOCK_NETLIST=$(TILE_BUILD)/final/htf_tile.v HANDOFF_BLOCK_SPEF=$(TILE_BUILD)/final/htf_tile_$$*.spef \
+	  $$(LAYOUT_RUN) scripts/handoff/tile_alone.tcl 2>&1 | tee $$@
+endef
+$(foreach grade,$(REPORT_GRADES),$(eval $(call report_rules,$(grade))))
 
+# A flat check that ends in FAIL still gives its figures, which go into the
+# report with the verdict, so its exit status is not taken here. The logs
+# are removed first: a session that gives no verdict then stops the report.
 .PHONY: model-vs-flat tile-clocks tile-timing reports
-model-vs-flat: $(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/model_$(corner).log)
-	$(MAKE) -f Makefile -f checks.mk DESIGN=htf_top check-clock CLOCK_CORNERS="$(REPORT_CORNERS)"
-	$(PYTHON) scripts/handoff/reports.py model-vs-flat --run $(REPORT_RUN) --corners $(REPORT_CORNERS) \
-	  --model-dir $(REPORTS_DIR) --flat-dir $(BUILD_DIR)/checks --output $(REPORTS_DIR)/model_vs_flat.txt
+model-vs-flat: $(call report_logs,model)
+	rm -f $(foreach grade,$(REPORT_GRADES),$(foreach corner,$(REPORT_CORNERS),$(BUILD_DIR)/checks/clock_$(grade)_$(corner).log))
+	$(MAKE) -f Makefile -f checks.mk DESIGN=htf_top check-clock CLOCK_CORNERS="$(REPORT_CORNERS)" \
+	  CHECK_GRADES="$(REPORT_GRADES)" || true
+	$(PYTHON) scripts/handoff/reports.py model-vs-flat --run $(REPORT_RUN) --grades $(REPORT_GRADES) \
+	  --corners $(REPORT_CORNERS) --model-dir $(REPORTS_DIR) --flat-dir $(BUILD_DIR)/checks \
+	  --output $(REPORTS_DIR)/model_vs_flat.txt
 	cat $(REPORTS_DIR)/model_vs_flat.txt
 tile-clocks: $(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/tile_clock_$(corner).log)
-tile-timing: $(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/tile_path_$(corner).log $(REPORTS_DIR)/tile_alone_$(corner).log)
+tile-timing: $(call report_logs,tile_path) $(call report_logs,tile_alone)
 
-# doc/handoff_reports.rst is written here from the sessions of both levels
+# doc/handoff_reports.rst is written here from the sessions of both levels.
+# A FAIL of the cell-update check is reported as that of the flat check is.
 reports:
 	$(MAKE) DESIGN=htf_tile handoff
 	$(MAKE) DESIGN=htf_top handoff
 	mkdir -p $(TILE_BUILD)/reports
-	$(MAKE) -f Makefile -f checks.mk DESIGN=htf_tile check-cell-update 2>&1 | tee $(TILE_BUILD)/reports/cell_update.log
+	$(MAKE) -f Makefile -f checks.mk DESIGN=htf_tile check-cell-update CHECK_GRADES="$(REPORT_GRADES)" 2>&1 \
+	  | tee $(TILE_BUILD)/reports/cell_update.log || true
 	$(MAKE) DESIGN=htf_top model-vs-flat tile-clocks tile-timing
 	$(PYTHON) scripts/handoff/reports.py rst --run $(REPORT_RUN) --build build \
+	  --grades $(REPORT_GRADES) --corners $(REPORT_CORNERS) \
 	  --cell-update $(TILE_BUILD)/reports/cell_update.log --report-dir build/htf_top/reports \
 	  --top-def build/htf_top/final/htf_top.def --model-report build/htf_top/reports/model_vs_flat.txt \
 	  --sdc-checks $(foreach level,htf_tile htf_top,build/$(level)/handoff/sdc_check.txt) \
@@ -268,6 +292,7 @@ EQUIV_BOXES = $(call design_field,design["macros"])
 EQUIV_HELD = scan_en=0
 EQUIV_UNCOMPARED = scan_out
 include tools/equiv.mk
+include tools/crosstalk.mk
 include project.mk
 
 clean:
@@ -278,6 +303,8 @@ clean:
 POWER_RUN_TILE ?= tile-signoff-8
 POWER_RUN_TOP ?= top-signoff-8
 SIGNOFF_RUNS := build/signoff
+# the power budget is set at the 678 ps grade
+POWER_GRADE ?= 678
 .PHONY: power-report
 power-report: scripts/power_table.py
 	{ printf '%s\n' 'Power by unit' '=============' '' \
@@ -285,10 +312,10 @@ power-report: scripts/power_table.py
 	  'runs on the whole sign-off runs of both levels. Every figure is from the runs' \
 	  '$(POWER_RUN_TILE) and $(POWER_RUN_TOP) at the typical corner on the workload. Edit the generator, not this file.' '' \
 	  'htf_tile' '--------' '' && \
-	  $(PYTHON) scripts/power_table.py --level htf_tile --signoff $(SIGNOFF_RUNS)/htf_tile \
+	  $(PYTHON) scripts/power_table.py --level htf_tile --signoff $(SIGNOFF_RUNS)/htf_tile-$(POWER_GRADE) \
 	    --config signoff/htf_tile.toml --run $(POWER_RUN_TILE) && \
 	  printf '%s\n' '' 'htf_top' '-------' '' && \
-	  $(PYTHON) scripts/power_table.py --level htf_top --signoff $(SIGNOFF_RUNS)/htf_top \
-	    --config signoff/htf_top.toml --block-run htf_tile=$(SIGNOFF_RUNS)/htf_tile --run $(POWER_RUN_TOP); \
+	  $(PYTHON) scripts/power_table.py --level htf_top --signoff $(SIGNOFF_RUNS)/htf_top-$(POWER_GRADE) \
+	    --config signoff/htf_top.toml --block-run htf_tile=$(SIGNOFF_RUNS)/htf_tile-$(POWER_GRADE) --run $(POWER_RUN_TOP); \
 	} > doc/power_report.rst.new
 	mv doc/power_report.rst.new doc/power_report.rst
