@@ -7,6 +7,11 @@ name = "htf_tile-$grade"
 [vars]
 grade = "678"
 
+# the workload runs the core clock at the grade's period; the grade is the
+# period in ps, so 0.$grade is the same period in ns
+[power]
+workload = "test=workload +period_ns=0.$grade"
+
 [files]
 synth = "build/htf_tile/synth/htf_tile.v"
 def = "build/htf_tile/final/htf_tile.def"

@@ -8,6 +8,11 @@ name = "htf_top-$grade"
 [vars]
 grade = "678"
 
+# the workload runs the core clock at the grade's period; the grade is the
+# period in ps, so 0.$grade is the same period in ns
+[power]
+workload = "test=workload +period_ns=0.$grade"
+
 [files]
 synth = "build/htf_top/synth/htf_top.v"
 def = "build/htf_top/final/htf_top.def"

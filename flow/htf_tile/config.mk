@@ -7,7 +7,10 @@ export RESET_PORT = rst_n
 export NUM_CORES = 8
 
 # floorplan
-export CORE_UTILIZATION = 68
+# synthesis for 625 ps gives 3% more area than for 678 ps, and at 68% the
+# die grew to 61.776 x 92.88 um, over the goal of 5,600 um2 (run
+# tile-flow-15), so the core starts at 70%
+export CORE_UTILIZATION = 70
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 1.08
 export MAX_ROUTING_LAYER = M5

@@ -1,9 +1,10 @@
+# repair may size an inverter up to the kit's clock inverter (CKINVDC)
 proc is_repeater {master} {
-  regexp {^(BUF|INV|HB)} $master
+  regexp {^(BUF|INV|CKINV|HB)} $master
 }
 
 proc is_inverter {master} {
-  string match INV* $master
+  regexp {^(INV|CKINV)} $master
 }
 
 proc is_clock_gate {master} {
