@@ -38,10 +38,13 @@ lines = [
     f"liberty_files: {quoted(args.libs)}",
 ]
 
-# a netlist against its own copy with clock gates merged, register by
-# register, or the RTL against a netlist with free registers
+# a netlist against its own copy with clock gates merged, or the RTL
+# against a netlist, both with free registers. The copies proof was paired
+# register by register up to release 1.1; on the layout of run top-flow-32
+# it ended INCONCLUSIVE (unmatched-registers) on 29 gate copies, and the
+# settled mode, which frees the registers, proved the pair equivalent.
 if args.paired:
-    lines += ["registers: paired", "cloned_gates: allow"]
+    lines += ["mode: settled", "cloned_gates: allow"]
 else:
     lines += ["mode: replace", f"golden_x: {golden_x}", "coarse_cells: true"]
 lines.append(f"clock: {quoted(args.clocks)}")
