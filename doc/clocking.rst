@@ -1,7 +1,7 @@
 Clocking
 ========
 
-The core clock ``clk`` (678 ps) enters at the southwest corner of
+The core clock ``clk`` (678 ps, or 625 ps in the fast grade) enters at the southwest corner of
 ``htf_top``, where the chip's clock spine ends beside the stub router. One
 trunk carries it to the centre of the tile array. From the trunk's end a
 balanced tree along the centre channel reaches the eight tile clock pins,
@@ -43,21 +43,28 @@ tree. The depth of the tree that the tree builder grows in a region follows
 the region's size and the delay behind its clock gates, so the flow then
 balances the three groups. It measures the mean late arrival of the west
 registers, of the east registers and of the tile registers (each tile's
-clock pin plus ``TILE_CLOCK_LATENCY``), and a group whose mean lies more
-than ``CLOCK_PAD_THRESHOLD`` (18 ps) before the latest group's gets one more
-buffer at its root, in up to three rounds. In run top-flow-27, with 250 ps
-for the tile, the first round read 602.3 ps for the west group, 582.4 ps
-for the east and 562.0 ps for the tiles on placement parasitics, so the
-east branch and the tile tree got one buffer each, and the second round
-read 590.3, 593.9 and 598.0 ps. The two buffers add about 15 ps to every
-east register and about 36 ps to every tile register at SS. Routed and
-flat, the mean late arrivals of the six groups of the budget table lie
-between 588.0 and 593.1 ps at SS, and the tile registers arrive 245.0 ps
-after their clock pin on average (run top-flow-27 with tile-flow-12). In
-run top-flow-14, whose tiles were shorter and array wider, the east group
-was the latest, the west branch got one buffer and the tile trees one
-ahead of both tile branches, and the skew was 100.0 ps at SS. Without the
-balance (run top-flow-15) the skew was 112.4 ps.
+clock pin plus ``TILE_CLOCK_LATENCY``, 215 ps), and a group whose mean lies
+more than ``CLOCK_PAD_THRESHOLD`` (18 ps) before the latest group's gets one
+more buffer at its root, in up to three rounds. In run top-flow-31 the
+first round read 507.6 ps for the west group, 495.1 ps for the east and
+483.1 ps for the tiles on placement parasitics, so the tile tree got one
+buffer, the second round put the east group 27.9 ps behind and gave its
+branch one, and the third read 497.6, 505.7 and 513.1 ps. Routed and flat,
+the tile registers arrive 210.8 ps after their clock pin on average (run
+top-flow-31 with tile-flow-15), so 215 ps stands for the tile. In run
+top-flow-14, whose tiles were shorter and array wider, the east group was
+the latest, the west branch got one buffer and the tile trees one ahead of
+both tile branches, and the skew was 100.0 ps at SS. Without the balance
+(run top-flow-15) the skew was 112.4 ps.
+
+Every clock buffer of both levels and every clock gate of the top is SLVT.
+With the LVT buffers and RVT gates of release 1.1 the latest insertion at
+SS was 612.5 ps and the skew 112.1 ps (run top-flow-27), against the
+release's targets of 600 and 105 ps. The SLVT buffers took 80 ps off the
+latest insertion (run top-flow-28), and the gates, which took about 40 ps
+as RVT and take about 24 ps as SLVT, took the skew under its target (run
+top-flow-29). Their leakage is small against the clock network's switching
+power (:doc:`power`).
 
 The port budgets count from the mean arrival at all registers of the
 block. Flat, three quarters of them are tile flops, while the flow's view
@@ -80,61 +87,56 @@ clock gate lies on their path, and each group's latest register is split
 into the segments of its path. A segment holds its cells and the wires into
 them, a gate's input wire counts in the tree above the gate, and the branch
 to a tile ends at the tile's clock pin. Every path has at most one clock
-gate. The figures are those of release 1.1 at SS (run top-flow-27 with
-tile-flow-12), in ps with the number of cells in parentheses, and
+gate. The figures are those of release 1.2 at SS (run top-flow-31 with
+tile-flow-15), in ps with the number of cells in parentheses, and
 ``scripts/clock_budget.tcl`` writes the same rows for any pair of layouts.
 
 ====================  =============  =============  =============  =============  =============  =============
 segment               west gated     west ungated   east gated     east ungated   tiles gated    tiles ungated
 ====================  =============  =============  =============  =============  =============  =============
-flops                 5032           505            7228           1808           43776          4024
-earliest              502.4          504.4          500.5          514.5          512.6          513.3
-mean, midway          551.1          554.1          552.7          553.8          555.6          554.7
-mean, late            588.0          588.9          590.5          589.1          593.1          590.6
-latest                598.5          599.9          600.8          612.5          603.4          598.8
+flops                 5029           506            7299           1804           43776          4024
+earliest              413.0          424.4          423.2          426.0          431.1          433.9
+mean, midway          455.6          456.7          463.1          460.3          468.6          467.0
+mean, late            486.2          485.0          494.0          489.7          500.0          496.9
+latest                494.8          490.6          503.3          496.5          507.5          500.0
 
-trunk                 225.5 (6)      225.5 (6)      225.5 (6)      225.5 (6)      225.5 (6)      225.5 (6)
-branch                102.4 (3)      102.4 (3)      119.9 (4)      119.9 (4)      123.9 (3)      123.9 (3)
-tree to gate or leaf  194.8 (4)      272.0 (6)      145.2 (3)      267.1 (6)      144.4 (4)      249.3 (7)
-gate 1                39.9 (1)       \-             42.0 (1)       \-             33.3 (1)       \-
-tree below gate 1     35.9 (1)       \-             68.2 (2)       \-             76.2 (2)       \-
-total                 598.5          599.9          600.8          612.5          603.4          598.8
+trunk                 187.3 (6)      187.3 (6)      187.3 (6)      187.3 (6)      187.3 (6)      187.3 (6)
+branch                85.6 (3)       85.6 (3)       104.0 (4)      104.0 (4)      102.3 (3)      102.3 (3)
+tree to gate or leaf  154.7 (4)      217.6 (7)      155.6 (4)      205.2 (5)      121.6 (4)      210.4 (7)
+gate 1                23.4 (1)       \-             24.5 (1)       \-             33.7 (1)       \-
+tree below gate 1     43.7 (2)       \-             31.8 (1)       \-             62.6 (2)       \-
+total                 494.8          490.6          503.3          496.5          507.5          500.0
 ====================  =============  =============  =============  =============  =============  =============
 
-The latest register of the block is an ungated one in the east region, at
-612.5 ps, against the limit of 646 ps and the release's target of 600 ps.
-At FF the latest insertion is 365.6 ps (run top-flow-27 with tile-flow-12).
-Against release 1.0 (run top-flow-20) the latest insertion grew by 54.6 ps,
-of which 43.2 ps lie in the region tree, whose ungated leaves now sit six
-buffers below the tap (four in top-flow-20) to match the gated leaves
-beside them, 12.9 ps in the buffer that the balance added to the east
-branch, and -1.4 ps in the trunk. The tiles moved by about the same, 36 ps
-in the buffer ahead of the tile tree and 15 ps more below the tile pin
-behind the tile's gated array.
+The latest register of the block is a gated tile register, at 507.5 ps,
+against the limit of 646 ps and the release's target of 600 ps. At FF the
+latest insertion is 331.3 ps and the skew 61.9 ps. Against release 1.1
+(run top-flow-27 with tile-flow-12, latest 612.5 ps in the east region)
+the trunk is 38.2 ps shorter, the branches 16 to 22 ps shorter, and the
+gates 9 to 18 ps shorter. The table of release 1.1 and the change from
+release 1.0 are in ``runs/README.rst`` (clock-budget-1).
 
 Skew is read between the latest late arrival and the earliest early arrival
 at any flop, with no credit for the path that the two share. In run
-top-flow-27 both are east registers, so the trunk and the east branch
-contribute their derates only.
+top-flow-31 the latest is a gated tile register and the earliest a gated
+register of the west region (``u_back.g_lane[0].u_lane.rec_cell[2]``), so
+the two share only the trunk.
 
 ============================================  ==========
-share at SS, run top-flow-27                  skew
+share at SS, run top-flow-31                  skew
 ============================================  ==========
-trunk, shared, derates only                   25.2 ps
-east branch, shared, derates only             13.3 ps
-east region below its tap                     73.5 ps
-sum                                           112.1 ps
-limit                                         120 ps
+trunk, shared, derates only                   20.9 ps
+west branch and tile branch                   26.1 ps
+below the tap or the tile pin                 47.5 ps
+sum                                           94.5 ps
+target of the release, limit                  105 ps, 120 ps
 ============================================  ==========
 
-Of the 112.1 ps, 55.5 ps are the derates, 5% late on the latest path and
-5% early on the earliest (0.05 x (583.3 + 526.8) ps at nominal delay), and
-56.5 ps are the nominal spread below the east tap. That spread lies between
-gated registers whose gate sits three buffers below the tap and ungated
-registers six buffers below it. In release 1.0 (run top-flow-20) the two
-extremes were a west register and a tile register, 34.4 ps apart at their
-branches and 33.0 ps below them, for a skew of 92.8 ps. The release's
-target for the skew is 105 ps at SS.
+The trunk's share is its late arrival less its early one (187.3 and 166.4
+ps). The branch share is the tile pin's late arrival less the west tap's
+early one, after the trunk (102.3 and 76.2 ps), and the rest lies below
+them: 217.9 ps late under the tile pin against 170.3 ps early under the
+west tap.
 
 Port budgets count from the mean clock arrival at the registers, so the
 insertion delay does not come off the 300 ps input budget of the stub link
@@ -149,7 +151,7 @@ Modes
 =========  ==================  ===================  =====================================
 mode       ``clk``             ``ahb_hclk``         settings
 =========  ==================  ===================  =====================================
-func       678 ps              2.5 ns               ``scan_en`` low
+func       678 or 625 ps       2.5 ns               ``scan_en`` low
 shift      10 ns               10 ns                ``scan_en`` high, every clock gate open
 =========  ==================  ===================  =====================================
 

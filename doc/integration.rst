@@ -27,8 +27,9 @@ Liberty at SS, TT, FF  ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,
 netlist                ``LEVEL.v`` (final, with fill and taps left out)
 SPEF at SS, TT, FF     ``LEVEL_SS.spef``, ``LEVEL_TT.spef``,
                        ``LEVEL_FF.spef``
-SDC                    ``LEVEL.MODE.CORNER.sdc`` for the modes ``func``
-                       and ``shift`` at SS, TT and FF
+SDC                    ``LEVEL.func.GRADE.CORNER.sdc`` for each speed
+                       grade (``678`` and ``625``) and
+                       ``LEVEL.shift.CORNER.sdc``, at SS, TT and FF
 SDC check              ``sdc_check.txt``
 =====================  ==============================================
 
@@ -142,7 +143,10 @@ final netlist and the SPEF of the corner. The worst setup and hold slack,
 overall and on the paths from the inputs and to the outputs, must equal
 those of the project's constraints in the writing session to 0.05 ps, or
 ``make handoff`` fails. ``make DESIGN=LEVEL handoff-bad`` shows the check
-failing on the project's own SDC and on the FF file read at SS. The
+failing on the project's own SDC, on the FF file read at SS, and on the
+625 ps file read against the slacks of the 678 ps one. The functional
+constraints take the period of the grade from ``CORE_PERIOD`` (678 ps
+unless given), so each grade's file is resolved in a session of its own. The
 results of run handoff-2 are in :doc:`handoff_reports` (Hand-off
 constraints).
 
@@ -157,8 +161,9 @@ Clocks and resets
 =================  ========  ========  ==============================================
 clock              func      shift     notes
 =================  ========  ========  ==============================================
-``clk``            678 ps    10 ns     enters at the southwest corner, planned
-                                       insertion 560 ps at SS (:doc:`clocking`)
+``clk``            678 ps,   10 ns     enters at the southwest corner; flat
+                   or 625                insertion 516.3 ps at SS in release 1.2
+                   ps                    (:doc:`clocking`)
 ``ahb_hclk``       2.5 ns    10 ns     asynchronous to ``clk``
 =================  ========  ========  ==============================================
 
@@ -322,7 +327,7 @@ Tile timing within the top
 --------------------------
 
 The tile is signed off with an ideal clock at its ``clk`` port. Its
-functional constraints create the 678 ps clock on the port with no source
+functional constraints create the core clock (678 or 625 ps) on the port with no source
 latency and no transition of its own, drive the port with a
 ``BUFx4_ASAP7_75t_R`` as they do every input, and set 20 ps of setup and
 8 ps of hold uncertainty with the 5% derates. The timer therefore sees at

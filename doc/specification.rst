@@ -298,7 +298,8 @@ commits a set.
 Clocks and resets
 -----------------
 
-The core clock ``clk`` has a period of 678 ps. The fabric clock ``ahb_hclk``
+The core clock ``clk`` has a period of 678 ps in the standard grade and
+625 ps (1.6 GHz) in the fast grade (Speed grades, below). The fabric clock ``ahb_hclk``
 has a period of 2.5 ns and is asynchronous to ``clk``. It clocks only the
 AHB-Lite slave, the working registers and the committed copy.
 
@@ -363,6 +364,42 @@ Every target of the requirements stands as in release 1.0. The power is
 lowered by clock gates on registers that load only with a select, a valid
 bit or a write enable (:doc:`units`), and not by a change of function, so
 the testbench and the reference model are those of release 1.0.
+
+Speed grades
+------------
+
+One layout of each level serves two grades, as binned parts of one die.
+The standard grade runs the core clock at 678 ps (1.475 GHz). The fast
+grade runs it at 625 ps (1.6 GHz) for a derivative of the trigger ASIC
+with 16 blocks a sector, where each block takes every 16th bunch crossing
+(400 ns, again 640 core cycles). The event interval stays at or under 640
+cycles in both. The functional constraints of both levels take the period
+from ``CORE_PERIOD``, 678 ps unless given, and nothing else in them depends
+on the grade. Port budgets, uncertainty, derates, the bounds of the
+crossings and of the strap and reset paths are the same in picoseconds at
+both grades. The layout flow closes at 625 ps, and both grades are signed
+off on the same GDS.
+
+Every target of the requirements holds at both grades, at both levels and
+flat over the hierarchy. Release 1.2 adds these targets:
+
+==========================================  =================================
+figure                                      target
+==========================================  =================================
+setup slack at SS, 625 ps                   0 at least, at both levels and flat
+setup slack at SS, 678 ps                   +15 ps at least, at both levels
+                                            and flat
+hold slack at FF                            above 0, at both levels and flat
+latest clock insertion at SS, flat          600 ps at most
+clock skew at SS, flat, with derates        105 ps at most
+hold buffers on SRAM inputs of the top      2,069 at most (release 1.0)
+power at the workload, 678 ps               6.7 mW (tile), 175 mW (top) at most
+top die area                                71,670 um2 at most
+tile die area                               5,600 um2 at most
+region utilization after placement          62% +- 2 points
+==========================================  =================================
+
+Sign-off's power at 625 ps is recorded beside that at 678 ps.
 
 Threshold flavours
 ------------------
@@ -467,36 +504,55 @@ close them.
 Rules
 ~~~~~
 
-================================  ============  ===========================================
-path                              flavour       rule
-================================  ============  ===========================================
-tile cell update                  LVT           LVT closes it with 82.7 ps to spare. SLVT
-                                                is allowed only on a cell where LVT leaves
-                                                the path short.
-tile and top, other failing       SLVT          Only cells on paths that fail at SS may be
-paths                                           swapped, and the swap is followed by the
-                                                hold check at FF.
-top refit                         SLVT          A swap leaves 6.9 ps missing, so the refit
-                                                also needs sizing or a change of logic.
-port paths                        as repaired   A swap gains little. The port budgets are
-                                                set again for the grade instead.
-top clock network                 as built      Its SLVT buffers are kept, because the flat
-                                                insertion at SS (612.5 ps on the layout of
-                                                run top-flow-27) is within 34 ps of its
-                                                646 ps limit.
-tile clock network                as built      A flavour changes only for a whole level
-                                                of the tree, never for one path, to avoid
-                                                skew between leaves.
-hold buffers, scan-only paths     RVT or LVT    A faster cell there only shortens a path
-and the fabric domain                           that has slack to spare.
-every other cell                  RVT or LVT    SLVT is not used off failing paths.
-================================  ============  ===========================================
+===============================  ============  ===========================================
+cells                            flavour       rule
+===============================  ============  ===========================================
+clock buffers, both levels       SLVT          The flat insertion at SS was 612.5 ps with
+                                               LVT buffers (run top-flow-27), over the
+                                               release's target of 600 ps.
+clock gates of the top           SLVT          A gate took about 40 ps as RVT, a third of
+                                               a gated branch below the region trees.
+clock gates of the tile          RVT           The tile's insertion and skew are met
+                                               without them.
+synthesis and repair             any           Repair changes a cell's flavour only where
+                                               setup needs it, as it sizes cells.
+cells on a path under the        one step      After routing, every cell of such a path
+setup margin after repair                      (launching register included) moves one
+                                               step, RVT to LVT or LVT to SLVT, in up to
+                                               three rounds, and again after the last
+                                               hold repair. Hold buffers and clock gates
+                                               keep their flavour.
+tie cells, taps, fill            RVT
+===============================  ============  ===========================================
 
-With these rules the swaps at 625 ps add 278 SLVT and 329 LVT cells to the
-tile and 646 SLVT cells to the top. The SLVT share then becomes 4.7% of the
-tile and 10.6% of the top, and the leakage at TT rises by 4.8 uW in the
-tile and 11.9 uW in the top's own cells. Hold at FF after the swaps is not
-yet checked.
+The flavour step is made in place, because the three flavours of a cell
+differ only in their implant layers, so no wire is routed again for it. The
+cell-update path of the tile takes no step: its worst path meets 625 ps
+with 11 RVT cells (Mix of release 1.2, below).
+
+Mix of release 1.2
+~~~~~~~~~~~~~~~~~~
+
+The final netlists of release 1.2 (layouts of runs tile-flow-17 and
+top-flow-32), leakage at TT from the kit's Liberty:
+
+========================  ======  =====  =====  =====  ============
+unit                      cells   RVT    LVT    SLVT   leakage (uW)
+========================  ======  =====  =====  =====  ============
+tile, cell array          12,931  96.7%  3.2%   0.1%   2.66
+tile, clock network       710     18.6%  0.0%   81.4%  25.44
+tile, all                 21,340  90.4%  5.7%   3.9%   33.92
+top, lanes                44,882  69.7%  10.8%  19.5%  137.92
+top, refit                5,143   56.8%  11.5%  31.7%  27.96
+top, clock network        1,262   0.0%   0.0%   100%   80.44
+top, all                  65,717  69.7%  9.5%   20.8%  285.90
+========================  ======  =====  =====  =====  ============
+
+At 625 ps the repair takes much more SLVT in the top's own logic than at
+678 ps (19.3% of the cells outside the clock network, against 9.6% of all
+cells in release 1.1), most of it in the lanes' candidate tables and the
+refit. The share stays under the limit of 25%, and the added leakage,
+0.12 mW at TT, is small beside the top's power (:doc:`power`).
 
 The mix is reported by ``scripts/vt_table.py`` from a final netlist, and
 the gains by ``scripts/vt_gain.tcl`` in a router session at one corner,
