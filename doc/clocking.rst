@@ -45,13 +45,13 @@ balances the three groups. It measures the mean late arrival of the west
 registers, of the east registers and of the tile registers (each tile's
 clock pin plus ``TILE_CLOCK_LATENCY``, 215 ps), and a group whose mean lies
 more than ``CLOCK_PAD_THRESHOLD`` (18 ps) before the latest group's gets one
-more buffer at its root, in up to three rounds. In run top-flow-31 the
-first round read 507.6 ps for the west group, 495.1 ps for the east and
-483.1 ps for the tiles on placement parasitics, so the tile tree got one
-buffer, the second round put the east group 27.9 ps behind and gave its
-branch one, and the third read 497.6, 505.7 and 513.1 ps. Routed and flat,
-the tile registers arrive 210.8 ps after their clock pin on average (run
-top-flow-31 with tile-flow-15), so 215 ps stands for the tile. In run
+more buffer at its root, in up to three rounds. In run top-flow-32 the
+first round read 485.1 ps for the west group, 505.5 ps for the east and
+482.3 ps for the tiles on placement parasitics, so the west branch and the
+tile tree got one buffer each, and the second round read 495.8, 495.7 and
+512.1 ps. Routed and flat, the tile registers arrive 211.8 ps after their
+clock pin on average (run top-flow-32 with tile-flow-17), so 215 ps stands
+for the tile. In run
 top-flow-14, whose tiles were shorter and array wider, the east group was
 the latest, the west branch got one buffer and the tile trees one ahead of
 both tile branches, and the skew was 100.0 ps at SS. Without the balance
@@ -62,8 +62,8 @@ With the LVT buffers and RVT gates of release 1.1 the latest insertion at
 SS was 612.5 ps and the skew 112.1 ps (run top-flow-27), against the
 release's targets of 600 and 105 ps. The SLVT buffers took 80 ps off the
 latest insertion (run top-flow-28), and the gates, which took about 40 ps
-as RVT and take about 24 ps as SLVT, took the skew under its target (run
-top-flow-29). Their leakage is small against the clock network's switching
+as RVT and take about 25 to 39 ps as SLVT, took the skew under its target
+(run top-flow-29). Their leakage is small against the clock network's switching
 power (:doc:`power`).
 
 The port budgets count from the mean arrival at all registers of the
@@ -87,56 +87,57 @@ clock gate lies on their path, and each group's latest register is split
 into the segments of its path. A segment holds its cells and the wires into
 them, a gate's input wire counts in the tree above the gate, and the branch
 to a tile ends at the tile's clock pin. Every path has at most one clock
-gate. The figures are those of release 1.2 at SS (run top-flow-31 with
-tile-flow-15), in ps with the number of cells in parentheses, and
+gate. The figures are those of release 1.2 at SS (run top-flow-32 with
+tile-flow-17), in ps with the number of cells in parentheses, and
 ``scripts/clock_budget.tcl`` writes the same rows for any pair of layouts.
 
 ====================  =============  =============  =============  =============  =============  =============
 segment               west gated     west ungated   east gated     east ungated   tiles gated    tiles ungated
 ====================  =============  =============  =============  =============  =============  =============
-flops                 5029           506            7299           1804           43776          4024
-earliest              413.0          424.4          423.2          426.0          431.1          433.9
-mean, midway          455.6          456.7          463.1          460.3          468.6          467.0
-mean, late            486.2          485.0          494.0          489.7          500.0          496.9
-latest                494.8          490.6          503.3          496.5          507.5          500.0
+flops                 5034           543            7294           1767           43776          4024
+earliest              422.1          427.8          413.3          417.6          432.1          434.2
+mean, midway          460.8          464.2          453.4          451.4          471.9          470.1
+mean, late            491.7          493.1          484.0          480.3          503.7          500.9
+latest                503.1          499.2          493.6          486.8          516.3          511.1
 
-trunk                 187.3 (6)      187.3 (6)      187.3 (6)      187.3 (6)      187.3 (6)      187.3 (6)
-branch                85.6 (3)       85.6 (3)       104.0 (4)      104.0 (4)      102.3 (3)      102.3 (3)
-tree to gate or leaf  154.7 (4)      217.6 (7)      155.6 (4)      205.2 (5)      121.6 (4)      210.4 (7)
-gate 1                23.4 (1)       \-             24.5 (1)       \-             33.7 (1)       \-
-tree below gate 1     43.7 (2)       \-             31.8 (1)       \-             62.6 (2)       \-
-total                 494.8          490.6          503.3          496.5          507.5          500.0
+trunk                 189.7 (6)      189.7 (6)      189.7 (6)      189.7 (6)      189.7 (6)      189.7 (6)
+branch                105.8 (4)      105.8 (4)      81.8 (3)       81.8 (3)       103.9 (3)      103.9 (3)
+tree to gate or leaf  131.0 (3)      203.7 (6)      124.7 (3)      215.2 (6)      120.1 (4)      217.4 (7)
+gate 1                25.5 (1)       \-             25.8 (1)       \-             39.1 (1)       \-
+tree below gate 1     51.2 (2)       \-             71.5 (2)       \-             63.4 (2)       \-
+total                 503.1          499.2          493.6          486.8          516.3          511.1
 ====================  =============  =============  =============  =============  =============  =============
 
-The latest register of the block is a gated tile register, at 507.5 ps,
+The latest register of the block is a gated tile register, at 516.3 ps,
 against the limit of 646 ps and the release's target of 600 ps. At FF the
-latest insertion is 331.3 ps and the skew 61.9 ps. Against release 1.1
+latest insertion is 331.8 ps and the skew 64.6 ps. Against release 1.1
 (run top-flow-27 with tile-flow-12, latest 612.5 ps in the east region)
-the trunk is 38.2 ps shorter, the branches 16 to 22 ps shorter, and the
-gates 9 to 18 ps shorter. The table of release 1.1 and the change from
+the trunk is 35.8 ps shorter, the east and tile branches 38.1 and 20.0 ps
+shorter (the west branch carries a pad buffer and is 3.4 ps longer), and
+the top's gates 14 to 16 ps shorter. The tile's gates stay RVT. The table of release 1.1 and the change from
 release 1.0 are in ``runs/README.rst`` (clock-budget-1).
 
 Skew is read between the latest late arrival and the earliest early arrival
 at any flop, with no credit for the path that the two share. In run
-top-flow-31 the latest is a gated tile register and the earliest a gated
-register of the west region (``u_back.g_lane[0].u_lane.rec_cell[2]``), so
-the two share only the trunk.
+top-flow-32 the latest is a gated tile register and the earliest a gated
+register of the east region (``u_feeder.g_config[0].step[1]``), so the two
+share only the trunk.
 
 ============================================  ==========
-share at SS, run top-flow-31                  skew
+share at SS, run top-flow-32                  skew
 ============================================  ==========
-trunk, shared, derates only                   20.9 ps
-west branch and tile branch                   26.1 ps
-below the tap or the tile pin                 47.5 ps
-sum                                           94.5 ps
+trunk, shared, derates only                   21.1 ps
+east branch and tile branch                   31.1 ps
+below the tap or the tile pin                 50.8 ps
+sum                                           103.0 ps
 target of the release, limit                  105 ps, 120 ps
 ============================================  ==========
 
-The trunk's share is its late arrival less its early one (187.3 and 166.4
-ps). The branch share is the tile pin's late arrival less the west tap's
-early one, after the trunk (102.3 and 76.2 ps), and the rest lies below
-them: 217.9 ps late under the tile pin against 170.3 ps early under the
-west tap.
+The trunk's share is its late arrival less its early one (189.7 and 168.6
+ps). The branch share is the tile branch's late delay less the east
+branch's early one (103.9 and 72.8 ps), and the rest lies below them:
+222.6 ps late under the tile pin against 171.9 ps early under the east
+tap. The release's target leaves 2.0 ps.
 
 Port budgets count from the mean clock arrival at the registers, so the
 insertion delay does not come off the 300 ps input budget of the stub link
