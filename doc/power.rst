@@ -124,27 +124,33 @@ The top's figure is the sum of four parts:
 * 1.5 mW for each SRAM, the figure of the requirements for the drop, which
   the top's limits give sign-off and which it adds on top of the views
 
-=================================  ===============  ====================  ========================
-part                               release 1.0, mW  release 1.1, mW       rests on
-=================================  ===============  ====================  ========================
-tile, clock network                1.71             1.46                  layout
-tile, registers                    4.43             2.64                  layout
-tile, combinational                1.73             1.62                  layout
-**tile, total**                    **7.87**         **5.72**
-top's own cells, clock network     7.85             8.77                  layout
-top's own cells, registers         17.74            12.07                 layout
-top's own cells, combinational     6.35             6.20                  layout
-eight tiles, each at its own run   62.95            45.75                 the tile's run
-SRAMs, their Liberty               80.91            80.92                 typical views, estimate
-SRAMs, 1.5 mW each                 16.50            16.50                 the requirements' figure
-**top, total**                     **192.31**       **170.21**
-=================================  ===============  ====================  ========================
+=================================  ===========  ===========  ============  ============  ========================
+part                               release 1.0  release 1.1  release 1.2,  release 1.2,  rests on
+                                   mW           mW           678 ps, mW    625 ps, mW
+=================================  ===========  ===========  ============  ============  ========================
+tile, clock network                1.71         1.46         1.55          1.68          layout
+tile, registers                    4.43         2.64         2.64          2.86          layout
+tile, combinational                1.73         1.62         1.58          1.71          layout
+**tile, total**                    **7.87**     **5.72**     **5.78**      **6.24**
+top's own cells, clock network     7.85         8.77         8.65          9.34          layout
+top's own cells, registers         17.74        12.07        12.03         12.99         layout
+top's own cells, combinational     6.35         6.20         6.23          6.72          layout
+eight tiles, each at its own run   62.95        45.75        46.20         49.96         the tile's run
+SRAMs, their Liberty               80.91        80.92        80.91         87.51         typical views, estimate
+SRAMs, 1.5 mW each                 16.50        16.50        16.50         16.50         the requirements' figure
+**top, total**                     **192.31**   **170.21**   **170.52**    **183.03**
+=================================  ===========  ===========  ============  ============  ========================
 
 Release 1.0's figures are those of run release-1 (the layouts of
 tile-signoff-7 and top-signoff-6), release 1.1's those of runs
-tile-signoff-8 and top-signoff-8. The top's own clock network grew by
-0.92 mW with its 93 new clock gates and the deeper tree behind them, while
-its registers drew 5.67 mW less.
+tile-signoff-8 and top-signoff-8, and release 1.2's those of the record
+runs on tile-flow-17 and top-flow-32 (``runs/README.rst``). The top's own
+clock network grew by 0.92 mW in release 1.1 with its 93 new clock gates
+and the deeper tree behind them, while its registers drew 5.67 mW less.
+Release 1.2 draws about the same at 678 ps: its SLVT clock network has a
+shorter tree, and the SLVT cells that repair took for 625 ps add 0.12 mW of
+leakage at TT. At 625 ps every part but the fixed 1.5 mW a memory scales
+with the clock, to 183.0 mW at the top and 6.24 mW a tile.
 
 The SRAM views state 8.1 mW for each register file and 4.1 mW for each stub
 RAM at the workload, almost all of it internal power of read and write

@@ -5,89 +5,91 @@ track-trigger ASIC. One block serves one detector sector: it takes an event
 of up to 256 stubs on a 64-bit link, fills a 32-column curvature-by-angle
 array, flags cells with hits on five of eight layers, refits each candidate
 and sends the tracks on a 64-bit link, one event every 640 core cycles or
-less. It is hardened in ASAP7 at 1.475 GHz as a top level, `htf_top`, with
-eight copies of one hardened tile, `htf_tile`, and eleven SRAM macros.
+less. It is hardened in ASAP7 as a top level, `htf_top`, with eight copies
+of one hardened tile, `htf_tile`, and eleven SRAM macros. One layout of
+each level is signed off at two speed grades: 1.475 GHz (678 ps) and
+1.6 GHz (625 ps).
 
 ![the routed top](runs/htf_top.png)
 
 The routed tile is in `runs/htf_tile.png`.
 
-Release 1.1 lowers the power at the workload and brings the top's regions
-to their 62% start, with the function of release 1.0. It is built from
-commit `fd934a0`: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
-with an empty build folder rebuilt both levels to GDS, passed every own
-check and gave `SIGNOFF PASS` under sign-off's release bars at both levels
-(run release-2 in `runs/README.rst`, 108 minutes). The clone was taken at
-`aeba445` and moved to `fd934a0`, which adds only the top's recorded figures
-and documents, before the top's whole run compared them. The tile draws 5.72 mW (7.87 mW in
-release 1.0) and the top 170.2 mW (192.3 mW), on a die of
-372.816 x 192.24 um (71,670 um2, 72,667 um2 before), with clock gates on the
-tile's cell array and on the top's data registers. Release 1.0 stays
-buildable from commit `8617aaf`.
+Release 1.2 adds the 1.6 GHz grade on the same layouts, with the clock
+margins of release 1.0 restored. Its clean run of `make signoff SIGNOFF_FLAGS=--release` from a fresh clone is run release-3 in `runs/README.rst`, which names the commit and its verdicts. Release 1.1 stays buildable
+from commit `fd934a0`, and release 1.0 from commit `8617aaf`.
 
-Both levels are signed off on the layouts of runs tile-flow-12 and
-top-flow-27 (`SIGNOFF PASS htf_tile` in run tile-signoff-8, `SIGNOFF PASS htf_top`
-in run top-signoff-8). Every own check passes on both levels. One target
-of the release is missed: flat over both levels, the own clock check reads
-+4.8 ps of setup at SS on the track link's output, against the release's
-floor of +15 ps (see "Open items"). The SRAM views are typical only, so
-every top figure that rests on them is an estimate.
+Both levels are signed off at both grades on the layouts of runs
+tile-flow-17 and top-flow-32. Every own check passes on both levels at
+both grades, among them flat timing over both levels. With the router's
+crosstalk terms on, both levels miss setup at 625 ps and the top at 678 ps
+(see "Open items"); sign-off does not time crosstalk. The SRAM views are
+typical only, so every top figure that rests on them is an estimate.
 
 ## Targets and results
 
 Figures name their run; the runs are described in `runs/README.rst`. The
-tile's figures come from run tile-signoff-8, the top's from run
-top-signoff-8, and the own checks from the layouts that those runs judged
-(tile-flow-12 and top-flow-27).
+sign-off figures come from the record runs of each level and grade on
+tile-flow-17 and top-flow-32 (tile-record-GRADE, top-record-GRADE) and from
+the whole runs of release-3, and the own checks from the same layouts.
 
-| target | limit | `htf_tile` | `htf_top` | run |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | release-2 (tile-signoff-8, top-signoff-8) |
-| power at the workload, TT (release 1.1) | tile 6.7 mW, top 175 mW | 5.72 mW | 170.2 mW with tiles and SRAMs | tile-signoff-8, top-signoff-8 |
-| core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0; release 1.1: +15 ps | +29.4 ps | +16.0 ps | tile-signoff-8, top-signoff-8 |
-| hold at FF | slack >= 0 | +12.8 ps | +10.8 ps | tile-signoff-8, top-signoff-8 |
-| event interval, 256-stub events | 640 cycles | 533 | 533 | testbench `+test=workload`, in both runs |
-| core clock insertion to any flop, flat over both levels | 646 ps | 258.6 ps SS (tile alone) | 612.5 ps SS, 365.6 ps FF | own clock check |
-| skew across the hierarchy, flat, with derates | 120 ps | 49.7 ps SS (tile alone) | 112.1 ps SS, 67.2 ps FF | own clock check |
-| setup and hold, flat over both levels with their parasitics | slack >= 0; release 1.1: setup +15 ps | - | setup +4.8 ps SS (missed), hold +11.1 ps FF | own clock check, top-flow-27 |
-| port registers about the mean clock arrival | within 5% of the period | 6.0 ps | 15.4 ps | tile-signoff-8, top-signoff-8 |
-| clock pin slew at TT | 60 ps | 35.0 ps | 34.6 ps | tile-signoff-8, top-signoff-8 |
-| SLVT share of cells | 25% | 3.4% | 9.6% | own check |
-| utilization at start | tile 68%, top 62% (release 1.1: 62% +- 2 after placement) | 67.7% floorplan, 72.6% routed | regions 61.6% west, 61.6% east placed; 68.1% and 66.2% final | own floorplan check |
-| outline | about 2 to 1 (read as 1.8 to 2.2) | 61.344 x 90.72 um | 372.816 x 192.24 um, 1.94 | own floorplan check |
-| die area (goal at RTL freeze) | tile 5,600 um2, top 73,400 um2; release 1.1: top under 72,667 um2 | 5,565 um2 | 71,670 um2 | tile-signoff-8, top-signoff-8 |
-| channels between tiles | 10 um | - | 4.34 um vertical, 6.46 um centre | own floorplan check |
-| static IR drop | tile 1%, top 2% | 0.67% | 1.48% VDD, 1.67% VSS (70 bumps) | tile-signoff-8, top-signoff-8 |
-| routing layers | tile M1-M5, top M1-M7 | M1-M5 | M1-M7, 0 router and 0 DRC violations | both runs |
-| worst cell-update path | slack >= 0 | +21.2 ps, 12 cells: 10 RVT, 2 LVT | - | own cell-update check |
-| cells | planned 34,000 a tile, 33,000 own at the top | 18,904 | 55,913 synthesized | both runs |
-| hold buffers | - | 264 | 6,574 (7,297 in release 1.0), 481 on scan inputs (4,164) | `scripts/hold_table.tcl` |
-| scan | chains flushed | 4 chains | 38 chains through the tiles | own scan check |
-| final netlist against the RTL | equivalent | EQUIVALENT | EQUIVALENT | sign-off's equiv check and the own proof (`tools/logs/`) |
+| target | limit | `htf_tile` 678 ps | `htf_tile` 625 ps | `htf_top` 678 ps | `htf_top` 625 ps | run |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS (tile-signoff-9) | PASS (tile-signoff-10) | release-3 | release-3 | release-3 |
+| setup at SS, 5% OCV | >= 0; release 1.2: +15 ps at 678 ps | +81.8 ps | +28.8 ps | +69.1 ps | +16.1 ps | record runs |
+| hold at FF | > 0 | +12.4 ps | +12.4 ps | +8.4 ps | +8.4 ps | record runs |
+| setup, flat over both levels, SS | >= 0; release 1.2: +15 ps at 678 ps | - | - | +57.0 ps | +4.0 ps | own clock check |
+| hold, flat over both levels | > 0 | - | - | +25.9 ps SS, +10.2 ps FF | same | own clock check |
+| clock insertion, flat, SS | 646 ps; release 1.2: 600 ps | - | - | 516.3 ps (331.8 ps FF) | same | own clock check |
+| clock skew, flat, with derates, SS | 120 ps; release 1.2: 105 ps | - | - | 103.0 ps (64.6 ps FF) | same | own clock check |
+| power at the workload, TT | release 1.1: tile 6.7 mW, top 175 mW at 678 ps | 5.78 mW | 6.24 mW | 170.5 mW | 183.0 mW | record runs |
+| worst cell-update path, SS | >= 0 | +77.5 ps | +24.5 ps | - | - | own cell-update check |
+| hold buffers on SRAM inputs | release 1.2: 2,069 | - | - | 1,635 of 3,295 | same | `scripts/hold_table.tcl` |
+| event interval, 256-stub events | 640 cycles | 533 | 533 | 533 | 533 | testbench `+test=workload` |
+| SLVT share of cells | 25% | 3.9% | same | 20.8% | same | own check |
+| utilization | tile 68% at start; top 62% +- 2 after placement | 70% set, 73.7% routed | same | regions 61.8% and 61.7% placed, 65.7% and 65.5% final | same | own floorplan check |
+| die area | tile 5,600 um2; top 73,400 um2, release 1.2: 71,670 um2 | 5,526 um2 (60.912 x 90.72 um) | same | 71,338 um2 (371.088 x 192.24 um, 1.93) | same | floorplan check |
+| static IR drop | tile 1%, top 2% | 0.80% | 0.86% | release-3 | release-3 | tile-signoff-9, -10, release-3 |
+| port registers about the mean arrival | 5% of the period | 7.2 ps | 7.2 ps | 13.0 ps | 13.0 ps | tile-signoff-9, -10, top-clocks-625 |
+| clock pin slew at TT | 60 ps | 25.5 ps | same | 32.1 ps | same | tile-signoff-9, top-clocks-625 |
+| routing layers | tile M1-M5, top M1-M7 | M1-M5 | same | M1-M7 | same | release-3 |
+| final netlist against the RTL | equivalent | EQUIVALENT | same | EQUIVALENT | same | own proof (`tools/logs/`) and sign-off |
 
-The power of the top counts each tile copy at the 5.72 mW of the tile's
-own run, the SRAMs' typical Liberty views and 1.5 mW for each SRAM on top
-(`doc/power.rst`, Power at the workload; by unit in
-`doc/power_report.rst`). The channels are narrower than the 10 um of the
-plan: see `doc/floorplan.rst`. Per-tile clock and cell-update reports, the
-tile's timing within the top and the comparison of the tile's views with
-flat timing are in `doc/handoff_reports.rst` (run handoff-4).
+The power of the top counts each tile copy at the power of the tile's run
+of the same grade, the SRAMs' typical Liberty views and 1.5 mW for each
+SRAM on top (`doc/power.rst`; by unit in `doc/power_report.rst`). The
+flat figures are those of `make -f Makefile -f checks.mk DESIGN=htf_top
+check-clock` on top-flow-32 with tile-flow-17, with the port budgets counted
+from the mean arrival of both levels' registers. Per-tile clock and
+cell-update reports, the tile's timing within the top and the comparison
+of the tile's views with flat timing at both grades are in
+`doc/handoff_reports.rst` (run handoff-5).
 
-## What changed from release 1.0
+## What changed from release 1.1
 
-- The tile's cell array has a clock gate for each group of four bins,
-  which opens on a clear or a select of one of its bins, and each column's
-  select and layer registers load only on an update (`doc/units.rst`,
-  Tile clock gates). The tile takes 300 ps of the period at `rst_n`, and
-  the top 378 ps.
-- The top's data registers that load only with a valid bit or an enable
-  sit behind 93 new clock gates (`doc/units.rst`, Top clock gates).
-- The top's regions are sized for 62% after placement, and the floorplan
-  check holds them to 60 to 64% placed and under 69% final.
-- Each scan chain is ordered by clock leaf once the tree is built, which
-  took the hold buffers on scan inputs from 4,164 to 481.
-- Both levels repair setup to a margin of 15 ps.
-- `make power-report` tables the power of both levels by unit and group.
+- The functional constraints of both levels take the core period from
+  `CORE_PERIOD` (678 ps unless given), and each level's sign-off
+  configuration has a grade variable: `signoff run signoff/LEVEL.toml -D
+  grade=625`. The flow closes at 625 ps. `make handoff` writes the
+  functional SDC of each grade, and the own checks where the period enters
+  run at both grades (`doc/specification.rst`, Speed grades).
+- The track link's outputs come from registers beside the pins, loaded
+  through a clock gate, so `track_ready` reaches no data bit. A word
+  reaches the port one cycle later than before (`doc/interface.rst`).
+- Every clock buffer of both levels and every clock gate of the top is
+  SLVT. The flat latest insertion at SS fell from 612.5 to 516.3 ps and the
+  skew from 112.1 to 103.0 ps (`doc/clocking.rst`, Budgets).
+- Each SRAM whose launching registers sit mostly behind one clock gate is
+  clocked from the net in front of that gate. Hold buffers on SRAM inputs
+  fell from 4,533 to 1,635, and all the top's hold buffers from 6,574 to
+  3,295 (`runs/README.rst`, hold-2).
+- After routing, the cells of paths still under the setup margin, their
+  launching registers too, move to a faster threshold flavour in place,
+  before and after the last hold repair (`doc/specification.rst`,
+  Threshold flavours).
+- The tile's core starts at 70%, since synthesis for 625 ps gives 3% more
+  area, and its layout constraints give `scan_en` eight cycles.
+- `make DESIGN=LEVEL crosstalk` times a final layout with the router's
+  coupling terms on and off, at both grades (`tools/README.rst`).
 
 ## Layout of the repository
 
@@ -116,9 +118,10 @@ project's sign-off.
 make DESIGN=htf_tile          # tile from RTL to GDS, views and picture
 make DESIGN=htf_top           # top, after the tile
 make ci                       # the test command: what CI runs
-make signoff                  # clean rebuild of both levels and the whole sign-off
+make signoff                  # clean rebuild of both levels and the whole sign-off at both grades
 make reports                  # hand-off reports of both levels into doc/handoff_reports.rst
 make power-report             # power by unit into doc/power_report.rst, after make signoff
+make DESIGN=htf_top crosstalk # timing with the router's coupling terms on and off
 ```
 
 `make DESIGN=htf_top run SCRIPT=scripts/hold_table.tcl` tables the hold
@@ -158,61 +161,67 @@ another limit. The top's layout checks wait for the top's function checks
 because both need much memory; `TOP_LAYOUT_AFTER=` (empty) lifts that
 order.
 
-The whole sign-off of both levels is `make signoff`, which CI does not run.
-It rebuilds both levels from an empty build folder. The tile's whole run
-starts when the tile's flow ends, beside the top's flow and the tile's own
-checks. The top's whole run waits for the tile's, whose verdict its
-`levels` check reads from `build/signoff/htf_tile`, and for the top's own
-checks, so that it runs alone. Each whole run takes `SIGNOFF_CORES` (8)
-cores, and the logs of the steps go to `build/ci/signoff-logs`. The
-measured times and memory of the steps are in `runs/README.rst` under
-ci-schedule-1.
+The whole sign-off of both levels at both grades is `make signoff`, which
+CI does not run. It rebuilds both levels from an empty build folder. The
+tile's whole runs at 678 ps and 625 ps start when the tile's flow ends,
+beside the top's flow and the tile's own checks. Each of the top's whole
+runs waits for the tile's run of its grade, whose verdict its `levels`
+check reads from `build/signoff/htf_tile-GRADE`, and for the top's own
+checks; the top's two runs then go side by side. Each whole run takes
+`SIGNOFF_CORES` (8) cores, and the logs of the steps go to
+`build/ci/signoff-logs`. The measured times and memory of the steps are in
+`runs/README.rst` under release-3.
 
 ## Open items
 
-`signoff/pending` lists one item of the project's own, which sign-off does
-not judge:
+`signoff/pending` lists two items of the project's own, which sign-off
+does not judge:
 
-- Flat over both levels the top's setup at SS is +4.8 ps (own clock check,
-  run top-flow-27), on `queue_head` into `track_data[25]`, against the
-  release's floor of +15 ps; every path meets its constraint. The own check
-  times the output with the router's reading of the reference pin, which
-  takes the pin's early clock arrival for setup (`tools/README.rst`), and
-  counts the port budgets from the mean arrival of both levels' registers.
-  A setup margin of 15 ps at every repair took sign-off's slack from +8.5
-  to +17.5 ps and the flat slack to +11.2 ps (top-flow-25), and 20 ps in
-  the round on the routed block (top-flow-26) left the output at +10.9 ps
-  and cost 4.7 ps of flat hold. The layout rebuilt with the chain-order
-  fix reads +4.8 ps on the track output (top-flow-27). Two attempts were
-  made, not three.
+- With the router's coupling terms on (`make DESIGN=LEVEL crosstalk`), the
+  tile's setup at SS is -22.5 ps at 625 ps and +33.4 ps at 678 ps, and the
+  top's is -225.3 ps at 625 ps and -147.0 ps at 678 ps (-211.3 and
+  -130.2 ps flat), on the spine's index bus from the west spine stage to
+  the first centre stage; the top's hold at FF is -16.9 ps on a scan
+  input. Off, every figure equals the plain timing above. The terms are
+  the router's own estimate, which nothing else here cross-checks, and the
+  router's repair against crosstalk stays off (`tools/layout.tcl`),
+  because at one top it took about 9,600 buffers and overflowed
+  (`runs/README.rst`, crosstalk-1 and crosstalk-2).
 
 Known weaknesses:
 
+- The 625 ps grade is met with little to spare: flat setup at SS is
+  +4.0 ps, the flat skew 103.0 ps against the release's 105 ps, and the
+  top's SLVT share 20.8% against 25%.
+- The port budgets stay in picoseconds at 625 ps, so the tile keeps 285 ps
+  of the period inside at its spine inputs and the top's side of a tile
+  port is timed through the tile's views alone.
 - Three top mutants (17, 19, 22) and three tile mutants (2, 28, 106)
-  survive (`runs/README.rst`, mutants-4). 2, 17 and 106 change only when a
-  clock gate opens and no output reads what they change; 19, 22 and 28 are
-  release 1.0's survivors, whose bounds are asserted in every testbench
-  run and in the own bounds check. None is proved.
-- The top's hold buffers on SRAM inputs rose from 2,069 to 4,533, which
-  takes most of what the chain order saved on scan inputs; their cause was
-  not found.
-- The top keeps the hit stores' candidate tables behind one gate a half;
-  a gate for each entry saved 2.2 mW more in a trial build but took the
-  flat setup to +4.7 ps and the flow's to -0.1 ps, and was not taken.
+  survive, as in release 1.1 (`runs/README.rst`, mutants-4). The draw
+  reaches none of the track link's new output stage. Of twelve mutants of
+  that stage made by hand, ten fail the locked testbench and one the own
+  reset check; the twelfth, a read threshold of 2 instead of 3 in
+  `htf_track_out`, only adds a bubble at full rate, and no check of the
+  project catches it.
+- The proof of the top's netlist against its copy with merged clock gates
+  now runs in settled mode, with free registers, because paired register
+  by register it ended without an answer on 29 gate copies; the cause was
+  not found (`tools/README.rst`).
+- The stub buffers and the track buffer keep their clock from the nearest
+  ungated leaf, and the stub inputs carry five to seven hold buffers each,
+  because an input's minimum delay counts from a reference pin that the
+  timer gives no credit for the shared trunk.
 - Every tile copy counts in the top's power with the activity of copy 0,
-  which the tile's run measures; copies 4 and 7 were measured at
-  5.73 mW and 5.75 mW with the same check.
+  which the tile's run measures.
 - The SRAM views are typical only; the tile's columns are placed as
   blocks, not as strips.
-- The router's repair against crosstalk is turned off (`tools/layout.tcl`),
-  because no limit asks for it and sign-off does not time crosstalk; the
-  block has no crosstalk analysis.
 - The router and OpenSTA read an output delay with a reference pin from
   different clock arrivals (`tools/README.rst`), so the flow's, the flat
   check's and the hand-off check's output slacks differ.
 - The flat clock check takes the memories' clock pins among the registers
   whose mean the port budgets count from, where the layout's database
   leaves them out, because it links the design from Liberty alone.
-- CI takes about 53 minutes (run ci-rebuild-3), not the 30 that it aims
-  at, because sign-off's constraint checks of the top are one single-core
-  trace of each mode.
+- CI took about 53 minutes in release 1.1 (run ci-rebuild-3), not the 30
+  that it aims at, because sign-off's constraint checks of the top are one
+  single-core trace of each mode; release 1.2 adds a slack check of each
+  level at 625 ps beside them.
