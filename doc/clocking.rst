@@ -69,13 +69,16 @@ power (:doc:`power`).
 The port budgets count from the mean arrival at all registers of the
 block. Flat, three quarters of them are tile flops, while the flow's view
 of a tile is its timing model, so the flow's mean is that of the top's own
-registers. The balance brings the two together: in run top-flow-20 the
-top's flops average 510.9 ps at SS and the tiles' 506.9 ps (midway between
-early and late), and flat timing reads the track outputs at +15.4 ps
-against +17.2 ps in the flow, with no margin of the flow's own. Earlier
-runs, up to top-flow-19, kept 25 ps of setup in hand on the track link's
-ports, because flat timing had read them up to 20.5 ps short in run
-top-flow-9, before the balance.
+registers. The balance brings the two together only to within its
+threshold. In run top-flow-32 the top's flops average 456.1 ps at SS and
+the tiles' 471.7 ps (midway between early and late), so the flat mean lies
+about 12 ps after the top's own. Flat timing then reads the stub inputs at
++4.0 ps at 625 ps, on ``stub_data[0]`` into ``u_feeder.in_word[0]``,
+against +17.0 ps in the flow's own final timing, and the track link's
+outputs, which come from registers beside their pins, are no longer the
+worst paths. Earlier runs, up to top-flow-19, kept 25 ps of setup in hand
+on the track link's ports, because flat timing had read them up to 20.5 ps
+short in run top-flow-9, before the balance.
 
 Budgets
 -------
