@@ -15,7 +15,7 @@ each level is signed off at two speed grades: 1.475 GHz (678 ps) and
 The routed tile is in `runs/htf_tile.png`.
 
 Release 1.2 adds the 1.6 GHz grade on the same layouts, with the clock
-margins of release 1.0 restored. Its clean run of `make signoff SIGNOFF_FLAGS=--release` from a fresh clone is run release-3 in `runs/README.rst`, which names the commit and its verdicts. Release 1.1 stays buildable
+margins of release 1.0 restored. It is built from commit `bd3cc95`: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder, on that one commit, rebuilt both levels to GDS, passed every own check and gave `SIGNOFF PASS` under sign-off's release bars for both levels at both grades (run release-3 in `runs/README.rst`, 100 minutes). The tile draws 5.78 mW and the top 170.5 mW at 678 ps (6.24 and 183.0 mW at 625 ps), on a die of 371.088 x 192.24 um (71,338 um2). Release 1.1 stays buildable
 from commit `fd934a0`, and release 1.0 from commit `8617aaf`.
 
 Both levels are signed off at both grades on the layouts of runs
@@ -34,7 +34,7 @@ the whole runs of release-3, and the own checks from the same layouts.
 
 | target | limit | `htf_tile` 678 ps | `htf_tile` 625 ps | `htf_top` 678 ps | `htf_top` 625 ps | run |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (tile-signoff-9) | PASS (tile-signoff-10) | release-3 | release-3 | release-3 |
+| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars | release-3 |
 | setup at SS, 5% OCV | >= 0; release 1.2: +15 ps at 678 ps | +81.8 ps | +28.8 ps | +69.1 ps | +16.1 ps | record runs |
 | hold at FF | > 0 | +12.4 ps | +12.4 ps | +8.4 ps | +8.4 ps | record runs |
 | setup, flat over both levels, SS | >= 0; release 1.2: +15 ps at 678 ps | - | - | +57.0 ps | +4.0 ps | own clock check |
@@ -48,10 +48,10 @@ the whole runs of release-3, and the own checks from the same layouts.
 | SLVT share of cells | 25% | 3.9% | same | 20.8% | same | own check |
 | utilization | tile 68% at start; top 62% +- 2 after placement | 70% set, 73.7% routed | same | regions 61.8% and 61.7% placed, 65.7% and 65.5% final | same | own floorplan check |
 | die area | tile 5,600 um2; top 73,400 um2, release 1.2: 71,670 um2 | 5,526 um2 (60.912 x 90.72 um) | same | 71,338 um2 (371.088 x 192.24 um, 1.93) | same | floorplan check |
-| static IR drop | tile 1%, top 2% | 0.80% | 0.86% | release-3 | release-3 | tile-signoff-9, -10, release-3 |
+| static IR drop | tile 1%, top 2% | 0.80% | 0.86% | 1.58% | 1.69% | release-3 |
 | port registers about the mean arrival | 5% of the period | 7.2 ps | 7.2 ps | 13.0 ps | 13.0 ps | tile-signoff-9, -10, top-clocks-625 |
 | clock pin slew at TT | 60 ps | 25.5 ps | same | 32.1 ps | same | tile-signoff-9, top-clocks-625 |
-| routing layers | tile M1-M5, top M1-M7 | M1-M5 | same | M1-M7 | same | release-3 |
+| routing layers | tile M1-M5, top M1-M7 | M1-M5, DRC clean | same | M1-M7, DRC clean | same | release-3 |
 | final netlist against the RTL | equivalent | EQUIVALENT | same | EQUIVALENT | same | own proof (`tools/logs/`) and sign-off |
 
 The power of the top counts each tile copy at the power of the tile's run
