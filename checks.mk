@@ -47,13 +47,14 @@ check-reset:
 
 # the bench of the top RTL in four states, with checkers bound into the
 # design, over every run of the design description
+BOUNDS_DESIGN ?= designs/htf_top.json
 BOUNDS_BIND ?= tb/htf_bounds_bind.sv
 BOUNDS_RUNS ?= $(CHECK_DIR)/bounds/runs.txt
 check-bounds:
 	mkdir -p $(CHECK_DIR)/bounds
-	$(PYTHON) $(CHECKS)/file_list.py designs/htf_top.json --bench sim/cells/*.v tb/htf_bounds.sv $(BOUNDS_BIND) \
-	  > $(CHECK_DIR)/bounds/files.f
-	$(PYTHON) $(CHECKS)/bench_runs.py designs/htf_top.json > $(CHECK_DIR)/bounds/runs.txt
+	$(PYTHON) $(CHECKS)/file_list.py $(BOUNDS_DESIGN) --bench sim/cells/*.v tb/htf_bounds.sv $(BOUNDS_BIND) \
+	  $(CHECKS)/track_bounds.sv $(CHECKS)/track_bounds_bind.sv > $(CHECK_DIR)/bounds/files.f
+	$(PYTHON) $(CHECKS)/bench_runs.py $(BOUNDS_DESIGN) > $(CHECK_DIR)/bounds/runs.txt
 	$(CHECKS)/bench_check.sh bounds $(CHECK_DIR)/bounds $(BOUNDS_RUNS) \
 	  $(call SIM_FOUR_STATE,$(CHECK_DIR)/bounds/files.f,htf_tb)
 
