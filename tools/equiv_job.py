@@ -10,6 +10,7 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--golden", nargs="+", required=True)
 parser.add_argument("--candidate", nargs="+", required=True)
 parser.add_argument("--paired", action="store_true")
+parser.add_argument("--cloned-gates", action="store_true")
 parser.add_argument("--hints")
 parser.add_argument("--findings")
 parser.add_argument("--clocks", nargs="+", required=True)
@@ -38,13 +39,12 @@ lines = [
     f"liberty_files: {quoted(args.libs)}",
 ]
 
-# a netlist against its own copy with clock gates merged, or the RTL
-# against a netlist, both with free registers. The copies proof was paired
-# register by register up to release 1.1; on the layout of run top-flow-32
-# it ended INCONCLUSIVE (unmatched-registers) on 29 gate copies, and the
-# settled mode, which frees the registers, proved the pair equivalent.
+# netlists that differ only in their clock gate copies, register by
+# register, or the RTL against a netlist with free registers
 if args.paired:
-    lines += ["mode: settled", "cloned_gates: allow"]
+    lines.append("registers: paired")
+    if args.cloned_gates:
+        lines.append("cloned_gates: allow")
 else:
     lines += ["mode: replace", f"golden_x: {golden_x}", "coarse_cells: true"]
 lines.append(f"clock: {quoted(args.clocks)}")
