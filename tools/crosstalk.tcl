@@ -176,6 +176,14 @@ run_check crosstalk_[string tolower $corner]_$grade [list apply {{corner flat le
   }
   close $channel
   close $rows
+
+  # the check: the checked kind of this corner, with the terms on
+  set floor [optional_env CROSSTALK_FLOOR 0]
+  set on_slack [lindex [dict get [list setup $on_setup hold $on_hold] $check] 0]
+  if {$on_slack < $floor} {
+    fail [format "%s slack %.2f ps with coupling at %s, %s ps, under %s ps on %s -> %s" $check $on_slack \
+      $corner $grade $floor {*}[lrange [dict get [list setup $on_setup hold $on_hold] $check] 1 2]]
+  }
   puts "crosstalk $level $corner $grade: [format {setup %.2f / %.2f, hold %.2f / %.2f ps off / on} \
     [lindex $off_setup 0] [lindex $on_setup 0] [lindex $off_hold 0] [lindex $on_hold 0]], $seconds s"
 }} $corner $flat $level $grade $run]

@@ -7,6 +7,10 @@ LAYOUT_RUN = laypnr -no_splash -threads $(NUM_CORES) -exit
 # settings that only this router takes, sourced by every layout step
 export LAYOUT_TOOL_TCL = $(CURDIR)/tools/layout.tcl
 
+# timing with the router's terms for switching neighbours, for an ECO that
+# repairs against them
+export COUPLING_TCL = $(CURDIR)/tools/coupling.tcl
+
 # simulation and equivalence
 SIM_RUN = poppy
 EQUIV_RUN = eqcheck
