@@ -61,3 +61,14 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export CORE_ASPECT_RATIO =
+
+# the scan flops in every drive strength for repair, once the scan swap
+# has put them in; synthesis keeps to the plain flops
+export LAYOUT_FREE_CELLS = SDFHx*_ASAP7_75t_*
+
+# The ECO times crosstalk in one of two ways: bound, with every coupling
+# capacitance grounded at SETUP_COUPLING_FACTOR for setup, as if each
+# neighbour switched against the net, or terms, with the router's own terms
+# for switching neighbours (COUPLING_TCL)
+export ECO_COUPLING = bound
+export SETUP_COUPLING_FACTOR = 2

@@ -38,3 +38,8 @@ export CLOCK_WIRE_LAYER = M5
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# crosstalk
+# the tile closes with the router's own terms at both grades (run
+# tile-flow-21), where the top misses by far and takes the bound
+export ECO_COUPLING = terms

@@ -7,7 +7,14 @@ proc eco_edits {} {
       speed_up_failing_paths $::env(SETUP_SLACK_MARGIN) 3
       repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
       speed_up_failing_paths $::env(SETUP_SLACK_MARGIN) 2
-      return
+      break
     }
   }
+}
+
+# cells with slack to spare step back to a slower flavour, on every block
+proc eco_flavours {} {
+  report_flavour_mix "closed"
+  recover_leakage $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)
+  report_flavour_mix "recovered"
 }

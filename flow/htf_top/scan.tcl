@@ -72,7 +72,17 @@ proc stitch_scan_chains {chains in_port out_port not_last} {
   }
 
   set index [expr {[llength [bus_ports $in_port]] - $chains}]
+  # each chain starts at its end nearer the scan_in port, because a long
+  # first hop from the port loses hold to switching neighbours
   foreach chain $ordered {
+    set port_box [[$block findBTerm "$in_port\[$index\]"] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    lassign [inst_centre [lindex $chain 0]] first_x first_y
+    lassign [inst_centre [lindex $chain end]] last_x last_y
+    if {abs($last_x - $port_x) + abs($last_y - $port_y) < abs($first_x - $port_x) + abs($first_y - $port_y)} {
+      set chain [lreverse $chain]
+    }
     set chain [move_last_allowed $chain $not_last]
     set net [port_net "$in_port\[$index\]"]
     foreach inst $chain {

@@ -44,6 +44,10 @@ proc read_constraints {{sdc ""}} {
 proc apply_settings {} {
   set_thread_count $::env(NUM_CORES)
   set_dont_use $::env(DONT_USE_CELLS)
+  set free [setting LAYOUT_FREE_CELLS]
+  if {$free ne ""} {
+    unset_dont_use $free
+  }
   source_hook LAYOUT_TOOL_TCL
   source [file join $::env(BLOCK_DIR) setup.tcl]
 }
