@@ -36,7 +36,7 @@ all: gds views image $(DB)/3_place.def
 COMMON_VARS := DESIGN_NAME CORE_PERIOD NUM_CORES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS
 LAYOUT_VARS := $(COMMON_VARS) LAYOUT_RUN CORNERS SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT CLOCK_WIRE_LAYER SET_RC_TCL \
-  LAYOUT_TOOL_TCL $(BLOCK_VARS)
+  LAYOUT_TOOL_TCL LAYOUT_FREE_CELLS $(BLOCK_VARS)
 LAYOUT_FILES := $(wildcard flow/lib/*.tcl) $(BLOCK)/setup.tcl $(BLOCK_FILES) $(LAYOUT_TOOL_TCL)
 
 # $(1) stage, $(2) files, $(3) settings
@@ -85,7 +85,7 @@ $(DB)/5_2_route.odb: $(STAMPS)/route
 route: $(DB)/5_2_route.odb
 
 # engineering changes on the routed block
-$(eval $(call stamp,eco,$(DB)/5_2_route.odb flow/steps/eco.tcl $(BLOCK)/eco.tcl $(LAYOUT_FILES),$(LAYOUT_VARS) FILL_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SIGNOFF_PARASITICS_DIR))
+$(eval $(call stamp,eco,$(DB)/5_2_route.odb flow/steps/eco.tcl $(BLOCK)/eco.tcl scripts/spef_coupling.py $(COUPLING_TCL) $(LAYOUT_FILES),$(LAYOUT_VARS) FILL_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SIGNOFF_PARASITICS_DIR ECO_COUPLING SETUP_COUPLING_FACTOR))
 $(DB)/5_3_eco.odb: $(STAMPS)/eco
 	$(call layout,eco,5_3_eco)
 eco: $(DB)/5_3_eco.odb
@@ -268,6 +268,16 @@ $(FINAL_DIR)/$(DESIGN_NAME).png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/steps/imag
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/steps/image.tcl 2>&1 | tee $(LOGS)/8_image.log
 image: $(FINAL_DIR)/$(DESIGN_NAME).png
 
+# M6 and M7 in a window of a final layout, by default the west half of the
+# top's centre channel with the spine over the tiles' inner bands
+CHANNEL_IMAGE_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+CHANNEL_IMAGE_AREA ?= 40 80 200 112
+CHANNEL_IMAGE ?= $(FINAL_DIR)/$(DESIGN_NAME)_channel.png
+.PHONY: channel-image
+channel-image:
+	IMAGE_DEF=$(CHANNEL_IMAGE_DEF) IMAGE_AREA="$(CHANNEL_IMAGE_AREA)" IMAGE_RESOLUTION=0.1 IMAGE_FILE=$(CHANNEL_IMAGE) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/channel_image.tcl 2>&1 | tee $(LOGS)/8_channel_image.log
+
 # sign-off's feed points at the top's bumps: the committed file is written
 # by 'make DESIGN=htf_top bumps', and 'bumps-check' fails if it is stale
 BUMPS_TOML := signoff/$(DESIGN_NAME).bumps.toml
@@ -319,3 +329,67 @@ power-report: scripts/power_table.py
 	    --config signoff/htf_top.toml --block-run htf_tile=$(SIGNOFF_RUNS)/htf_tile-$(POWER_GRADE) --run $(POWER_RUN_TOP); \
 	} > doc/power_report.rst.new
 	mv doc/power_report.rst.new doc/power_report.rst
+
+# crosstalk timing at the coupling bound, in the open timer: setup with
+# every coupling grounded at twice its value, hold with none, at each grade;
+# the top with the tile's views and flat
+BOUND_GRADES ?= 678 625
+BOUND_MODES = $(if $(filter htf_top,$(DESIGN_NAME)),views flat,alone)
+bound_level_alone = $(DESIGN_NAME)
+bound_level_views = $(DESIGN_NAME), tile views
+bound_level_flat = $(DESIGN_NAME), flat
+bound_check_base = $(REPORTS_DIR)/coupling_bound_$(1)_$(2)_$(3)
+# $(1) grade, $(2) corner, $(3) mode
+define coupling_bound_session
+.PHONY: coupling-bound-$(1)-$(2)-$(3)
+coupling-bound-$(1)-$(2)-$(3):
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(call bound_check_base,$(1),$(2),$(3)).*
+	CORE_PERIOD=$(1) BOUND_CORNER=$(2) BOUND_FLAT=$(if $(filter flat,$(3)),1,0) BOUND_LEVEL='$(bound_level_$(3))' \
+	  BOUND_REPORT=$(call bound_check_base,$(1),$(2),$(3)).txt BOUND_SDC=$(FLOW_SDC) \
+	  BOUND_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v BOUND_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_$(2).spef \
+	  BOUND_BLOCK_NETLIST=$(TILE_BUILD)/final/htf_tile.v BOUND_BLOCK_SPEF=$(TILE_BUILD)/final/htf_tile_$(2).spef \
+	  $(STA) -no_init -no_splash -threads $(CROSSTALK_CORES) -exit scripts/checks/coupling_bound.tcl \
+	  2>&1 | tee $(call bound_check_base,$(1),$(2),$(3)).log
+endef
+$(foreach grade,$(BOUND_GRADES),$(foreach corner,SS FF,$(foreach mode,$(BOUND_MODES),$(eval $(call coupling_bound_session,$(grade),$(corner),$(mode))))))
+BOUND_SESSIONS = $(foreach grade,$(BOUND_GRADES),$(foreach corner,SS FF,$(foreach mode,$(BOUND_MODES),coupling-bound-$(grade)-$(corner)-$(mode))))
+
+# every session runs, BOUND_JOBS at a time, and the target fails after the
+# table when one fails
+BOUND_JOBS ?= 4
+.PHONY: coupling-bound
+coupling-bound:
+	$(MAKE) --no-print-directory -k -j $(BOUND_JOBS) DESIGN=$(DESIGN) $(BOUND_SESSIONS); failed=$$?; \
+	{ echo '| level | grade ps | corner | check | worst slack ps | worst path |' && echo '|---|---|---|---|---|---|' && \
+	  cat $(foreach session,$(BOUND_SESSIONS),$(REPORTS_DIR)/$(subst -,_,$(subst coupling-bound-,coupling_bound_,$(session))).txt); \
+	} > $(REPORTS_DIR)/coupling_bound.txt; \
+	cat $(REPORTS_DIR)/coupling_bound.txt; \
+	grep -h '^CHECK ' $(foreach session,$(BOUND_SESSIONS),$(REPORTS_DIR)/$(subst -,_,$(subst coupling-bound-,coupling_bound_,$(session))).log); \
+	if [ $$failed -ne 0 ]; then echo "coupling-bound: a session failed"; exit 1; fi
+
+# crosstalk figures
+FIGURES_CORES ?= 4
+.PHONY: m6-tracks
+m6-tracks:
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/m6_tracks.txt
+	M6_REPORT=$(REPORTS_DIR)/m6_tracks.txt \
+	  $(OPENROAD) -no_splash -threads $(FIGURES_CORES) -exit scripts/m6_tracks.tcl 2>&1 | tee $(REPORTS_DIR)/m6_tracks.log
+
+# the bound reads the ends of crosstalk-classes-$(1)-$(2)-$(3), so that
+# target runs first; $(1) grade, $(2) corner, $(3) mode
+bound_base = $(REPORTS_DIR)/crosstalk_bound_$(1)_$(2)_$(3)
+bound_env = CORE_PERIOD=$(1) BOUND_CORNER=$(2) BOUND_FLAT=$(if $(filter flat,$(3)),1,0) \
+  BOUND_ENDS=$(REPORTS_DIR)/crosstalk_classes_$(1)_$(2)_$(3).ends.tsv BOUND_REPORT=$(call bound_base,$(1),$(2),$(3)).txt \
+  BOUND_SDC=$(FLOW_SDC) BOUND_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v BOUND_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_$(2).spef \
+  BOUND_BLOCK_NETLIST=$(TILE_BUILD)/final/htf_tile.v BOUND_BLOCK_SPEF=$(TILE_BUILD)/final/htf_tile_$(2).spef
+bound_timer = $(STA) -no_init -no_splash -threads $(FIGURES_CORES) -exit scripts/crosstalk_bound.tcl
+define crosstalk_bound
+.PHONY: crosstalk-bound-$(1)-$(2)-$(3)
+crosstalk-bound-$(1)-$(2)-$(3):
+	rm -f $(call bound_base,$(1),$(2),$(3)).txt $(call bound_base,$(1),$(2),$(3)).factor_*.tsv
+	$(call bound_env,$(1),$(2),$(3)) BOUND_FACTOR=1 $(bound_timer) 2>&1 | tee $(call bound_base,$(1),$(2),$(3)).log
+	$(call bound_env,$(1),$(2),$(3)) $(bound_timer) 2>&1 | tee -a $(call bound_base,$(1),$(2),$(3)).log
+endef
+$(foreach grade,678 625,$(foreach corner,SS FF,$(foreach mode,$(BOUND_MODES),$(eval $(call crosstalk_bound,$(grade),$(corner),$(mode))))))

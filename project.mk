@@ -117,6 +117,18 @@ $(CI_HANDOFF_BAD): ci-handoff-bad-%: ci-handoff-%
 ci-bumps-check: ci-flow-htf_top
 	+$(step) bumps-check $(step_make) DESIGN=htf_top bumps-check
 
+# crosstalk timing of each final layout at both grades, with the router's
+# coupling terms and at the coupling bound in the open timer. Each fails on
+# a negative slack and passes while signoff/pending lists the level under
+# its own key. The top's flat sessions read the tile's final netlist and
+# parasitics.
+CI_CROSSTALK := $(addprefix ci-crosstalk-,$(ROUTED_LEVELS)) $(addprefix ci-coupling-bound-,$(ROUTED_LEVELS))
+$(addprefix ci-crosstalk-,$(ROUTED_LEVELS)): ci-crosstalk-%: ci-flow-%
+	+$(step) --listed crosstalk-$* crosstalk-$* $(step_make) DESIGN=$* crosstalk
+$(addprefix ci-coupling-bound-,$(ROUTED_LEVELS)): ci-coupling-bound-%: ci-flow-%
+	+$(step) --listed coupling-bound-$* coupling-bound-$* $(step_make) DESIGN=$* coupling-bound
+ci-crosstalk-htf_top ci-coupling-bound-htf_top: ci-flow-htf_tile
+
 LISTED_CHECKS := check-floorplan check-slvt check-clock check-scan
 define listed_check
 ci-$(1)-$(2): ci-flow-$(2)
@@ -132,7 +144,7 @@ ci-check-scan-htf_top: ci-flow-htf_tile ci-check-scan-htf_tile
 
 # the top's mutants take longest, so their step is named first
 CI_STEPS := ci-function-htf_top ci-function-htf_tile ci-place-htf_tile ci-check-bad ci-check-reset ci-check-bounds $(CI_HANDOFF_BAD) \
-  ci-flow-htf_tile ci-place-htf_top ci-flow-htf_top $(CI_HANDOFF) $(CI_EARLY) $(CI_LAYOUT) $(CI_FAST_GRADE) $(CI_CONSTRAINTS) $(CI_EQUIV) $(CI_LISTED) ci-bumps-check
+  ci-flow-htf_tile ci-place-htf_top ci-flow-htf_top $(CI_HANDOFF) $(CI_EARLY) $(CI_LAYOUT) $(CI_FAST_GRADE) $(CI_CONSTRAINTS) $(CI_EQUIV) $(CI_LISTED) ci-bumps-check $(CI_CROSSTALK)
 .PHONY: $(CI_STEPS)
 ci-steps: $(CI_STEPS)
 
@@ -143,7 +155,7 @@ ci-function: $(CI_FUNCTION)
 ci-flow: ci-flow-htf_tile ci-flow-htf_top $(CI_HANDOFF)
 ci-early: $(CI_EARLY)
 ci-layout: $(CI_LAYOUT) $(CI_FAST_GRADE) $(CI_CONSTRAINTS)
-ci-checks: ci-check-bad ci-check-reset ci-check-bounds $(CI_HANDOFF_BAD) $(CI_LISTED) ci-bumps-check
+ci-checks: ci-check-bad ci-check-reset ci-check-bounds $(CI_HANDOFF_BAD) $(CI_LISTED) ci-bumps-check $(CI_CROSSTALK)
 ci-equiv: $(CI_EQUIV)
 
 ci:
@@ -160,8 +172,10 @@ ci:
 # checks, and the two grades then run side by side.
 SIGNOFF_LOGS := $(CI_DIR)/signoff-logs
 SIGNOFF_RUNS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),signoff-$(level)-$(grade)))
+SIGNOFF_CROSSTALK := $(foreach level,$(LEVELS),signoff-crosstalk-$(level) signoff-coupling-bound-$(level))
 SIGNOFF_STEPS := signoff-flow-htf_tile signoff-flow-htf_top $(SIGNOFF_RUNS) \
-  signoff-checks-htf_tile signoff-checks-htf_top signoff-handoff-htf_tile signoff-handoff-htf_top
+  signoff-checks-htf_tile signoff-checks-htf_top signoff-handoff-htf_tile signoff-handoff-htf_top \
+  $(SIGNOFF_CROSSTALK)
 .PHONY: $(SIGNOFF_STEPS)
 
 signoff-clean:
@@ -188,7 +202,15 @@ signoff-checks-htf_tile: signoff-flow-htf_tile
 signoff-checks-htf_top: signoff-flow-htf_top signoff-checks-htf_tile
 	+$(step) checks-htf_top $(check_make) DESIGN=htf_top checks
 
-signoff-steps: $(SIGNOFF_RUNS) signoff-checks-htf_tile signoff-flow-htf_top signoff-checks-htf_top $(SIGNOFF_HANDOFF)
+# crosstalk timing of both levels at both grades, by the router's terms and
+# at the coupling bound, as in CI
+$(addprefix signoff-crosstalk-,$(LEVELS)): signoff-crosstalk-%: signoff-flow-%
+	+$(step) --listed crosstalk-$* crosstalk-$* $(step_make) DESIGN=$* crosstalk
+$(addprefix signoff-coupling-bound-,$(LEVELS)): signoff-coupling-bound-%: signoff-flow-%
+	+$(step) --listed coupling-bound-$* coupling-bound-$* $(step_make) DESIGN=$* coupling-bound
+
+signoff-steps: $(SIGNOFF_RUNS) signoff-checks-htf_tile signoff-flow-htf_top signoff-checks-htf_top $(SIGNOFF_HANDOFF) \
+  $(SIGNOFF_CROSSTALK)
 
 signoff: signoff-clean
 	+CI_LOGS=$(SIGNOFF_LOGS) $(MAKE) --no-print-directory -k -j $(CI_JOBS) signoff-steps || \
