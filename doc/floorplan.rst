@@ -129,6 +129,46 @@ about 310 um of wire and is estimated at 250 ps at SS, well inside the
 678 ps period, so it needs no pipeline register and the refit slots are the
 same for both sides.
 
+Crosstalk on M6
+~~~~~~~~~~~~~~~
+
+M6 is the only horizontal signal layer of the top over the tiles, and the
+spine, the hit buses and the west record bus share it with the power
+straps. Over each tile row a quarter of its 1,418 tracks carry signal
+wires, a quarter carry the straps and about half are free. The centre
+channel between the rows is full on M6 (98 of 101 tracks), with the spine
+and the record bus side by side. The counts are those of ``make
+DESIGN=htf_top m6-tracks`` on the final DEF, over the tile array's width:
+
+==========  ============  ============  ============  ============  ============  ============
+class       row 0, 1.2    channel, 1.2  row 1, 1.2    row 0, 1.3    channel, 1.3  row 1, 1.3
+==========  ============  ============  ============  ============  ============  ============
+spine       97            72            52            76            64            23
+hit         138           2             131           134           1             121
+record      55            72            14            26            70            5
+clock       36            38            24            31            33            36
+other       188           75            148           243           72            97
+power       354           21            356           354           21            356
+used        718 (50.6%)   98 (97.0%)    675 (47.6%)   758 (53.5%)   98 (97.0%)    605 (42.7%)
+free        700           3             742           660           3             812
+==========  ============  ============  ============  ============  ============  ============
+
+A track counts once for each class with a wire on it, so the classes add
+up to more than the tracks used. The figures of release 1.2 are those of
+run tracks-1 (top-flow-32) and those of release 1.3 of top-flow-39.
+
+The buses keep their tracks without a spacing or shielding rule. The
+crosstalk that the tables of run crosstalk-3 find sits on the first stage
+of long register-to-register hops, a weak scan flop driving 40 to 56 um,
+mostly on M2 to M5, and follows the stage's own delay rather than the
+coupled share of its net (28% and 64% coupled nets gain the same). A rule
+that spaced the long nets on M6 and M7 (2,514 nets of 40 um or more, run
+top-flow-35) cost 40 ps of setup without coupling at global routing
+(-55.0 ps against -15.0 ps in release 1.2). The cure is in the ECO, which repairs setup with
+every coupling grounded at twice its value and may size the scan flops
+(:doc:`specification`, Crosstalk), and in the scan chains, which start at
+their end nearer the ``scan_in`` port.
+
 Top regions
 -----------
 

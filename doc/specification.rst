@@ -516,19 +516,29 @@ clock gates of the tile          RVT           The tile's insertion and skew are
                                                without them.
 synthesis and repair             any           Repair changes a cell's flavour only where
                                                setup needs it, as it sizes cells.
-cells on a path under the        one step      After routing, every cell of such a path
-setup margin after repair                      (launching register included) moves one
-                                               step, RVT to LVT or LVT to SLVT, in up to
-                                               three rounds, and again after the last
-                                               hold repair. Hold buffers and clock gates
-                                               keep their flavour.
+cells on a path under the        one step      After routing, the cells of the worst 200
+setup margin after repair        faster        such paths (registers included) are tried
+                                               one step faster, and a path takes the
+                                               swaps that gain most slack for the leakage
+                                               they add until it meets the margin. A swap
+                                               that breaks hold is undone. Up to three
+                                               rounds, and two more after the last hold
+                                               repair.
+cells with slack to spare        one step      Once timing is closed, a cell steps back,
+after closure                    slower        SLVT to LVT or LVT to RVT, where every
+                                               path through it keeps the setup margin and
+                                               3 ps more and hold keeps its margin,
+                                               largest leakage saving first. A cell whose
+                                               step breaks either goes back.
+hold buffers                     any           Repair picks them. They step slower only.
+clock buffers and gates          as above      They keep their flavour in both steps.
 tie cells, taps, fill            RVT
 ===============================  ============  ===========================================
 
-The flavour step is made in place, because the three flavours of a cell
-differ only in their implant layers, so no wire is routed again for it. The
-cell-update path of the tile takes no step: its worst path meets 625 ps
-with 11 RVT cells (Mix of release 1.2, below).
+The flavour steps are made in place, because the three flavours of a cell
+differ only in their implant layers, so no wire is routed again for them.
+They are made after routing with the timing of the ECO, which counts
+crosstalk (Crosstalk, below).
 
 Mix of release 1.2
 ~~~~~~~~~~~~~~~~~~
@@ -557,3 +567,93 @@ refit. The share stays under the limit of 25%, and the added leakage,
 The mix is reported by ``scripts/vt_table.py`` from a final netlist, and
 the gains by ``scripts/vt_gain.tcl`` in a router session at one corner,
 which writes no database.
+
+Mix of release 1.3
+~~~~~~~~~~~~~~~~~~
+
+The final netlists of release 1.3 (layouts of runs tile-flow-21 and
+top-flow-39), leakage at TT from the kit's Liberty:
+
+========================  ======  =====  =====  =====  ============
+unit                      cells   RVT    LVT    SLVT   leakage (uW)
+========================  ======  =====  =====  =====  ============
+tile, cell array          12,761  90.5%  6.5%   3.0%   9.13
+tile, clock network       740     17.8%  0.0%   82.2%  24.32
+tile, all                 21,540  86.4%  7.0%   6.5%   41.93
+top, lanes                44,647  86.6%  8.2%   5.2%   47.23
+top, refit                5,168   75.3%  18.3%  6.4%   6.96
+top, clock network        1,271   0.0%   0.0%   100%   86.80
+top, all                  66,291  84.6%  8.3%   7.1%   159.44
+========================  ======  =====  =====  =====  ============
+
+The step back to slower flavours took the top from 20.8% SLVT and
+285.9 uW in release 1.2 to 7.1% and 159.4 uW, and the clock network is now
+more than half of its leakage. The tile's ECO repairs against the router's
+crosstalk terms at 625 ps, which costs SLVT cells outside the clock network
+(3.8% against 1.2% in release 1.2), and few of them have slack to spare
+under those terms.
+
+Crosstalk
+---------
+
+Sign-off times no crosstalk. Each level's final layout is therefore timed
+again at both grades on the couplings of its extraction, the tile alone and
+the top with the tiles' timing views and flat, in two ways:
+
+* with the router's own terms for switching neighbours (``make
+  DESIGN=LEVEL crosstalk``), which put late edges off and early edges
+  forward by each net's coupled share, the timing windows of its neighbours
+  and its own slew
+* at the coupling bound, in the open timer (``make DESIGN=LEVEL
+  coupling-bound``), with every coupling capacitance grounded at twice its
+  value for setup, as if every neighbour switched against the net, and
+  left out for hold, as if every neighbour switched with it
+
+Release 1.3 adds these targets. Every target of release 1.2 stands.
+
+============================================  =================================
+figure                                        target
+============================================  =================================
+setup at SS with the router's terms           0 at least, at both grades, each
+                                              level alone and flat
+hold at FF with the router's terms            above 0, each level alone and flat
+setup at SS at the coupling bound             0 at least, at both grades, each
+                                              level alone and flat
+hold at FF at the coupling bound              above 0, each level alone and flat
+============================================  =================================
+
+On the layouts of release 1.2 the router's terms took more than the bound on
+every end compared, by the median about twice the bound's loss at the top
+and five times in the tile (run bound-1). Where the router's figure
+lies beyond the bound and misses, the router's estimate is taken to be at
+fault, the miss is listed in ``signoff/pending`` with both figures, and the
+bound's figure stands. The ECO of the top repairs setup at the bound and
+that of the tile with the router's terms (:doc:`floorplan`, Crosstalk on
+M6).
+
+Figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack in ps on the layouts of runs tile-flow-21 and top-flow-39,
+setup at SS and hold at FF, the top with the tile views and (in
+parentheses) flat:
+
+===============================  ============  ============  =================  =================
+check                            tile 678 ps   tile 625 ps   top 678 ps         top 625 ps
+===============================  ============  ============  =================  =================
+setup, router's terms            +23.2         +11.5         -168.2 (-129.4)    -244.4 (-210.6)
+hold, router's terms             +12.1         +12.1         -35.3 (-35.3)      -35.3 (-35.3)
+setup, coupling bound            +75.8         +22.8         +48.0 (+46.6)      -5.0 (-6.4)
+hold, coupling bound             +12.8         +12.8         +10.3 (+6.0)       +10.3 (+6.0)
+release 1.2, router's terms      +33.4         -22.5         -147.0 (-130.2)    -225.3 (-211.3)
+release 1.2, coupling bound      +63.7         +10.7         -37.1 (-37.1)      -90.1 (-90.1)
+===============================  ============  ============  =================  =================
+
+The release 1.2 bound figures are those of the ends that run bound-1
+compared, and the level's own worst end may lie lower. The tile meets
+every target. The top meets the bound at 678 ps and for hold at both
+grades. At 625 ps the bound misses by 5.0 ps on one path, from
+``stub_valid`` to the feeder's ready register, whose clock arrives 64 ps
+before the mean arrival that the stub link's input budget counts from. The
+router's figures of the top lie beyond the bound and are listed. Sign-off
+at both grades, without crosstalk, is met on the same layouts.

@@ -1,57 +1,57 @@
 name,figure,value
 htf_tile-625,bench_event_cycles,533
-htf_tile-625,cell_area_um2,3833.56
+htf_tile-625,cell_area_um2,3821.78
 htf_tile-625,core_area_um2,5203.08
 htf_tile-625,die_area_um2,5525.94
 htf_tile-625,excepted_endpoints,92
 htf_tile-625,exceptions,6
-htf_tile-625,hold_slack_ns,0.012364
+htf_tile-625,hold_slack_ns,0.012498
 htf_tile-625,max_delays_ns,10.678
 htf_tile-625,period_ns,0.625
-htf_tile-625,power_mw,6.24472
-htf_tile-625,setup_slack_ns,0.028811
+htf_tile-625,power_mw,6.31415
+htf_tile-625,setup_slack_ns,0.026179
 htf_tile-625,synth_cells,19218
 htf_tile-625,timed_endpoints,24276
-htf_tile-625,wire_length_um,106944
+htf_tile-625,wire_length_um,105841
 htf_tile-678,bench_event_cycles,533
-htf_tile-678,cell_area_um2,3833.56
+htf_tile-678,cell_area_um2,3821.78
 htf_tile-678,core_area_um2,5203.08
 htf_tile-678,die_area_um2,5525.94
 htf_tile-678,excepted_endpoints,92
 htf_tile-678,exceptions,6
-htf_tile-678,hold_slack_ns,0.012364
+htf_tile-678,hold_slack_ns,0.012498
 htf_tile-678,max_delays_ns,10.678
 htf_tile-678,period_ns,0.678
-htf_tile-678,power_mw,5.77518
-htf_tile-678,setup_slack_ns,0.081811
+htf_tile-678,power_mw,5.83976
+htf_tile-678,setup_slack_ns,0.079179
 htf_tile-678,synth_cells,19218
 htf_tile-678,timed_endpoints,24276
-htf_tile-678,wire_length_um,106944
+htf_tile-678,wire_length_um,105841
 htf_top-625,bench_event_cycles,533
-htf_top-625,cell_area_um2,10318
+htf_top-625,cell_area_um2,10295
 htf_top-625,core_area_um2,68923
 htf_top-625,die_area_um2,71338
 htf_top-625,excepted_endpoints,1108
 htf_top-625,exceptions,18
-htf_top-625,hold_slack_ns,0.00841
+htf_top-625,hold_slack_ns,0.011783
 htf_top-625,max_delays_ns,13.178
 htf_top-625,period_ns,0.625
-htf_top-625,power_mw,183.029
-htf_top-625,setup_slack_ns,0.016138
+htf_top-625,power_mw,183.55
+htf_top-625,setup_slack_ns,0.005479
 htf_top-625,synth_cells,56109
 htf_top-625,timed_endpoints,63486
-htf_top-625,wire_length_um,433838
+htf_top-625,wire_length_um,440792
 htf_top-678,bench_event_cycles,533
-htf_top-678,cell_area_um2,10318
+htf_top-678,cell_area_um2,10295
 htf_top-678,core_area_um2,68923
 htf_top-678,die_area_um2,71338
 htf_top-678,excepted_endpoints,1108
 htf_top-678,exceptions,18
-htf_top-678,hold_slack_ns,0.00841
+htf_top-678,hold_slack_ns,0.011783
 htf_top-678,max_delays_ns,13.178
 htf_top-678,period_ns,0.678
-htf_top-678,power_mw,170.518
-htf_top-678,setup_slack_ns,0.069138
+htf_top-678,power_mw,170.995
+htf_top-678,setup_slack_ns,0.058479
 htf_top-678,synth_cells,56109
 htf_top-678,timed_endpoints,63486
-htf_top-678,wire_length_um,433838
+htf_top-678,wire_length_um,440792

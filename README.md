@@ -14,82 +14,89 @@ each level is signed off at two speed grades: 1.475 GHz (678 ps) and
 
 The routed tile is in `runs/htf_tile.png`.
 
-Release 1.2 adds the 1.6 GHz grade on the same layouts, with the clock
-margins of release 1.0 restored. It is built from commit `bd3cc95`: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder, on that one commit, rebuilt both levels to GDS, passed every own check and gave `SIGNOFF PASS` under sign-off's release bars for both levels at both grades (run release-3 in `runs/README.rst`, 100 minutes). The tile draws 5.78 mW and the top 170.5 mW at 678 ps (6.24 and 183.0 mW at 625 ps), on a die of 371.088 x 192.24 um (71,338 um2). Release 1.1 stays buildable
-from commit `fd934a0`, and release 1.0 from commit `8617aaf`.
+Release 1.3 times crosstalk on both levels at both grades and repairs
+against it, on the outline, budgets and function of release 1.2. Its
+clean sign-off run is release-4 in `runs/README.rst`.
+The tile meets crosstalk by the router's own terms and at the coupling
+bound at both grades; the top meets the bound at 678 ps and misses it by
+5.0 ps at 625 ps on one path, and the router's terms for the top lie
+beyond the bound (see "Open items"). Sign-off does not time crosstalk.
+Release 1.2 stays buildable from commit `bd3cc95`, release 1.1 from
+`fd934a0` and release 1.0 from `8617aaf`.
 
-Both levels are signed off at both grades on the layouts of runs
-tile-flow-17 and top-flow-32. Every own check passes on both levels at
-both grades, among them flat timing over both levels. With the router's
-crosstalk terms on, both levels miss setup at 625 ps and the top at 678 ps
-(see "Open items"); sign-off does not time crosstalk. The SRAM views are
-typical only, so every top figure that rests on them is an estimate.
+The layouts are those of runs tile-flow-21 and top-flow-39. The SRAM views
+are typical only, so every top figure that rests on them is an estimate.
 
 ## Targets and results
 
 Figures name their run; the runs are described in `runs/README.rst`. The
-sign-off figures come from the record runs of each level and grade on
-tile-flow-17 and top-flow-32 (tile-record-GRADE, top-record-GRADE) and from
-the whole runs of release-3, and the own checks from the same layouts.
+sign-off figures come from the whole runs of the tile (tile-signoff-11 at
+678 ps, -12 at 625 ps) and the top's record runs (top-record-3), all on the
+layouts of tile-flow-21 and top-flow-39, and the verdicts from release-4.
 
 | target | limit | `htf_tile` 678 ps | `htf_tile` 625 ps | `htf_top` 678 ps | `htf_top` 625 ps | run |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars | release-3 |
-| setup at SS, 5% OCV | >= 0; release 1.2: +15 ps at 678 ps | +81.8 ps | +28.8 ps | +69.1 ps | +16.1 ps | record runs |
-| hold at FF | > 0 | +12.4 ps | +12.4 ps | +8.4 ps | +8.4 ps | record runs |
-| setup, flat over both levels, SS | >= 0; release 1.2: +15 ps at 678 ps | - | - | +57.0 ps | +4.0 ps | own clock check |
-| hold, flat over both levels | > 0 | - | - | +25.9 ps SS, +10.2 ps FF | same | own clock check |
-| clock insertion, flat, SS | 646 ps; release 1.2: 600 ps | - | - | 516.3 ps (331.8 ps FF) | same | own clock check |
-| clock skew, flat, with derates, SS | 120 ps; release 1.2: 105 ps | - | - | 103.0 ps (64.6 ps FF) | same | own clock check |
-| power at the workload, TT | release 1.1: tile 6.7 mW, top 175 mW at 678 ps | 5.78 mW | 6.24 mW | 170.5 mW | 183.0 mW | record runs |
-| worst cell-update path, SS | >= 0 | +77.5 ps | +24.5 ps | - | - | own cell-update check |
-| hold buffers on SRAM inputs | release 1.2: 2,069 | - | - | 1,635 of 3,295 | same | `scripts/hold_table.tcl` |
+| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars | release-4 |
+| setup at SS, 5% OCV | >= 0; +15 ps at 678 ps | +79.2 ps | +26.2 ps | +58.5 ps | +5.5 ps | record runs |
+| hold at FF | > 0 | +12.5 ps | +12.5 ps | +11.8 ps | +11.8 ps | record runs |
+| setup, flat over both levels, SS | >= 0; +15 ps at 678 ps | - | - | +59.3 ps | +6.3 ps | own clock check |
+| hold, flat over both levels | > 0 | - | - | +29.7 ps SS, +7.6 ps FF | same | own clock check |
+| setup at SS, router's coupling terms | >= 0, alone and flat | +23.2 ps | +11.5 ps | -168.2 ps (-129.4 flat), listed | -244.4 ps (-210.6 flat), listed | `make crosstalk` |
+| hold at FF, router's coupling terms | > 0, alone and flat | +12.1 ps | +12.1 ps | -35.3 ps, listed | -35.3 ps, listed | `make crosstalk` |
+| setup at SS, coupling bound | >= 0, alone and flat | +75.8 ps | +22.8 ps | +48.0 ps (+46.6 flat) | -5.0 ps (-6.4 flat), listed | `make coupling-bound` |
+| hold at FF, coupling bound | > 0, alone and flat | +12.8 ps | +12.8 ps | +10.3 ps (+6.0 flat) | same | `make coupling-bound` |
+| clock insertion, flat, SS | 600 ps | - | - | 527.0 ps (345.9 ps FF) | same | own clock check |
+| clock skew, flat, with derates, SS | 105 ps | - | - | 91.7 ps (65.9 ps FF) | same | own clock check |
+| power at the workload, TT | tile 6.7 mW, top 175 mW at 678 ps | 5.84 mW | 6.31 mW | 171.0 mW | 183.6 mW | record runs |
+| hold buffers on SRAM inputs | 2,069 | - | - | 1,449 of 4,325 | same | `scripts/hold_table.tcl` |
 | event interval, 256-stub events | 640 cycles | 533 | 533 | 533 | 533 | testbench `+test=workload` |
-| SLVT share of cells | 25% | 3.9% | same | 20.8% | same | own check |
-| utilization | tile 68% at start; top 62% +- 2 after placement | 70% set, 73.7% routed | same | regions 61.8% and 61.7% placed, 65.7% and 65.5% final | same | own floorplan check |
-| die area | tile 5,600 um2; top 73,400 um2, release 1.2: 71,670 um2 | 5,526 um2 (60.912 x 90.72 um) | same | 71,338 um2 (371.088 x 192.24 um, 1.93) | same | floorplan check |
-| static IR drop | tile 1%, top 2% | 0.80% | 0.86% | 1.58% | 1.69% | release-3 |
-| port registers about the mean arrival | 5% of the period | 7.2 ps | 7.2 ps | 13.0 ps | 13.0 ps | tile-signoff-9, -10, top-clocks-625 |
-| clock pin slew at TT | 60 ps | 25.5 ps | same | 32.1 ps | same | tile-signoff-9, top-clocks-625 |
-| routing layers | tile M1-M5, top M1-M7 | M1-M5, DRC clean | same | M1-M7, DRC clean | same | release-3 |
+| SLVT share of cells | 25% | 6.5% | same | 7.1% | same | own check |
+| leakage at TT | - | 41.9 uW | same | 159.4 uW | same | `scripts/vt_table.py` |
+| utilization | tile 68% at start; top 62% +- 2 after placement | 70% set, 73.5% routed | same | regions 61.7% and 61.9% placed, 65.6% and 65.4% final | same | own floorplan check |
+| die area | tile 5,600 um2; top 71,670 um2 | 5,526 um2 (60.912 x 90.72 um) | same | 71,338 um2 (371.088 x 192.24 um, 1.93) | same | floorplan check |
+| static IR drop | tile 1%, top 2% | 0.62% | 0.67% | see release-4 | see release-4 | tile-signoff-11, -12, release-4 |
+| port registers about the mean arrival | 5% of the period | 5.5 ps | 5.5 ps | see release-4 | see release-4 | tile-signoff-11, release-4 |
+| clock pin slew at TT | 60 ps | 24.5 ps | same | see release-4 | same | tile-signoff-11, release-4 |
+| routing layers | tile M1-M5, top M1-M7 | M1-M5, DRC clean | same | M1-M7, DRC clean | same | release-4 |
 | final netlist against the RTL | equivalent | EQUIVALENT | same | EQUIVALENT | same | own proof (`tools/logs/`) and sign-off |
 
 The power of the top counts each tile copy at the power of the tile's run
 of the same grade, the SRAMs' typical Liberty views and 1.5 mW for each
-SRAM on top (`doc/power.rst`; by unit in `doc/power_report.rst`). The
-flat figures are those of `make -f Makefile -f checks.mk DESIGN=htf_top
-check-clock` on top-flow-32 with tile-flow-17, with the port budgets counted
-from the mean arrival of both levels' registers. Per-tile clock and
-cell-update reports, the tile's timing within the top and the comparison
-of the tile's views with flat timing at both grades are in
-`doc/handoff_reports.rst` (run handoff-5).
+SRAM on top (`doc/power.rst`). The flat figures are those of `make -f
+Makefile -f checks.mk DESIGN=htf_top check-clock` on top-flow-39 with
+tile-flow-21. The crosstalk figures are in `doc/specification.rst`
+(Crosstalk), with those of release 1.2, and the hand-off reports of run
+handoff-6 in `doc/handoff_reports.rst`.
 
-## What changed from release 1.1
+## What changed from release 1.2
 
-- The functional constraints of both levels take the core period from
-  `CORE_PERIOD` (678 ps unless given), and each level's sign-off
-  configuration has a grade variable: `signoff run signoff/LEVEL.toml -D
-  grade=625`. The flow closes at 625 ps. `make handoff` writes the
-  functional SDC of each grade, and the own checks where the period enters
-  run at both grades (`doc/specification.rst`, Speed grades).
-- The track link's outputs come from registers beside the pins, loaded
-  through a clock gate, so `track_ready` reaches no data bit. A word
-  reaches the port one cycle later than before (`doc/interface.rst`).
-- Every clock buffer of both levels and every clock gate of the top is
-  SLVT. The flat latest insertion at SS fell from 612.5 to 516.3 ps and the
-  skew from 112.1 to 103.0 ps (`doc/clocking.rst`, Budgets).
-- Each SRAM whose launching registers sit mostly behind one clock gate is
-  clocked from the net in front of that gate. Hold buffers on SRAM inputs
-  fell from 4,533 to 1,635, and all the top's hold buffers from 6,574 to
-  3,295 (`runs/README.rst`, hold-2).
-- After routing, the cells of paths still under the setup margin, their
-  launching registers too, move to a faster threshold flavour in place,
-  before and after the last hold repair (`doc/specification.rst`,
-  Threshold flavours).
-- The tile's core starts at 70%, since synthesis for 625 ps gives 3% more
-  area, and its layout constraints give `scan_en` eight cycles.
-- `make DESIGN=LEVEL crosstalk` times a final layout with the router's
-  coupling terms on and off, at both grades (`tools/README.rst`).
+- Crosstalk is timed on each final layout at both grades in two ways:
+  with the router's own coupling terms (`make DESIGN=LEVEL crosstalk`) and
+  at the coupling bound in the open timer (`make DESIGN=LEVEL
+  coupling-bound`), with every coupling grounded at twice its value for
+  setup and none for hold. Both are own checks that `make signoff` and CI
+  run on both levels, and both were seen to fail on the layouts of release
+  1.2 (`doc/specification.rst`, Crosstalk).
+- The failing paths of release 1.2 were tabled by net class, the M6
+  tracks over the tiles counted and the router's figures compared with the
+  bound (`runs/README.rst`, crosstalk-3, tracks-1 and bound-1). The loss
+  sits on weak scan flops driving long hops, not on crowded M6, and the
+  router's terms take more than the bound on every end compared, by the
+  median about twice as much at the top and five times in the tile.
+- The ECO repairs against crosstalk: the top's setup with every coupling
+  doubled, the tile's setup and hold with the router's terms. Repair may
+  size the scan flops, and the scan chains start at their end nearer the
+  `scan_in` port, which moves the top's fabric chain head from a 338 um
+  hop to the port's neighbourhood.
+- The flavour ECO picks cells by slack gained for leakage paid, and steps
+  cells with slack to spare back to a slower flavour after routing. The
+  top's SLVT share fell from 20.8% to 7.1% and its leakage at TT from
+  285.9 to 159.4 uW (`doc/specification.rst`, Threshold flavours).
+- A bound checker of the track link's rate catches the read-threshold
+  mutant of the track output stage (`runs/README.rst`, track-rate-1).
+- The top's gate copies are proved in two paired proofs, because repair
+  had rebuilt the enables of two copies apart from their gates
+  (`tools/README.rst`, Equivalence).
 
 ## Layout of the repository
 
@@ -175,38 +182,46 @@ checks; the top's two runs then go side by side. Each whole run takes
 ## Open items
 
 `signoff/pending` lists two items of the project's own, which sign-off
-does not judge:
+does not judge. Both are run in CI and in `make signoff` as listed steps.
 
-- With the router's coupling terms on (`make DESIGN=LEVEL crosstalk`), the
-  tile's setup at SS is -22.5 ps at 625 ps and +33.4 ps at 678 ps, and the
-  top's is -225.3 ps at 625 ps and -147.0 ps at 678 ps (-211.3 and
-  -130.2 ps flat), on the spine's index bus from the west spine stage to
-  the first centre stage; the top's hold at FF is -16.9 ps on a scan
-  input. Off, every figure equals the plain timing above. The terms are
-  the router's own estimate, which nothing else here cross-checks, and the
-  router's repair against crosstalk stays off (`tools/layout.tcl`),
-  because at one top it took about 9,600 buffers and overflowed
-  (`runs/README.rst`, crosstalk-1 and crosstalk-2).
+- With the router's coupling terms on (`make DESIGN=htf_top crosstalk`),
+  the top's setup at SS is -168.2 ps at 678 ps and -244.4 ps at 625 ps
+  (-129.4 and -210.6 ps flat), and its hold at FF -35.3 ps on a scan
+  input. At the coupling bound of the open timer the same layout reads
+  +48.0 ps and -5.0 ps setup and +10.3 ps hold. The router's terms took
+  more than the bound on every end compared in release 1.2, by the median
+  about twice as much (run bound-1), so its figures lie beyond the bound
+  and the router's estimate is taken to be at fault. Nothing else here
+  cross-checks the terms.
+- At the coupling bound the top misses setup at 625 ps by 5.0 ps (6.4 ps
+  flat) on one path, from `stub_valid` to the feeder's ready register,
+  whose clock arrives 64 ps before the mean arrival that the stub link's
+  input budget counts from. Five runs aimed at the router's terms first,
+  and were not timed at the bound; a run that placed the register at the
+  pins missed that path already without coupling (-2.1 ps), because the
+  clock arrives as early there (`runs/README.rst`, crosstalk closure).
+  678 ps meets the bound with +48.0 ps, and 625 ps is signed off without
+  crosstalk.
+
+The tile meets both crosstalk checks at both grades.
 
 Known weaknesses:
 
-- The 625 ps grade is met with little to spare: flat setup at SS is
-  +4.0 ps, the flat skew 103.0 ps against the release's 105 ps, and the
-  top's SLVT share 20.8% against 25%.
+- The 625 ps grade is met with little to spare at the top: +5.5 ps at SS
+  in sign-off and +6.3 ps flat, against +16.1 and +4.0 ps in release 1.2.
+- The tile's ECO repairs against the router's terms and the top's against
+  the bound, so the two levels close crosstalk by different models.
+- The bound takes no hold term at the register and no timing windows, and
+  a factor of 2 is no strict bound for a victim slower than its
+  neighbours.
 - The port budgets stay in picoseconds at 625 ps, so the tile keeps 285 ps
   of the period inside at its spine inputs and the top's side of a tile
   port is timed through the tile's views alone.
 - Three top mutants (17, 19, 22) and three tile mutants (2, 28, 106)
-  survive, as in release 1.1 (`runs/README.rst`, mutants-4). The draw
-  reaches none of the track link's new output stage. Of twelve mutants of
-  that stage made by hand, ten fail the locked testbench and one the own
-  reset check; the twelfth, a read threshold of 2 instead of 3 in
-  `htf_track_out`, only adds a bubble at full rate, and no check of the
-  project catches it.
-- The proof of the top's netlist against its copy with merged clock gates
-  now runs in settled mode, with free registers, because paired register
-  by register it ended without an answer on 29 gate copies; the cause was
-  not found (`tools/README.rst`).
+  survive the sign-off draw, as in release 1.1 (`runs/README.rst`,
+  mutants-4). The track rate bound that catches the hand-made
+  read-threshold mutant runs in the simulator of the own checks, not in
+  sign-off's bench.
 - The stub buffers and the track buffer keep their clock from the nearest
   ungated leaf, and the stub inputs carry five to seven hold buffers each,
   because an input's minimum delay counts from a reference pin that the
@@ -223,5 +238,5 @@ Known weaknesses:
   leaves them out, because it links the design from Liberty alone.
 - CI took about 53 minutes in release 1.1 (run ci-rebuild-3), not the 30
   that it aims at, because sign-off's constraint checks of the top are one
-  single-core trace of each mode; release 1.2 adds a slack check of each
-  level at 625 ps beside them.
+  single-core trace of each mode. Release 1.3 adds the crosstalk checks of
+  both levels, of which the top's bound takes about 13 minutes.
