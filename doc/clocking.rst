@@ -142,6 +142,12 @@ branch's early one (103.9 and 72.8 ps), and the rest lies below them:
 222.6 ps late under the tile pin against 171.9 ps early under the east
 tap. The release's target leaves 2.0 ps.
 
+Release 1.3 builds the same tree. On its layouts (top-flow-39 with
+tile-flow-21) the flat latest insertion at SS is 527.0 ps at
+``u_back.g_lane[0].u_store.closed[0]`` and the skew 91.7 ps, against the
+earliest register ``u_feeder.g_config[1].gains[86]``, which leaves 13.3 ps
+to the release's target. The share of the parts was not tabled again.
+
 Port budgets count from the mean clock arrival at the registers, so the
 insertion delay does not come off the 300 ps input budget of the stub link
 or the 340 ps output budget of the track link. The registers on the

@@ -152,6 +152,15 @@ shorter tree, and the SLVT cells that repair took for 625 ps add 0.12 mW of
 leakage at TT. At 625 ps every part but the fixed 1.5 mW a memory scales
 with the clock, to 183.0 mW at the top and 6.24 mW a tile.
 
+Release 1.3 draws 5.84 mW a tile and 171.0 mW at the top at 678 ps (6.31
+and 183.6 mW at 625 ps), in runs tile-signoff-11, tile-signoff-12 and
+top-record-3. Each tile draws 0.06 mW more, with the 440 hold buffers and
+the SLVT cells of its crosstalk repair, and the eight copies make most of
+the top's 0.5 mW rise. The top's own cells lost 126 uW of leakage at TT to
+the step back to slower flavours and gained 1,030 hold buffers and larger
+scan flops; these parts were not measured apart, and the table by unit was
+not renewed for release 1.3.
+
 The SRAM views state 8.1 mW for each register file and 4.1 mW for each stub
 RAM at the workload, almost all of it internal power of read and write
 accesses, and sign-off adds the 1.5 mW of the requirements to each. Half of

@@ -15,8 +15,12 @@ each level is signed off at two speed grades: 1.475 GHz (678 ps) and
 The routed tile is in `runs/htf_tile.png`.
 
 Release 1.3 times crosstalk on both levels at both grades and repairs
-against it, on the outline, budgets and function of release 1.2. Its
-clean sign-off run is release-4 in `runs/README.rst`.
+against it, on the outline, budgets and function of release 1.2. It is
+built from commit `6067c3b`: `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone with an empty build folder, on that one commit, rebuilt both
+levels to GDS, ran every own check and both crosstalk checks, and gave
+`SIGNOFF PASS` under sign-off's release bars for both levels at both
+grades (run release-4 in `runs/README.rst`, 97 minutes).
 The tile meets crosstalk by the router's own terms and at the coupling
 bound at both grades; the top meets the bound at 678 ps and misses it by
 5.0 ps at 625 ps on one path, and the router's terms for the top lie
@@ -54,9 +58,9 @@ layouts of tile-flow-21 and top-flow-39, and the verdicts from release-4.
 | leakage at TT | - | 41.9 uW | same | 159.4 uW | same | `scripts/vt_table.py` |
 | utilization | tile 68% at start; top 62% +- 2 after placement | 70% set, 73.5% routed | same | regions 61.7% and 61.9% placed, 65.6% and 65.4% final | same | own floorplan check |
 | die area | tile 5,600 um2; top 71,670 um2 | 5,526 um2 (60.912 x 90.72 um) | same | 71,338 um2 (371.088 x 192.24 um, 1.93) | same | floorplan check |
-| static IR drop | tile 1%, top 2% | 0.62% | 0.67% | see release-4 | see release-4 | tile-signoff-11, -12, release-4 |
-| port registers about the mean arrival | 5% of the period | 5.5 ps | 5.5 ps | see release-4 | see release-4 | tile-signoff-11, release-4 |
-| clock pin slew at TT | 60 ps | 24.5 ps | same | see release-4 | same | tile-signoff-11, release-4 |
+| static IR drop | tile 1%, top 2% | 0.62% | 0.67% | 1.55% | 1.67% | tile-signoff-11, -12, release-4 |
+| port registers about the mean arrival | 5% of the period | 5.5 ps | 5.5 ps | 9.6 ps | 9.6 ps | tile-signoff-11, release-4 |
+| clock pin slew at TT | 60 ps | 24.5 ps | same | 31.6 ps | same | tile-signoff-11, release-4 |
 | routing layers | tile M1-M5, top M1-M7 | M1-M5, DRC clean | same | M1-M7, DRC clean | same | release-4 |
 | final netlist against the RTL | equivalent | EQUIVALENT | same | EQUIVALENT | same | own proof (`tools/logs/`) and sign-off |
 
