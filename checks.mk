@@ -53,7 +53,8 @@ BOUNDS_RUNS ?= $(CHECK_DIR)/bounds/runs.txt
 check-bounds:
 	mkdir -p $(CHECK_DIR)/bounds
 	$(PYTHON) $(CHECKS)/file_list.py $(BOUNDS_DESIGN) --bench sim/cells/*.v tb/htf_bounds.sv $(BOUNDS_BIND) \
-	  $(CHECKS)/track_bounds.sv $(CHECKS)/track_bounds_bind.sv > $(CHECK_DIR)/bounds/files.f
+	  $(CHECKS)/track_bounds.sv $(CHECKS)/track_bounds_bind.sv \
+	  $(CHECKS)/clock_bounds.sv $(CHECKS)/clock_bounds_bind.sv > $(CHECK_DIR)/bounds/files.f
 	$(PYTHON) $(CHECKS)/bench_runs.py $(BOUNDS_DESIGN) > $(CHECK_DIR)/bounds/runs.txt
 	$(CHECKS)/bench_check.sh bounds $(CHECK_DIR)/bounds $(BOUNDS_RUNS) \
 	  $(call SIM_FOUR_STATE,$(CHECK_DIR)/bounds/files.f,htf_tb)
