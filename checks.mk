@@ -10,9 +10,10 @@ CHECK_GRADES ?= 678 625
 setup_floor_678 := 15
 setup_floor_625 := 0
 YOSYS ?= yosys
+SBY ?= sby
 
-.PHONY: checks check-floorplan check-reset check-bounds check-slvt check-cell-update check-clock check-scan check-bad
-checks: check-floorplan check-reset check-bounds check-slvt check-cell-update check-clock check-scan
+.PHONY: checks check-floorplan check-reset check-bounds check-mutant-proofs check-slvt check-cell-update check-clock check-scan check-bad
+checks: check-floorplan check-reset check-bounds check-mutant-proofs check-slvt check-cell-update check-clock check-scan
 
 check-floorplan check-cell-update check-clock check-scan: NUM_CORES = $(CHECK_CORES)
 
@@ -58,6 +59,13 @@ check-bounds:
 	$(PYTHON) $(CHECKS)/bench_runs.py $(BOUNDS_DESIGN) > $(CHECK_DIR)/bounds/runs.txt
 	$(CHECKS)/bench_check.sh bounds $(CHECK_DIR)/bounds $(BOUNDS_RUNS) \
 	  $(call SIM_FOUR_STATE,$(CHECK_DIR)/bounds/files.f,htf_tb)
+
+# mutants that no run within the specification can see, proved so: the
+# commit-request synchronizer of the top without its first stage's reset, and
+# the tile's match of edge 4 with bin 45 read without bit 16
+PROOF_JOBS ?= $(CHECKS)/commit_proof.sby:prove $(CHECKS)/commit_proof.sby:reach $(CHECKS)/match_proof.sby:bin_45
+check-mutant-proofs:
+	$(CHECKS)/proof_check.sh mutant_proofs $(CHECK_DIR)/proofs $(SBY) $(PROOF_JOBS)
 
 # threshold mix of a netlist
 SLVT_NETLIST ?= $(shell ls $(FINAL_DIR)/$(DESIGN_NAME).v 2>/dev/null || echo $(SYNTH_NETLIST))
