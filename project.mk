@@ -100,7 +100,8 @@ $(CI_EQUIV): ci-equiv-%: ci-flow-%
 	+$(step) equiv-$* $(step_make) DESIGN=$* equiv
 
 # own checks: each on its bad input, the reset and bounds of the top RTL,
-# and the floorplan, threshold, clock and scan targets of both levels
+# the proofs of the mutants that no run can see, and the floorplan,
+# threshold, clock and scan targets of both levels
 # a failing own check passes CI only while signoff/pending lists it under
 # the key CHECK-LEVEL, and its verdict is still printed
 ci-check-bad:
@@ -109,6 +110,8 @@ ci-check-reset:
 	+$(step) check-reset $(check_make) check-reset
 ci-check-bounds:
 	+$(step) check-bounds $(check_make) check-bounds
+ci-check-mutant-proofs:
+	+$(step) check-mutant-proofs $(check_make) check-mutant-proofs
 
 # the hand-off SDC check on its two bad inputs
 CI_HANDOFF_BAD := $(addprefix ci-handoff-bad-,$(ROUTED_LEVELS))
@@ -143,7 +146,7 @@ ci-check-clock-htf_top: ci-flow-htf_tile
 ci-check-scan-htf_top: ci-flow-htf_tile ci-check-scan-htf_tile
 
 # the top's mutants take longest, so their step is named first
-CI_STEPS := ci-function-htf_top ci-function-htf_tile ci-place-htf_tile ci-check-bad ci-check-reset ci-check-bounds $(CI_HANDOFF_BAD) \
+CI_STEPS := ci-function-htf_top ci-function-htf_tile ci-place-htf_tile ci-check-bad ci-check-reset ci-check-bounds ci-check-mutant-proofs $(CI_HANDOFF_BAD) \
   ci-flow-htf_tile ci-place-htf_top ci-flow-htf_top $(CI_HANDOFF) $(CI_EARLY) $(CI_LAYOUT) $(CI_FAST_GRADE) $(CI_CONSTRAINTS) $(CI_EQUIV) $(CI_LISTED) ci-bumps-check $(CI_CROSSTALK)
 .PHONY: $(CI_STEPS)
 ci-steps: $(CI_STEPS)
@@ -155,7 +158,7 @@ ci-function: $(CI_FUNCTION)
 ci-flow: ci-flow-htf_tile ci-flow-htf_top $(CI_HANDOFF)
 ci-early: $(CI_EARLY)
 ci-layout: $(CI_LAYOUT) $(CI_FAST_GRADE) $(CI_CONSTRAINTS)
-ci-checks: ci-check-bad ci-check-reset ci-check-bounds $(CI_HANDOFF_BAD) $(CI_LISTED) ci-bumps-check $(CI_CROSSTALK)
+ci-checks: ci-check-bad ci-check-reset ci-check-bounds ci-check-mutant-proofs $(CI_HANDOFF_BAD) $(CI_LISTED) ci-bumps-check $(CI_CROSSTALK)
 ci-equiv: $(CI_EQUIV)
 
 ci:

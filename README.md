@@ -154,7 +154,7 @@ each starts as soon as the files that it reads are built:
 |---|---|---|
 | function checks of each level | nothing | 4 each (`FUNCTION_CORES`) |
 | tile placement, then the rest of the tile's flow | nothing | 8 (`NUM_CORES`) |
-| own checks on their bad inputs, reset of the top RTL | nothing | 4, 1 |
+| own checks on their bad inputs, reset of the top RTL, mutant proofs | nothing | 4, 1, 1 |
 | top placement, then the rest of the top's flow | the tile's flow | 8 |
 | hand-off views and constraints, then their check on bad inputs | the level's flow | 4 sessions of 2 (`HANDOFF_JOBS`) |
 | early check | the level's placement | 4 (`EARLY_CORES`) |
