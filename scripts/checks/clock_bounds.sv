@@ -24,7 +24,7 @@ module htf_select_gate_bounds (
   // The select gate may open in reset, on an update and in the cycle after
   // one, when the select returns to zero. The update of the cycle before is
   // kept here from the column's input, not taken from its register.
-  logic update_seen;
+  logic update_seen = 1'b1;
 
   always @(posedge clk)
     update_seen <= rst_n !== 1'b1 || update_next === 1'b1;
