@@ -69,6 +69,9 @@ export LAYOUT_FREE_CELLS = SDFHx*_ASAP7_75t_*
 # The ECO times crosstalk in one of two ways: bound, with every coupling
 # capacitance grounded at SETUP_COUPLING_FACTOR for setup, as if each
 # neighbour switched against the net, or terms, with the router's own terms
-# for switching neighbours (COUPLING_TCL)
+# for switching neighbours (COUPLING_TCL). The bound's factor is the
+# largest that reproduced a stage in circuit simulation, 2.92 rounded up
+# (run spice-1), and make coupling-bound times with the same.
 export ECO_COUPLING = bound
-export SETUP_COUPLING_FACTOR = 2
+export COUPLING_BOUND_FACTOR = 3
+export SETUP_COUPLING_FACTOR = $(COUPLING_BOUND_FACTOR)

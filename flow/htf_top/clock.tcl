@@ -522,3 +522,56 @@ detailed_placement
 
 # supplies of the new buffers and gate copies
 global_connect
+
+# Port registers. The stub link's budgets count from the mean clock
+# arrival, and its capture registers sit beside the clock's entry at the
+# southwest corner: u_feeder.stub_ready_q came 64 ps before the mean and
+# missed 625 ps at the coupling bound by 5.0 ps (run top-flow-39). Each
+# capture register more than PORT_REGISTER_WINDOW ps before the mean at SS
+# gets a buffer in front of its clock pin, one for each leaf, in up to
+# four rounds. The mean is that of the constraints, so this runs once they
+# are read behind the tree.
+proc balance_port_registers {} {
+  set window [setting PORT_REGISTER_WINDOW 0]
+  if {$window <= 0} {
+    return
+  }
+  set master [lindex $::env(CTS_BUF_LIST) 0]
+  set clocks {}
+  foreach end [get_fanout -from [get_ports $::env(PORT_REGISTER_INPUTS)] -endpoints_only -flat] {
+    set cell [get_cells -of_objects $end]
+    if {![regexp {^S?DF} [get_property $cell ref_name]]} {
+      continue
+    }
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {[llength $pin]} {
+      dict set clocks [get_full_name $pin] $pin
+    }
+  }
+  set buffers 0
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk slow]
+    set leaves [dict create]
+    set early 0
+    dict for {name pin} $clocks {
+      set gap [expr {$mean - [get_property $pin arrival_max_rise]}]
+      if {$gap > $window} {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+        set early [expr {max($early, $gap)}]
+      }
+    }
+    puts [format "clock: round %d, %d of %d stub link registers early by up to %.1f ps" $round \
+      [tcl::mathop::+ 0 {*}[lmap {leaf pins} $leaves { llength $pins }]] [dict size $clocks] $early]
+    if {![dict size $leaves]} {
+      break
+    }
+    dict for {leaf pins} $leaves {
+      insert_buffer -buffer_cell $master -load_pins $pins -buffer_name port_clock -net_name port_clock_net
+      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+      incr buffers
+    }
+    detailed_placement
+  }
+  puts "clock: $buffers buffers before stub link registers"
+}

@@ -8,7 +8,9 @@ export FLOW_SDC = constraints/htf_top.func.sdc
 TILE_VIEW_FILES = $(TILE_VIEWS)/htf_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/htf_tile_$(corner).lib)
 BLOCK_FILES = $(BLOCK_DIR)/layout.tcl $(BLOCK_DIR)/scan.tcl $(TILE_VIEW_FILES)
 SYNTH_FILES = $(TILE_VIEW_FILES)
-BLOCK_VARS = PLACED_AREA_GROWTH_WEST PLACED_AREA_GROWTH_EAST TILE_CLOCK_LATENCY CLOCK_GATE_MASTER CLOCK_PAD_THRESHOLD CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO TILE_VIEWS
+BLOCK_VARS = PLACED_AREA_GROWTH_WEST PLACED_AREA_GROWTH_EAST TILE_CLOCK_LATENCY CLOCK_GATE_MASTER CLOCK_PAD_THRESHOLD CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO TILE_VIEWS \
+  LONG_NET_LENGTH LONG_NET_LAYERS PORT_REGISTER_WINDOW PORT_REGISTER_INPUTS \
+  BUS_SPACING_REGISTERS BUS_SPACING_LAYERS
 export RESET_PORT = rst_n ahb_hresetn
 
 # macros
@@ -39,7 +41,7 @@ export PLACED_AREA_GROWTH_WEST = 0.92
 export PLACED_AREA_GROWTH_EAST = 1.09
 export CORE_MARGIN = 2.16
 export CHANNEL_WIDTH = 4.32
-export CENTRE_CHANNEL_WIDTH = 6.48
+export CENTRE_CHANNEL_WIDTH = 8.64
 export MACRO_HALO = 2.0
 export MAX_ROUTING_LAYER = M7
 export ROUTING_LAYER_ADJUSTMENT = 0.2
@@ -61,6 +63,12 @@ export BUMP_SIZE = 16
 
 # placement
 export PLACE_DENSITY = 0.84
+# long hops: drivers sized or buffered, and wires kept off M2 and M3
+export LONG_NET_LENGTH = 40
+export LONG_NET_LAYERS = M4-M7
+# BUS_SPACING_REGISTERS would keep a free track beside each net of the west
+# record bus; run top-flow-43 lost 36 ps of setup without coupling with it
+export BUS_SPACING_LAYERS = M4:M7
 # timing repair took the buffer off rst_n, which then met two synchronizer stages bare
 export KEEP_INPUT_BUFFERS = 1
 export SCAN_CHAINS = 6
@@ -84,6 +92,13 @@ export CLOCK_WIRE_LAYER = M6
 export TILE_CLOCK_LATENCY = 215
 export CLOCK_GATE_MASTER = ICGx1_ASAP7_75t_SL
 export CLOCK_PAD_THRESHOLD = 18
+# stub link capture registers within this many ps of the mean arrival at SS
+export PORT_REGISTER_WINDOW = 25
+export PORT_REGISTER_INPUTS = stub_valid stub_data[*] stub_last
+
+# the ECO repairs twice, the second time on the wires of the buffers that
+# the first added (run top-flow-44)
+export ECO_ROUNDS = 2
 
 # repair, both corners
 # setup is repaired to 15 ps of margin, the floor that release 1.1 keeps at

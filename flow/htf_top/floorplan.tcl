@@ -2,6 +2,31 @@
 # fixed below would lose their places
 swap_scan_flops $::scan_enable_port
 
+# The register stages of the channels and the west record bus each drive a
+# hop across a tile or the array, so they take the strongest scan flop
+# before they are packed into their boxes.
+set hop_patterns {u_spine_west.* g_spine_centre* g_hit_channel* u_back.u_west_bus.*}
+set hop_registers 0
+file mkdir [build_path reports]
+set log [open [build_path reports 2_floorplan.long_hops.tsv] w]
+puts $log "net\tclass\tdriver\taction\tdetail"
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[matches_any [plain_name $inst] $hop_patterns]
+      && [regexp {^SDFHx[123]_ASAP7_75t_(\w+)$} $master -> flavour]} {
+    $inst swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_$flavour]
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      puts $log "\tother\t[$inst getName]\tsized\t$master"
+    } else {
+      puts $log "[$net getName]\t[hop_class $net]\t[$inst getName]\tsized\t$master"
+    }
+    incr hop_registers
+  }
+}
+close $log
+puts "floorplan: $hop_registers channel and bus registers sized to SDFHx4"
+
 # cell area of each region
 set block [ord::get_db_block]
 set west_patterns {u_feeder.* u_back.g_lane?[0-3]* g_hit_entry?[0-3]* u_core_reset_sync.*}

@@ -24,6 +24,16 @@ proc adjust_constraints {} {
   set_multicycle_path -hold 7 -from $enable
 }
 
+# net classes of the long hops, by the instances on the net
+set ::hop_classes {
+  spine {u_spine_west.* g_spine_centre*}
+  hit {g_hit_channel* g_hit_entry* u_back.g_lane?[0-7]?.u_store.*}
+  record {u_back.u_west_bus.* u_back.u_east_bus.* u_back.u_refit.*}
+  lanes {u_back.g_lane*}
+  stub {u_feeder.*}
+  config {u_config.*}
+}
+
 # placement groups
 set ::placement_groups {
   feeder {u_feeder.*}

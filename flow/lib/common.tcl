@@ -159,3 +159,170 @@ proc report_groups {groups file} {
   }
   close $out
 }
+
+# long hops
+# signal nets whose pins span LONG_NET_LENGTH um or more
+proc long_nets {} {
+  set length [setting LONG_NET_LENGTH 0]
+  set nets {}
+  if {$length <= 0} {
+    return $nets
+  }
+  set limit [expr {round($length * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] >= $limit && ![clock_pin_on $net]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# gated clocks are signal nets until the tree is built
+proc clock_pin_on {net} {
+  foreach pin [$net getITerms] {
+    set mterm [$pin getMTerm]
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {clk wclk rclk GCLK}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the first class of ::hop_classes that the net's driver or a load
+# matches, by instance name
+proc hop_class {net} {
+  if {![info exists ::hop_classes]} {
+    return other
+  }
+  set names [lmap pin [$net getITerms] { string map {\\ {}} [[$pin getInst] getName] }]
+  foreach {class patterns} $::hop_classes {
+    foreach name $names {
+      if {[matches_any $name $patterns]} {
+        return $class
+      }
+    }
+  }
+  return other
+}
+
+proc output_pin {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# The first stage of a long hop is its slowest and the one that crosstalk
+# slows most, so its driver must be strong. Registers and repeaters take
+# their x4 twin in the same flavour, and every other driver, macros' pins
+# included, gets a BUFx4f beside it.
+proc drive_long_nets {nets stage} {
+  if {![llength $nets]} {
+    return
+  }
+  set sized 0
+  set buffered 0
+  set log [open [build_path reports $stage.long_hops.tsv] w]
+  puts $log "net\tclass\tdriver\taction\tdetail"
+  foreach net $nets {
+    set driver [output_pin $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    if {[regexp {^(SDFH|INV|BUF)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> kind size flavour]} {
+      if {$size >= 4} {
+        continue
+      }
+      set twin [dict get {SDFH SDFHx4 INV INVx4 BUF BUFx4f} $kind]_ASAP7_75t_$flavour
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
+      replace_cell [$inst getName] $twin
+      puts $log "[$net getName]\t[hop_class $net]\t[$inst getName]\tsized\t$master"
+      incr sized
+      continue
+    }
+    if {![[$inst getMaster] isBlock] && [regexp {x(\d+)} $master -> size] && $size >= 4} {
+      continue
+    }
+    set flavour [expr {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> found] ? $found : "R"}]
+    set box [$driver getBBox]
+    set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_$flavour \
+      -location $location -buffer_name hop_buffer -net_name hop_net]
+    if {[catch {get_full_name $buffer} name]} {
+      set name [$buffer getName]
+    }
+    puts $log "[$net getName]\t[hop_class $net]\t[$inst getName]\tbuffered\t$name"
+    incr buffered
+  }
+  close $log
+  puts "long hops: [llength $nets] nets, $sized drivers sized, $buffered buffers beside drivers"
+  detailed_placement
+}
+
+# Long hops keep to the layers of LONG_NET_LAYERS, so that none runs on the
+# thin lower layers. The range is set again at every stage, since repair
+# makes new nets.
+proc hold_long_nets {} {
+  set layers [setting LONG_NET_LAYERS]
+  if {$layers eq "" || [info procs net_layer_range] eq ""} {
+    return
+  }
+  set nets [long_nets]
+  net_layer_range [lmap net $nets { $net getName }] $layers
+  puts "long hops: [llength $nets] nets held to $layers"
+}
+
+# Buses across the array: the nets from each register of BUS_SPACING_REGISTERS
+# back through its repeaters to the logic that drives them keep one free
+# track to either side on the layers of BUS_SPACING_LAYERS, so that their
+# neighbours couple less. New repeaters make new nets, so every stage that
+# routes sets the rule again.
+proc space_bus_nets {} {
+  set patterns [setting BUS_SPACING_REGISTERS]
+  if {$patterns eq ""} {
+    return
+  }
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule bus_spacing]
+  if {$rule eq "NULL"} {
+    create_ndr -name bus_spacing -spacing [list $::env(BUS_SPACING_LAYERS) *2]
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![matches_any [string map {\\ {}} [$inst getName]] $patterns]} {
+      continue
+    }
+    set pin [$inst findITerm D]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    while {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+      set driver [output_pin $net]
+      if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  foreach net $nets {
+    assign_ndr -ndr bus_spacing -net [$net getName]
+  }
+  puts "bus spacing: [llength $nets] nets of $patterns"
+}

@@ -9,12 +9,18 @@ order_chains_by_leaf $::scan_in_port $::scan_not_last
 # find only once the tree is built, so they are read again.
 set ::clock_tree_built 1
 read_constraints
+if {[info procs balance_port_registers] ne ""} {
+  balance_port_registers
+  read_constraints
+}
 
 estimate_parasitics -placement
 repair_design
 detailed_placement
 repair_timing_both
 detailed_placement
+drive_long_nets [long_nets] 4_cts
+hold_long_nets
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 
 load_stage 4_cts 1
+hold_long_nets
+space_bus_nets
 pin_access
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file [build_path reports 5_1_grt.congestion.rpt]

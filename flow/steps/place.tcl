@@ -48,6 +48,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+drive_long_nets [long_nets] 3_place
+hold_long_nets
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
