@@ -363,10 +363,11 @@ proc timing_step {} {
   set_signoff_aim -coupling 2
   set_signoff_parts -fitted_terms 0 -crosstalk_terms 1
 
-  # failing ends with the terms on
+  # failing ends with the terms on. A level that meets with the terms can
+  # be ranked all the same with CLASSES_SLACK_MAX above 0.
   set ends {}
   foreach path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count $limit \
-      -endpoint_path_count 1 -slack_max 0] {
+      -endpoint_path_count 1 -slack_max [optional_env CLASSES_SLACK_MAX 0]] {
     set points [path_points $path]
     set start [lindex $points 0 0]
     set end [lindex $points end 0]
@@ -610,7 +611,8 @@ proc report_step {} {
   set ends [read_tsv $base.ends.tsv]
   set channel [open $base.txt w]
   puts $channel "crosstalk classes of [require_env CROSSTALK_LEVEL] at [require_env CROSSTALK_CORNER],\
-    grade [require_env CORE_PERIOD] ps, run [require_env CROSSTALK_RUN_NAME], $check with the terms on"
+    grade [require_env CORE_PERIOD] ps, run [require_env CROSSTALK_RUN_NAME], $check with the terms on[expr {
+    [optional_env CLASSES_SLACK_MAX 0] != 0 ? ", ends under [optional_env CLASSES_SLACK_MAX] ps counted as failing" : ""}]"
   puts $channel ""
   puts $channel [format "%-11s %9s %10s %10s %10s" class endpoints worst_ps worst_off mean_cause]
   foreach class $::class_order {
