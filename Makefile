@@ -393,3 +393,65 @@ crosstalk-bound-$(1)-$(2)-$(3):
 	$(call bound_env,$(1),$(2),$(3)) $(bound_timer) 2>&1 | tee -a $(call bound_base,$(1),$(2),$(3)).log
 endef
 $(foreach grade,678 625,$(foreach corner,SS FF,$(foreach mode,$(BOUND_MODES),$(eval $(call crosstalk_bound,$(grade),$(corner),$(mode))))))
+
+# crosstalk of chosen stages in the circuit simulator: the timer's stage
+# delays with the couplings grounded at each factor, the neighbours' windows
+# at factor 1, then one deck for each stage and offset of the neighbours
+SPICE_STAGES ?= scripts/crosstalk_stages_$(patsubst htf_%,%,$(DESIGN_NAME)).txt
+SPICE_GRADE ?= 678
+SPICE_CORNERS ?= $(if $(filter htf_top,$(DESIGN_NAME)),SS FF,SS)
+SPICE_FACTORS_SS ?= 1 2 3 4 5 6
+SPICE_FACTORS_FF ?= 0 1 2
+SPICE_OFFSETS ?= -100 -80 -60 -50 -40 -35 -30 -25 -20 -15 -10 -5 0 5 10 15 20 25 30 35 40 50 60 80 100 150 220
+SPICE_JOBS ?= 4
+SPICE_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/asap7
+SPICE_DIR ?= $(BUILD_DIR)/crosstalk_spice
+SPICE_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
+SPICE_SPEF ?= $(FINAL_DIR)/$(DESIGN_NAME)_%.spef
+SPICE_MODE ?= $(if $(filter htf_top,$(DESIGN_NAME)),views,alone)
+SPICE_ROUTER ?= $(foreach corner,$(SPICE_CORNERS),$(REPORTS_DIR)/crosstalk_classes_$(SPICE_GRADE)_$(corner)_$(SPICE_MODE).worst.tsv)
+# the bound that the table judges, that of release 1.3
+SPICE_BOUND_FACTOR ?= 2
+SPICE_RUN_NAME ?= $(notdir $(abspath $(BUILD_DIR)))
+spice_decks = $(PYTHON) scripts/crosstalk_decks.py
+spice_spef = $(subst %,$(1),$(SPICE_SPEF))
+spice_timing = $(SPICE_DIR)/timing_$(1)_$(2).tsv
+
+.PHONY: crosstalk-spice-pins
+crosstalk-spice-pins:
+	mkdir -p $(SPICE_DIR)
+	$(spice_decks) pins --stages $(SPICE_STAGES) --netlist $(SPICE_NETLIST) \
+	  --spef $(call spice_spef,$(firstword $(SPICE_CORNERS))) --output $(SPICE_DIR)/pins.tsv
+
+# $(1) corner, $(2) factor
+define spice_timing_session
+.PHONY: crosstalk-spice-timing-$(1)-$(2)
+crosstalk-spice-timing-$(1)-$(2):
+	$(if $(filter-out 0 1,$(2)),$(PYTHON) scripts/spef_coupling.py $(2) $(call spice_spef,$(1)) $(SPICE_DIR)/spef_$(1)_$(2).spef)
+	CORE_PERIOD=$(SPICE_GRADE) STAGE_CORNER=$(1) STAGE_FACTOR=$(2) STAGE_NETLIST=$(SPICE_NETLIST) \
+	  STAGE_SPEF=$(if $(filter-out 0 1,$(2)),$(SPICE_DIR)/spef_$(1)_$(2).spef,$(call spice_spef,$(1))) \
+	  STAGE_SDC=$(FLOW_SDC) STAGE_PINS=$(SPICE_DIR)/pins.tsv STAGE_REPORT=$(call spice_timing,$(1),$(2)) \
+	  $(STA) -no_init -no_splash -threads 1 -exit scripts/crosstalk_stage_timing.tcl \
+	  > $(SPICE_DIR)/timing_$(1)_$(2).log 2>&1 || { tail -n 20 $(SPICE_DIR)/timing_$(1)_$(2).log; exit 1; }
+	grep '^CHECK ' $(SPICE_DIR)/timing_$(1)_$(2).log
+	rm -f $(SPICE_DIR)/spef_$(1)_$(2).spef
+endef
+$(foreach corner,SS FF,$(foreach factor,$(SPICE_FACTORS_$(corner)),$(eval $(call spice_timing_session,$(corner),$(factor)))))
+SPICE_SESSIONS = $(foreach corner,$(SPICE_CORNERS),$(foreach factor,$(SPICE_FACTORS_$(corner)),crosstalk-spice-timing-$(corner)-$(factor)))
+
+# the class reports of the same grade (crosstalk-classes-G-C-M) give the
+# router's deltas, so they run first
+.PHONY: crosstalk-spice
+crosstalk-spice: crosstalk-spice-pins
+	$(MAKE) --no-print-directory -j $(SPICE_JOBS) DESIGN=$(DESIGN) $(SPICE_SESSIONS)
+	rm -rf $(SPICE_DIR)/decks
+	$(spice_decks) decks --stages $(SPICE_STAGES) --netlist $(SPICE_NETLIST) --kit $(SPICE_KIT) \
+	  $(foreach corner,$(SPICE_CORNERS),--spef $(corner)=$(call spice_spef,$(corner)) \
+	  --timing $(corner)=$(call spice_timing,$(corner),1)) --offsets '$(SPICE_OFFSETS)' --output $(SPICE_DIR)/decks
+	$(spice_decks) run --kit $(SPICE_KIT) --jobs $(SPICE_JOBS) --output $(SPICE_DIR)/decks
+	mkdir -p $(REPORTS_DIR)
+	$(spice_decks) table --stages $(SPICE_STAGES) --output $(SPICE_DIR)/decks --bound-factor $(SPICE_BOUND_FACTOR) \
+	  $(foreach corner,$(SPICE_CORNERS),$(foreach factor,$(SPICE_FACTORS_$(corner)), \
+	  --factor-timing $(corner)=$(factor)=$(call spice_timing,$(corner),$(factor)))) \
+	  $(foreach report,$(SPICE_ROUTER),--router $(report)) --table $(REPORTS_DIR)/crosstalk_spice.txt \
+	  --title 'make DESIGN=$(DESIGN) crosstalk-spice on run $(SPICE_RUN_NAME), grade $(SPICE_GRADE) ps'
