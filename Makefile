@@ -330,9 +330,14 @@ power-report: scripts/power_table.py
 	} > doc/power_report.rst.new
 	mv doc/power_report.rst.new doc/power_report.rst
 
+# The top's coupling factor is the largest that reproduces a simulated
+# stage (2.92 on the spine in run spice-1), rounded up. The tile's worst
+# stage stayed within a factor of 2.
+COUPLING_BOUND_FACTOR ?= $(if $(filter htf_top,$(DESIGN_NAME)),3,2)
+
 # crosstalk timing at the coupling bound, in the open timer: setup with
-# every coupling grounded at twice its value, hold with none, at each grade;
-# the top with the tile's views and flat
+# every coupling grounded at COUPLING_BOUND_FACTOR times its value, hold with
+# none, at each grade; the top with the tile's views and flat
 BOUND_GRADES ?= 678 625
 BOUND_MODES = $(if $(filter htf_top,$(DESIGN_NAME)),views flat,alone)
 bound_level_alone = $(DESIGN_NAME)
@@ -346,6 +351,7 @@ coupling-bound-$(1)-$(2)-$(3):
 	mkdir -p $(REPORTS_DIR)
 	rm -f $(call bound_check_base,$(1),$(2),$(3)).*
 	CORE_PERIOD=$(1) BOUND_CORNER=$(2) BOUND_FLAT=$(if $(filter flat,$(3)),1,0) BOUND_LEVEL='$(bound_level_$(3))' \
+	  BOUND_COUPLING_FACTOR=$(COUPLING_BOUND_FACTOR) \
 	  BOUND_REPORT=$(call bound_check_base,$(1),$(2),$(3)).txt BOUND_SDC=$(FLOW_SDC) \
 	  BOUND_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v BOUND_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_$(2).spef \
 	  BOUND_BLOCK_NETLIST=$(TILE_BUILD)/final/htf_tile.v BOUND_BLOCK_SPEF=$(TILE_BUILD)/final/htf_tile_$(2).spef \
@@ -361,7 +367,8 @@ BOUND_JOBS ?= 4
 .PHONY: coupling-bound
 coupling-bound:
 	$(MAKE) --no-print-directory -k -j $(BOUND_JOBS) DESIGN=$(DESIGN) $(BOUND_SESSIONS); failed=$$?; \
-	{ echo '| level | grade ps | corner | check | worst slack ps | worst path |' && echo '|---|---|---|---|---|---|' && \
+	{ echo 'coupling factor $(COUPLING_BOUND_FACTOR) for setup, 0 for hold' && echo && \
+	  echo '| level | grade ps | corner | check | worst slack ps | worst path |' && echo '|---|---|---|---|---|---|' && \
 	  cat $(foreach session,$(BOUND_SESSIONS),$(REPORTS_DIR)/$(subst -,_,$(subst coupling-bound-,coupling_bound_,$(session))).txt); \
 	} > $(REPORTS_DIR)/coupling_bound.txt; \
 	cat $(REPORTS_DIR)/coupling_bound.txt; \
@@ -380,7 +387,7 @@ m6-tracks:
 # the bound reads the ends of crosstalk-classes-$(1)-$(2)-$(3), so that
 # target runs first; $(1) grade, $(2) corner, $(3) mode
 bound_base = $(REPORTS_DIR)/crosstalk_bound_$(1)_$(2)_$(3)
-bound_env = CORE_PERIOD=$(1) BOUND_CORNER=$(2) BOUND_FLAT=$(if $(filter flat,$(3)),1,0) \
+bound_env = CORE_PERIOD=$(1) BOUND_CORNER=$(2) BOUND_FLAT=$(if $(filter flat,$(3)),1,0) BOUND_COUPLING_FACTOR=$(COUPLING_BOUND_FACTOR) \
   BOUND_ENDS=$(REPORTS_DIR)/crosstalk_classes_$(1)_$(2)_$(3).ends.tsv BOUND_REPORT=$(call bound_base,$(1),$(2),$(3)).txt \
   BOUND_SDC=$(FLOW_SDC) BOUND_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v BOUND_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_$(2).spef \
   BOUND_BLOCK_NETLIST=$(TILE_BUILD)/final/htf_tile.v BOUND_BLOCK_SPEF=$(TILE_BUILD)/final/htf_tile_$(2).spef

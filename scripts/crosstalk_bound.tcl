@@ -1,10 +1,11 @@
 source [file join [file dirname [info script]] checks common.tcl]
 
-# Every coupling capacitance is grounded at twice its value for setup, as if
-# each neighbour switched against the victim, and dropped for hold, as if
-# each switched with it. The slacks of the ends that the router timed with
-# its coupling terms are read for the same start and end, once at a factor
-# of 1 (BOUND_FACTOR=1) and then at the bound, which writes the table.
+# Every coupling capacitance is grounded at the bound's factor for setup
+# (BOUND_COUPLING_FACTOR), as if each neighbour switched against the victim,
+# and dropped for hold, as if each switched with it. The slacks of the ends
+# that the router timed with its coupling terms are read for the same start
+# and end, once at a factor of 1 (BOUND_FACTOR=1) and then at the bound,
+# which writes the table.
 
 proc find_pin {name} {
   foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
@@ -37,8 +38,8 @@ proc path_kind {start end} {
   return $from-$to
 }
 
-# read_spef takes no coupling factor over 1, so a factor of 2 is read from
-# a copy of the SPEF with every coupling value doubled
+# read_spef takes no coupling factor over 1, so a larger factor is read
+# from a copy of the SPEF with every coupling value scaled
 proc scaled_spef {path factor folder} {
   if {$factor <= 1} {
     return $path
@@ -91,7 +92,7 @@ proc bound {} {
   set block [optional_env BOUND_BLOCK htf_tile]
   set check [dict get {SS setup TT setup FF hold} $corner]
   set delay [dict get {setup max hold min} $check]
-  set factor [dict get {setup 2 hold 0} $check]
+  set factor [dict get [list setup [require_env BOUND_COUPLING_FACTOR] hold 0] $check]
   set count [optional_env BOUND_COUNT 40]
   set report [require_env BOUND_REPORT]
 

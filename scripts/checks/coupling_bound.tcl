@@ -1,14 +1,19 @@
 set script_dir [file dirname [info script]]
 source [file join $script_dir common.tcl]
 
-# Setup is timed with every coupling capacitance grounded at twice its
-# value, as if each neighbour switched against the net, and hold with every
-# coupling dropped, as if each switched with it. The SPEF files keep their
-# couplings, and the doubled copy is written beside the report.
+# Setup is timed with every coupling capacitance grounded at the bound's
+# factor (BOUND_COUPLING_FACTOR), as if each neighbour switched against the
+# net, and hold with every coupling dropped, as if each switched with it.
+# The SPEF files keep their couplings, and the scaled copy is written beside
+# the report.
 proc scaled_spef {spef folder} {
-  set copy [file join $folder "[file rootname [file tail $spef]]_coupling_2.spef"]
+  set factor [require_env BOUND_COUPLING_FACTOR]
+  if {![string is double -strict $factor] || $factor < 2} {
+    error "BOUND_COUPLING_FACTOR $factor is under 2"
+  }
+  set copy [file join $folder "[file rootname [file tail $spef]]_coupling_$factor.spef"]
   if {![file exists $copy] || [file mtime $copy] < [file mtime $spef]} {
-    exec python3 [file join $::script_dir .. spef_coupling.py] 2 $spef $copy
+    exec python3 [file join $::script_dir .. spef_coupling.py] $factor $spef $copy
   }
   return $copy
 }
