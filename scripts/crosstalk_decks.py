@@ -2,6 +2,7 @@
 """Circuit simulation of crosstalk on chosen stages of a routed level."""
 import argparse
 import concurrent.futures
+import glob
 import math
 import os
 import re
@@ -600,6 +601,13 @@ def table_step(args):
                 if len(fields) > 6:
                     router.setdefault(fields[1], float(fields[6]))
     extra = dict(item.split("=", 1) for item in args.router_delta or [])
+    wires = {}
+    for path in args.router:
+        for wire_path in glob.glob(path.replace(".worst.tsv", ".wires.*.tsv")):
+            with open(wire_path) as source:
+                for line in source:
+                    name, length, layers = line.rstrip("\n").split("\t")
+                    wires[name] = f"{float(length):.1f} um, " + " ".join(layers.split(","))
     bound_factor = {"SS": args.bound_factor, "FF": 0.0}
     rows = []
     for stage in stages:
@@ -647,20 +655,27 @@ def table_step(args):
                     "timer": factors[1.0], "factor": crossing_factor(factors, row["worst"]), "factors": factors})
         rows.append(row)
 
-    header = ("stage", "class", "corner", "net", "driver", "edge", "coupled/total fF", "quiet", "worst", "sim_d",
-              "router_d", "bound_d", "sta_1x", "quiet/sta", "k", "switching", "worst_case", "receiver")
-    lines = [args.title, "", "\t".join(header)]
+    header = ("stage", "class", "corner", "net", "driver", "wire", "coupled/total fF", "edge", "quiet", "worst",
+              "sim_d", "router_d", "bound_d", "sim/router", "sta_1x", "quiet/sta", "k", "switching", "worst case",
+              "receiver")
+    table = [header]
     for row in rows:
-        lines.append("\t".join([
-            row["stage"], row["class"], row["corner"], row["net"], row["cell"], row["edge"],
-            f"{row['coupled']:.2f}/{row['total']:.2f}", f"{row['quiet']:.1f}", f"{row['worst']:.1f}",
-            f"{row['sim_delta']:.1f}", f"{row['router']:.1f}", f"{row['bound']:.1f}", f"{row['timer']:.1f}",
-            f"{row['quiet'] / row['timer']:.2f}", "-" if row["factor"] is None else f"{row['factor']:.2f}",
-            row["neighbours"], row["offset"], row["receiver"]]))
+        if row["net"] not in wires:
+            raise Failure(f"stage {row['stage']}: net {row['net']} has no wire in the class reports")
+        table.append((
+            row["stage"], row["class"], row["corner"], row["net"], row["cell"], wires[row["net"]],
+            f"{row['coupled']:.2f}/{row['total']:.2f}", row["edge"], f"{row['quiet']:.1f}", f"{row['worst']:.1f}",
+            f"{row['sim_delta']:.1f}", f"{row['router']:.1f}", f"{row['bound']:.1f}",
+            f"{row['sim_delta'] / row['router']:.2f}", f"{row['timer']:.1f}", f"{row['quiet'] / row['timer']:.2f}",
+            "-" if row["factor"] is None else f"{row['factor']:.2f}", row["neighbours"], row["offset"],
+            row["receiver"]))
+    widths = [max(len(line[column]) for line in table) for column in range(len(header))]
+    lines = [args.title, ""]
+    lines += ["  ".join(value.ljust(width) for value, width in zip(line, widths)).rstrip() for line in table]
     lines += ["", "the timer's stage delay to the same receiver by coupling factor, ps"]
     for row in rows:
-        lines.append(f"{row['stage']}\t" + "\t".join(f"{factor:g}: {delay:.1f}"
-                                                      for factor, delay in sorted(row["factors"].items())))
+        lines.append(f"{row['stage']:<10}" + "  ".join(f"{factor:g}: {delay:6.1f}"
+                                                       for factor, delay in sorted(row["factors"].items())))
     with open(args.table, "w") as target:
         target.write("\n".join(lines) + "\n")
     print("\n".join(lines))
