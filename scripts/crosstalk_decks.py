@@ -92,7 +92,6 @@ class Spef:
         self.names = {}
         self.offsets = {}
         self.pin_net = {}
-        self.ports = {}
         self.capacitance_unit = None
         self.resistance_unit = None
         self.index()
@@ -128,9 +127,6 @@ class Spef:
                 elif section == "names" and line.startswith("*"):
                     key, name = line.split(None, 1)
                     self.names[key] = unescape(name.strip())
-                elif section == "ports" and line.strip():
-                    name, direction = line.split()[:2]
-                    self.ports[self.name(name)] = direction
                 elif section == "conn" and line.startswith("*I"):
                     self.pin_net[self.node(line.split()[1])] = net
                 elif section == "conn" and line.startswith("*P"):
