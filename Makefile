@@ -415,6 +415,7 @@ SPICE_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/asap7
 SPICE_DIR ?= $(BUILD_DIR)/crosstalk_spice
 SPICE_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
 SPICE_SPEF ?= $(FINAL_DIR)/$(DESIGN_NAME)_%.spef
+SPICE_LAYOUT ?= $(FINAL_DIR)/$(DESIGN_NAME).def
 SPICE_MODE ?= $(if $(filter htf_top,$(DESIGN_NAME)),views,alone)
 SPICE_ROUTER ?= $(foreach corner,$(SPICE_CORNERS),$(REPORTS_DIR)/crosstalk_classes_$(SPICE_GRADE)_$(corner)_$(SPICE_MODE).worst.tsv)
 # the bound that the table judges, that of release 1.3
@@ -458,6 +459,7 @@ crosstalk-spice: crosstalk-spice-pins
 	$(spice_decks) run --kit $(SPICE_KIT) --jobs $(SPICE_JOBS) --output $(SPICE_DIR)/decks
 	mkdir -p $(REPORTS_DIR)
 	$(spice_decks) table --stages $(SPICE_STAGES) --output $(SPICE_DIR)/decks --bound-factor $(SPICE_BOUND_FACTOR) \
+	  --layout $(SPICE_LAYOUT) \
 	  $(foreach corner,$(SPICE_CORNERS),$(foreach factor,$(SPICE_FACTORS_$(corner)), \
 	  --factor-timing $(corner)=$(factor)=$(call spice_timing,$(corner),$(factor)))) \
 	  $(foreach report,$(SPICE_ROUTER),--router $(report)) --table $(REPORTS_DIR)/crosstalk_spice.txt \

@@ -2,7 +2,6 @@
 """Circuit simulation of crosstalk on chosen stages of a routed level."""
 import argparse
 import concurrent.futures
-import glob
 import math
 import os
 import re
@@ -37,11 +36,16 @@ def read_stages(path):
             if len(fields) < 5:
                 raise Failure(f"{path}:{number}: a stage needs a name, class, corner, net and driver input")
             stage = {"name": fields[0], "class": fields[1], "corner": fields[2], "net": fields[3],
-                     "input": fields[4], "side": {}}
+                     "input": fields[4], "side": {}, "router": None}
             if stage["corner"] not in CORNERS:
                 raise Failure(f"{path}:{number}: corner {stage['corner']} is not SS or FF")
             for item in fields[5:]:
                 pin, _, value = item.partition("=")
+                # the router's delta of a stage that no class report lists
+                # among its worst, or - where the router gives none
+                if pin == "router":
+                    stage["router"] = value
+                    continue
                 if value not in ("0", "1"):
                     raise Failure(f"{path}:{number}: side input {item} is not PIN=0 or PIN=1")
                 stage["side"][pin] = int(value)
@@ -255,6 +259,47 @@ def cell_netlist(kit, cell, cache):
         raise Failure(f"cell {cell} not in {path}")
     cache[cell] = (ports, "\n".join(lines))
     return cache[cell]
+
+
+# routed wires
+
+def wire_lengths(path, nets):
+    """Routed length of each net by layer, in um, from a DEF's NETS."""
+    lengths = {}
+    wanted = set(nets)
+    unit = None
+    with open(path) as source:
+        inside = False
+        current = None
+        for line in source:
+            text = line.strip()
+            if text.startswith("UNITS DISTANCE MICRONS"):
+                unit = float(text.split()[3])
+            elif text.startswith("NETS "):
+                inside = True
+            elif text.startswith("END NETS"):
+                break
+            elif inside and text.startswith("- "):
+                name = unescape(text.split()[1])
+                current = name if name in wanted else None
+                if current:
+                    lengths[current] = {}
+            elif inside and current and (text.startswith("+ ROUTED") or text.startswith("NEW")):
+                tokens = text.replace("+ ROUTED", "NEW").split()
+                layer = tokens[1]
+                points = []
+                for match in re.finditer(r"\(\s*(\S+)\s+(\S+)[^)]*\)", text.split("RECT")[0]):
+                    x, y = match.groups()
+                    previous = points[-1] if points else (None, None)
+                    points.append((previous[0] if x == "*" else float(x), previous[1] if y == "*" else float(y)))
+                for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                    lengths[current][layer] = lengths[current].get(layer, 0.0) + abs(x2 - x1) + abs(y2 - y1)
+    if unit is None:
+        raise Failure(f"{path}: no UNITS DISTANCE MICRONS")
+    missing = [net for net in nets if net not in lengths]
+    if missing:
+        raise Failure(f"nets {' '.join(missing)} not in {path}")
+    return {net: {layer: value / unit for layer, value in layers.items()} for net, layers in lengths.items()}
 
 
 # timer reports
@@ -596,14 +641,11 @@ def table_step(args):
                 fields = line.rstrip("\n").split("\t")
                 if len(fields) > 6:
                     router.setdefault(fields[1], float(fields[6]))
-    extra = dict(item.split("=", 1) for item in args.router_delta or [])
+    routed = wire_lengths(args.layout, [stage["net"] for stage in stages])
     wires = {}
-    for path in args.router:
-        for wire_path in glob.glob(path.replace(".worst.tsv", ".wires.*.tsv")):
-            with open(wire_path) as source:
-                for line in source:
-                    name, length, layers = line.rstrip("\n").split("\t")
-                    wires[name] = f"{float(length):.1f} um, " + " ".join(layers.split(","))
+    for net, layers in routed.items():
+        wires[net] = f"{sum(layers.values()):.1f} um, " + " ".join(
+            f"{layer} {length:.1f}" for layer, length in sorted(layers.items()) if length >= 0.05)
     bound_factor = {"SS": args.bound_factor, "FF": 0.0}
     rows = []
     for stage in stages:
@@ -640,8 +682,10 @@ def table_step(args):
             factors[factor] = delays[row["receiver"]]
         if 1.0 not in factors or bound_factor[corner] not in factors:
             raise Failure(f"stage {name}: no timing at factor 1 or {bound_factor[corner]:g}")
-        if row["net"] in extra:
-            router_delta = float(extra[row["net"]])
+        if stage["router"] == "-":
+            router_delta = None
+        elif stage["router"] is not None:
+            router_delta = float(stage["router"])
         elif row["net"] in router:
             router_delta = router[row["net"]]
         else:
@@ -656,13 +700,12 @@ def table_step(args):
               "receiver")
     table = [header]
     for row in rows:
-        if row["net"] not in wires:
-            raise Failure(f"stage {row['stage']}: net {row['net']} has no wire in the class reports")
         table.append((
             row["stage"], row["class"], row["corner"], row["net"], row["cell"], wires[row["net"]],
             f"{row['coupled']:.2f}/{row['total']:.2f}", row["edge"], f"{row['quiet']:.1f}", f"{row['worst']:.1f}",
-            f"{row['sim_delta']:.1f}", f"{row['router']:.1f}", f"{row['bound']:.1f}",
-            f"{row['sim_delta'] / row['router']:.2f}", f"{row['timer']:.1f}", f"{row['quiet'] / row['timer']:.2f}",
+            f"{row['sim_delta']:.1f}", "-" if row["router"] is None else f"{row['router']:.1f}",
+            f"{row['bound']:.1f}", "-" if row["router"] is None else f"{row['sim_delta'] / row['router']:.2f}",
+            f"{row['timer']:.1f}", f"{row['quiet'] / row['timer']:.2f}",
             "-" if row["factor"] is None else f"{row['factor']:.2f}", row["neighbours"], row["offset"],
             row["receiver"]))
     widths = [max(len(line[column]) for line in table) for column in range(len(header))]
@@ -701,8 +744,8 @@ def main():
     table.add_argument("--stages", required=True)
     table.add_argument("--factor-timing", action="append", required=True, help="CORNER=FACTOR=PATH")
     table.add_argument("--router", action="append", required=True)
-    table.add_argument("--router-delta", action="append", help="NET=PS where no class report lists the net")
     table.add_argument("--bound-factor", type=float, default=2.0)
+    table.add_argument("--layout", required=True)
     table.add_argument("--output", required=True)
     table.add_argument("--table", required=True)
     table.add_argument("--title", required=True)
