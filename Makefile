@@ -331,9 +331,9 @@ power-report: scripts/power_table.py
 	mv doc/power_report.rst.new doc/power_report.rst
 
 # The top's coupling factor is the largest that reproduces a simulated
-# stage (2.92 on the spine in run spice-1), rounded up. The tile's worst
-# stage stayed within a factor of 2.
-COUPLING_BOUND_FACTOR ?= $(if $(filter htf_top,$(DESIGN_NAME)),3,2)
+# stage (3.04 on the spine's index_out[3] hop in run spice-1), rounded up.
+# The tile's worst stage stayed within a factor of 2.
+COUPLING_BOUND_FACTOR ?= $(if $(filter htf_top,$(DESIGN_NAME)),3.1,2)
 
 # crosstalk timing at the coupling bound, in the open timer: setup with
 # every coupling grounded at COUPLING_BOUND_FACTOR times its value, hold with
