@@ -192,7 +192,7 @@ handoff-bad: $(SDC_DIR)/$(DESIGN_NAME).func.678.SS.slacks $(SDC_DIR)/$(DESIGN_NA
 # the top timed with the tile's views against flat timing over both levels,
 # the core clock at each tile copy, flat, and the tile's worst path within
 # the top; all on the top's final layout
-REPORT_RUN ?= handoff-6
+REPORT_RUN ?= handoff-7
 REPORT_CORNERS := SS TT FF
 REPORT_GRADES := 678 625
 REPORTS_DIR := $(BUILD_DIR)/reports
@@ -268,14 +268,17 @@ $(FINAL_DIR)/$(DESIGN_NAME).png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/steps/imag
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/steps/image.tcl 2>&1 | tee $(LOGS)/8_image.log
 image: $(FINAL_DIR)/$(DESIGN_NAME).png
 
-# M6 and M7 in a window of a final layout, by default the west half of the
-# top's centre channel with the spine over the tiles' inner bands
+# signal layers (M6 and M7 unless told) in a window of a final layout, by
+# default the west half of the top's centre channel with the spine over the
+# tiles' inner bands
 CHANNEL_IMAGE_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
 CHANNEL_IMAGE_AREA ?= 40 80 200 112
 CHANNEL_IMAGE ?= $(FINAL_DIR)/$(DESIGN_NAME)_channel.png
+CHANNEL_IMAGE_HIDDEN ?= M1 M2 M3 M4 M5 M8 M9
 .PHONY: channel-image
 channel-image:
 	IMAGE_DEF=$(CHANNEL_IMAGE_DEF) IMAGE_AREA="$(CHANNEL_IMAGE_AREA)" IMAGE_RESOLUTION=0.1 IMAGE_FILE=$(CHANNEL_IMAGE) \
+	  IMAGE_HIDDEN_LAYERS="$(CHANNEL_IMAGE_HIDDEN)" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/channel_image.tcl 2>&1 | tee $(LOGS)/8_channel_image.log
 
 # sign-off's feed points at the top's bumps: the committed file is written
@@ -330,11 +333,8 @@ power-report: scripts/power_table.py
 	} > doc/power_report.rst.new
 	mv doc/power_report.rst.new doc/power_report.rst
 
-# The top's coupling factor is the largest that reproduces a simulated
-# stage (3.04 on the spine's index_out[3] hop in run spice-1), rounded up.
-# The tile's worst stage stayed within a factor of 2.
-COUPLING_BOUND_FACTOR ?= $(if $(filter htf_top,$(DESIGN_NAME)),3.1,2)
-
+# COUPLING_BOUND_FACTOR, the same at both levels, is set in flow/asap7.mk
+# beside the ECO's, which repairs against it
 # crosstalk timing at the coupling bound, in the open timer: setup with
 # every coupling grounded at COUPLING_BOUND_FACTOR times its value, hold with
 # none, at each grade; the top with the tile's views and flat
@@ -364,14 +364,15 @@ BOUND_SESSIONS = $(foreach grade,$(BOUND_GRADES),$(foreach corner,SS FF,$(foreac
 # every session runs, BOUND_JOBS at a time, and the target fails after the
 # table when one fails
 BOUND_JOBS ?= 4
+BOUND_TABLE ?= $(REPORTS_DIR)/coupling_bound$(if $(filter 1,$(words $(BOUND_GRADES))),_$(BOUND_GRADES)).txt
 .PHONY: coupling-bound
 coupling-bound:
 	$(MAKE) --no-print-directory -k -j $(BOUND_JOBS) DESIGN=$(DESIGN) $(BOUND_SESSIONS); failed=$$?; \
 	{ echo 'coupling factor $(COUPLING_BOUND_FACTOR) for setup, 0 for hold' && echo && \
 	  echo '| level | grade ps | corner | check | worst slack ps | worst path |' && echo '|---|---|---|---|---|---|' && \
 	  cat $(foreach session,$(BOUND_SESSIONS),$(REPORTS_DIR)/$(subst -,_,$(subst coupling-bound-,coupling_bound_,$(session))).txt); \
-	} > $(REPORTS_DIR)/coupling_bound.txt; \
-	cat $(REPORTS_DIR)/coupling_bound.txt; \
+	} > $(BOUND_TABLE); \
+	cat $(BOUND_TABLE); \
 	grep -h '^CHECK ' $(foreach session,$(BOUND_SESSIONS),$(REPORTS_DIR)/$(subst -,_,$(subst coupling-bound-,coupling_bound_,$(session))).log); \
 	if [ $$failed -ne 0 ]; then echo "coupling-bound: a session failed"; exit 1; fi
 

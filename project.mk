@@ -120,17 +120,22 @@ $(CI_HANDOFF_BAD): ci-handoff-bad-%: ci-handoff-%
 ci-bumps-check: ci-flow-htf_top
 	+$(step) bumps-check $(step_make) DESIGN=htf_top bumps-check
 
-# crosstalk timing of each final layout at both grades, with the router's
-# coupling terms and at the coupling bound in the open timer. Each fails on
-# a negative slack and passes while signoff/pending lists the level under
-# its own key. The top's flat sessions read the tile's final netlist and
-# parasitics.
-CI_CROSSTALK := $(addprefix ci-crosstalk-,$(ROUTED_LEVELS)) $(addprefix ci-coupling-bound-,$(ROUTED_LEVELS))
+# crosstalk timing of each final layout, with the router's coupling terms
+# at both grades and at the coupling bound in the open timer at each grade.
+# Each fails on a negative slack and passes while signoff/pending lists it
+# under its own key. The top's flat sessions read the tile's final netlist
+# and parasitics.
+CI_BOUND := $(foreach level,$(ROUTED_LEVELS),$(foreach grade,$(GRADES),ci-coupling-bound-$(level)-$(grade)))
+CI_CROSSTALK := $(addprefix ci-crosstalk-,$(ROUTED_LEVELS)) $(CI_BOUND)
 $(addprefix ci-crosstalk-,$(ROUTED_LEVELS)): ci-crosstalk-%: ci-flow-%
 	+$(step) --listed crosstalk-$* crosstalk-$* $(step_make) DESIGN=$* crosstalk
-$(addprefix ci-coupling-bound-,$(ROUTED_LEVELS)): ci-coupling-bound-%: ci-flow-%
-	+$(step) --listed coupling-bound-$* coupling-bound-$* $(step_make) DESIGN=$* coupling-bound
-ci-crosstalk-htf_top ci-coupling-bound-htf_top: ci-flow-htf_tile
+define coupling_bound_step
+$(1)-coupling-bound-$(2)-$(3): $(1)-flow-$(2) $(if $(filter htf_top,$(2)),$(1)-flow-htf_tile)
+	+$$(step) --listed coupling-bound-$(2)-$(3) coupling-bound-$(2)-$(3) $$(step_make) DESIGN=$(2) coupling-bound \
+	  BOUND_GRADES=$(3) BOUND_JOBS=2
+endef
+$(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(eval $(call coupling_bound_step,ci,$(level),$(grade)))))
+ci-crosstalk-htf_top: ci-flow-htf_tile
 
 LISTED_CHECKS := check-floorplan check-slvt check-clock check-scan
 define listed_check
@@ -175,7 +180,8 @@ ci:
 # checks, and the two grades then run side by side.
 SIGNOFF_LOGS := $(CI_DIR)/signoff-logs
 SIGNOFF_RUNS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),signoff-$(level)-$(grade)))
-SIGNOFF_CROSSTALK := $(foreach level,$(LEVELS),signoff-crosstalk-$(level) signoff-coupling-bound-$(level))
+SIGNOFF_CROSSTALK := $(foreach level,$(LEVELS),signoff-crosstalk-$(level) \
+  $(foreach grade,$(GRADES),signoff-coupling-bound-$(level)-$(grade)))
 SIGNOFF_STEPS := signoff-flow-htf_tile signoff-flow-htf_top $(SIGNOFF_RUNS) \
   signoff-checks-htf_tile signoff-checks-htf_top signoff-handoff-htf_tile signoff-handoff-htf_top \
   $(SIGNOFF_CROSSTALK)
@@ -205,12 +211,11 @@ signoff-checks-htf_tile: signoff-flow-htf_tile
 signoff-checks-htf_top: signoff-flow-htf_top signoff-checks-htf_tile
 	+$(step) checks-htf_top $(check_make) DESIGN=htf_top checks
 
-# crosstalk timing of both levels at both grades, by the router's terms and
-# at the coupling bound, as in CI
+# crosstalk timing of both levels, by the router's terms and at the coupling
+# bound, as in CI
 $(addprefix signoff-crosstalk-,$(LEVELS)): signoff-crosstalk-%: signoff-flow-%
 	+$(step) --listed crosstalk-$* crosstalk-$* $(step_make) DESIGN=$* crosstalk
-$(addprefix signoff-coupling-bound-,$(LEVELS)): signoff-coupling-bound-%: signoff-flow-%
-	+$(step) --listed coupling-bound-$* coupling-bound-$* $(step_make) DESIGN=$* coupling-bound
+$(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(eval $(call coupling_bound_step,signoff,$(level),$(grade)))))
 
 signoff-steps: $(SIGNOFF_RUNS) signoff-checks-htf_tile signoff-flow-htf_top signoff-checks-htf_top $(SIGNOFF_HANDOFF) \
   $(SIGNOFF_CROSSTALK)

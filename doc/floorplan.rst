@@ -95,9 +95,13 @@ from ``strap_first_column``.
 Channels
 --------
 
-Every channel is 4.32 um wide (16 rows) between tile outlines, against the
-limit of 10 um. With the planned tile the array is 253.152 um wide and
-183.6 um tall.
+The vertical channels are 4.32 um wide (16 rows) between tile outlines
+and the horizontal centre channel 8.64 um (32 rows), against the limit of
+10 um. The centre channel carries the spine and the west record bus side
+by side, and was widened from 6.48 um in release 1.4 because its M6 was
+full (98 of 101 tracks) and the long hops leave M2 and M3 (Crosstalk on
+M6, below). Its width is a multiple of 2.16 um, so that the upper tiles
+and memories keep their pins on the tracks of M4 and M6.
 
 The horizontal centre channel holds the spine registers of cycle 3 (between
 array columns 0 and 1, and between columns 2 and 3), the tie cells of the
@@ -160,14 +164,15 @@ run tracks-1 (top-flow-32) and those of release 1.3 of top-flow-39.
 The buses keep their tracks without a spacing or shielding rule. The
 crosstalk that the tables of run crosstalk-3 find sits on the first stage
 of long register-to-register hops, a weak scan flop driving 40 to 56 um,
-mostly on M2 to M5, and follows the stage's own delay rather than the
-coupled share of its net (28% and 64% coupled nets gain the same). A rule
-that spaced the long nets on M6 and M7 (2,514 nets of 40 um or more, run
-top-flow-35) cost 40 ps of setup without coupling at global routing
-(-55.0 ps against -15.0 ps in release 1.2). The cure is in the ECO, which repairs setup with
-every coupling grounded at twice its value and may size the scan flops
-(:doc:`specification`, Crosstalk), and in the scan chains, which start at
-their end nearer the ``scan_in`` port.
+mostly on M2 to M5. Since release 1.4 every net whose pins span 40 um or
+more has a strong driver and keeps to M4 to M7 (:doc:`specification`,
+Crosstalk), and the centre channel is 8.64 um wide. Of the wire of the
+top's nets routed 40 um or more, M2 carries 1,174 um against 15,082 um in
+release 1.3 and M3 2,652 um against 11,905 um (runs top-flow-39 and
+top-flow-44). A rule that spaced the long nets on M6 and M7 (2,514 nets,
+run top-flow-35) cost 40 ps of setup without coupling at global routing,
+and one that spaced only the west record bus on M4 to M7 (320 nets, run
+top-flow-43) 36 ps in the final layout, so neither is used.
 
 Top regions
 -----------

@@ -600,60 +600,111 @@ Sign-off times no crosstalk. Each level's final layout is therefore timed
 again at both grades on the couplings of its extraction, the tile alone and
 the top with the tiles' timing views and flat, in two ways:
 
+* at the coupling bound, in the open timer (``make DESIGN=LEVEL
+  coupling-bound``), with every coupling capacitance grounded at 3.1 times
+  its value for setup, as if every neighbour switched against the net, and
+  left out for hold, as if every neighbour switched with it
 * with the router's own terms for switching neighbours (``make
   DESIGN=LEVEL crosstalk``), which put late edges off and early edges
   forward by each net's coupled share, the timing windows of its neighbours
   and its own slew
-* at the coupling bound, in the open timer (``make DESIGN=LEVEL
-  coupling-bound``), with every coupling capacitance grounded at twice its
-  value for setup, as if every neighbour switched against the net, and
-  left out for hold, as if every neighbour switched with it
 
-Release 1.3 adds these targets. Every target of release 1.2 stands.
+The bound is the target of both levels, and the ECO of both repairs
+setup against it. The router's figures are listed beside it.
+
+Choice of the model
+~~~~~~~~~~~~~~~~~~~
+
+On the layouts of release 1.3 the router's terms took up to five times what
+the bound at a factor of 2 took on the same stage. Stages of both levels
+were therefore simulated in ngspice (``make DESIGN=LEVEL crosstalk-spice``,
+run spice-1) with the kit's BSIM-CMG models and cell netlists, at SS
+(0.63 V, 100 C) for setup and FF for hold. Each deck holds the driver
+cell, every segment of the victim's extracted wire, every coupling to its
+neighbours, the neighbours driven by their own cells, and the receivers'
+input pins. The neighbours' edges are swept over their timing windows,
+against the victim's edge for setup and with it for hold, and the quiet
+case keeps them still. The rule for the choice is:
+
+* where the simulated deltas reach 80% or more of the router's on the
+  worst stages, the router's terms are the target
+* where they lie between the bound's and the router's, the bound's factor
+  is raised to the largest that reproduces a simulated stage, and never
+  below 2
+* where they lie within the bound at a factor of 2, that bound stands
+
+Delays in ps, each stage's delay in the quiet case matching the open
+timer's within 9% (``crosstalk/spice-1.txt`` in the run records):
+
+=========  ================  ========  ========  =========  =========  ========  ======
+stage      driver            coupled   quiet     simulated  router's   bound's   factor
+                             share     delay     delta      delta      delta at  that
+                                                                       2         matches
+=========  ================  ========  ========  =========  =========  ========  ======
+spine-1    ``SDFHx1``        48%       159.8     55.1       142.2      31.5      2.73
+spine-2    ``INVx2``         44%       101.4     56.5       135.1      32.7      2.55
+spine-3    ``SDFHx1``        26%       150.8     28.1       134.9      14.5      2.92
+record-1   ``SDFHx1``        42%       109.8     27.9       107.5      18.7      2.45
+hit-1      ``AND2x2``        62%       97.8      1.5        78.4       31.7      below 1
+other-1    ``SDFHx1``        14%       113.2     0.0        112.5      2.9       below 1
+other-2    ``SDFHx3``        48%       144.5     21.9       108.0      18.6      2.32
+path-1     ``SDFHx1``        62%       115.1     58.1       99.4       27.9      3.04
+hold-1     ``BUFx3``, FF     15%       35.4      0.0        13.2       4.2       -
+tile-1     ``AND3x1``        39%       97.3      21.4       59.1       22.1      1.97
+=========  ================  ========  ========  =========  =========  ========  ======
+
+The simulated deltas lie between the bound at 2 and the router's terms, at
+0% to 58% of the router's, so the second case holds. The largest factor
+that reproduces a stage is 3.04 (path-1, the first stage of the worst end
+at a factor of 3), and the bound's factor is 3.1 at both levels. The
+router's terms are taken to be at fault only where the table shows it:
+on other-1, a register's output with 0.31 fF of coupling, they add
+112.5 ps where the simulation adds none, and on the hold stage 13.2 ps
+where it adds none.
+
+Long hops
+~~~~~~~~~
+
+The stages that lose most are the first stages of long hops, a weak driver
+on 40 to 85 um of wire. The top's flow therefore applies these rules, by
+query, to every signal net whose pins span 40 um or more
+(``LONG_NET_LENGTH``), from placement on:
+
+* the driver is strong: a register or repeater takes its x4 twin in the
+  same flavour, and any other driver, macro pins included, gets a
+  ``BUFx4f`` beside it; the registers of the channel stages and the west
+  record bus take ``SDFHx4`` before they are packed into their boxes
+* the net keeps to M4 to M7 (``LONG_NET_LAYERS``), and over the tiles,
+  which block M1 to M5, to M6 and M7
+* the centre channel is 8.64 um wide between the tile rows, 2.16 um more
+  than in release 1.3, which the tracks of M4 and M6 over the upper tiles
+  and memories allow below the 10 um limit
+* the ECO repairs setup at the bound's factor, in two rounds, the second
+  on the wires of the buffers that the first added
+
+The cells that these rules sized and added, by the class of the net, with
+their area and power, are in the figures of release 1.4 below.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of release 1.3 stands, except that the die of the top may
+grow by the centre channel alone up to the goal of 73,400 um2.
 
 ============================================  =================================
 figure                                        target
 ============================================  =================================
-setup at SS with the router's terms           0 at least, at both grades, each
-                                              level alone and flat
-hold at FF with the router's terms            above 0, each level alone and flat
-setup at SS at the coupling bound             0 at least, at both grades, each
-                                              level alone and flat
+setup at SS at the coupling bound (3.1)       0 at least at 678 ps and 625 ps,
+                                              each level, the top with the
+                                              tile views and flat
 hold at FF at the coupling bound              above 0, each level alone and flat
+setup and hold with the router's terms        listed, no target
+cells, layer rules and channel width          tabled by net class with area
+against crosstalk                             and power
+own crosstalk check of ``make signoff``       judges the bound at 3.1, fails
+                                              on release 1.3's top
 ============================================  =================================
 
-On the layouts of release 1.2 the router's terms took more than the bound on
-every end compared, by the median about twice the bound's loss at the top
-and five times in the tile (run bound-1). Where the router's figure
-lies beyond the bound and misses, the router's estimate is taken to be at
-fault, the miss is listed in ``signoff/pending`` with both figures, and the
-bound's figure stands. The ECO of the top repairs setup at the bound and
-that of the tile with the router's terms (:doc:`floorplan`, Crosstalk on
-M6).
-
-Figures of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~
-
-Worst slack in ps on the layouts of runs tile-flow-21 and top-flow-39,
-setup at SS and hold at FF, the top with the tile views and (in
-parentheses) flat:
-
-===============================  ============  ============  =================  =================
-check                            tile 678 ps   tile 625 ps   top 678 ps         top 625 ps
-===============================  ============  ============  =================  =================
-setup, router's terms            +23.2         +11.5         -168.2 (-129.4)    -244.4 (-210.6)
-hold, router's terms             +12.1         +12.1         -35.3 (-35.3)      -35.3 (-35.3)
-setup, coupling bound            +75.8         +22.8         +48.0 (+46.6)      -5.0 (-6.4)
-hold, coupling bound             +12.8         +12.8         +10.3 (+6.0)       +10.3 (+6.0)
-release 1.2, router's terms      +33.4         -22.5         -147.0 (-130.2)    -225.3 (-211.3)
-release 1.2, coupling bound      +63.7         +10.7         -37.1 (-37.1)      -90.1 (-90.1)
-===============================  ============  ============  =================  =================
-
-The release 1.2 bound figures are those of the ends that run bound-1
-compared, and the level's own worst end may lie lower. The tile meets
-every target. The top meets the bound at 678 ps and for hold at both
-grades. At 625 ps the bound misses by 5.0 ps on one path, from
-``stub_valid`` to the feeder's ready register, whose clock arrives 64 ps
-before the mean arrival that the stub link's input budget counts from. The
-router's figures of the top lie beyond the bound and are listed. Sign-off
-at both grades, without crosstalk, is met on the same layouts.
+A target that three layouts with one cause-directed change each miss is
+listed with its best figure and what limits it, and the grade is signed
+off without it.

@@ -70,8 +70,8 @@ export LAYOUT_FREE_CELLS = SDFHx*_ASAP7_75t_*
 # capacitance grounded at SETUP_COUPLING_FACTOR for setup, as if each
 # neighbour switched against the net, or terms, with the router's own terms
 # for switching neighbours (COUPLING_TCL). The bound's factor is the
-# largest that reproduced a stage in circuit simulation, 2.92 rounded up
+# largest that reproduced a stage in circuit simulation, 3.04 rounded up
 # (run spice-1), and make coupling-bound times with the same.
 export ECO_COUPLING = bound
-export COUPLING_BOUND_FACTOR = 3
+export COUPLING_BOUND_FACTOR = 3.1
 export SETUP_COUPLING_FACTOR = $(COUPLING_BOUND_FACTOR)

@@ -5,8 +5,8 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# M6 and M7 alone, where the top's long buses run
-set layers {M1 M2 M3 M4 M5 M8 M9}
+# by default M6 and M7 alone, where the top's long buses run
+set layers $::env(IMAGE_HIDDEN_LAYERS)
 set options [list -display_option {Instances/Physical/* false} -display_option {Nets/Power false} \
   -display_option {Nets/Ground false}]
 foreach layer $layers {
