@@ -285,6 +285,15 @@ order at the die edge in :doc:`integration`.
 Measured floorplan
 ------------------
 
+In run top-flow-45 (release 1.4) the die is 370.224 um by 194.4 um
+(71,971 um2), 1.90 times as wide as it is tall, 633 um2 more than in
+release 1.3 for the centre channel's 2.16 um, within the goal of
+73,400 um2. The west region is 48.816 um wide, the tile array 256.608 um
+and the east region 60.48 um. The regions hold 61.3% (west) and 61.6%
+(east) of their free area after placement and 66.3% and 65.3% in the
+final layout (run top-flow-44, whose placement is the same). The channels
+are 4.34 um (vertical) and 8.62 um (centre) between tile outlines.
+
 In run top-flow-27 (release 1.1) the die is 372.816 um by 192.24 um
 (71,670 um2), 1.94 times as wide as it is tall. The west region is
 49.248 um wide, the tile array 258.336 um and the east region 60.912 um.
