@@ -105,7 +105,7 @@ for table in tables:
             else:
                 sys.exit(f"hop_cells: unknown action {row['action']} in {table}")
 
-print(f"cells of the long-hop rules in the final netlist of run {args.run}")
+print(f"cells of the long-hop rules in the final netlist of run {args.run}, written by scripts/hop_cells.py")
 print("power: the whole cell at the workload for a sized driver, the buffer for an added one"
       if args.power else "power: not read")
 print()
