@@ -14,93 +14,100 @@ each level is signed off at two speed grades: 1.475 GHz (678 ps) and
 
 The routed tile is in `runs/htf_tile.png`.
 
-Release 1.3 times crosstalk on both levels at both grades and repairs
-against it, on the outline, budgets and function of release 1.2. It is
-built from commit `6067c3b`: `make signoff SIGNOFF_FLAGS=--release` in a
-fresh clone with an empty build folder, on that one commit, rebuilt both
-levels to GDS, ran every own check and both crosstalk checks, and gave
-`SIGNOFF PASS` under sign-off's release bars for both levels at both
-grades (run release-4 in `runs/README.rst`, 97 minutes).
-The tile meets crosstalk by the router's own terms and at the coupling
-bound at both grades; the top meets the bound at 678 ps and misses it by
-5.0 ps at 625 ps on one path, and the router's terms for the top lie
-beyond the bound (see "Open items"). Sign-off does not time crosstalk.
-Release 1.2 stays buildable from commit `bd3cc95`, release 1.1 from
-`fd934a0` and release 1.0 from `8617aaf`.
+Release 1.4 settles by circuit simulation which crosstalk estimate holds,
+makes the coupling bound with every coupling grounded at 3.1 times its
+value the crosstalk target of both levels, and drives and routes the top's
+long hops by plan, with a centre channel 2.16 um wider. The function,
+budgets and tile of release 1.3 are unchanged. It is built from commit
+`dfb422f`: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an
+empty build folder rebuilt both levels and passed every step but the top's
+whole runs, which passed (`SIGNOFF PASS` under the release bars at both
+grades) once the top's new figures were recorded in commit `bb7c83b`,
+which changes no built file (run release-5 in `runs/README.rst`). Both levels meet
+the bound at 678 ps, and the tile at 625 ps; the top misses it at 625 ps
+by 18.9 ps on the stub link's input paths, which is listed, and the
+router's terms are listed beside it (see "Open items"). Sign-off does not
+time crosstalk. Release 1.3 stays buildable from commit `6067c3b`, release
+1.2 from `bd3cc95`, release 1.1 from `fd934a0` and release 1.0 from
+`8617aaf`.
 
-The layouts are those of runs tile-flow-21 and top-flow-39. The SRAM views
+The layouts are those of runs tile-flow-21 and top-flow-45. The SRAM views
 are typical only, so every top figure that rests on them is an estimate.
 
 ## Targets and results
 
 Figures name their run; the runs are described in `runs/README.rst`. The
-sign-off figures come from the whole runs of the tile (tile-signoff-11 at
-678 ps, -12 at 625 ps) and the top's record runs (top-record-3), all on the
-layouts of tile-flow-21 and top-flow-39, and the verdicts from release-4.
+sign-off figures of the tile come from its whole runs in release-5
+(unchanged from tile-signoff-11 and -12, on the same layout), those of the
+top from its whole runs in release-5, all on the layouts of tile-flow-21
+and top-flow-45.
 
 | target | limit | `htf_tile` 678 ps | `htf_tile` 625 ps | `htf_top` 678 ps | `htf_top` 625 ps | run |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars | release-4 |
-| setup at SS, 5% OCV | >= 0; +15 ps at 678 ps | +79.2 ps | +26.2 ps | +58.5 ps | +5.5 ps | record runs |
-| hold at FF | > 0 | +12.5 ps | +12.5 ps | +11.8 ps | +11.8 ps | record runs |
-| setup, flat over both levels, SS | >= 0; +15 ps at 678 ps | - | - | +59.3 ps | +6.3 ps | own clock check |
-| hold, flat over both levels | > 0 | - | - | +29.7 ps SS, +7.6 ps FF | same | own clock check |
-| setup at SS, router's coupling terms | >= 0, alone and flat | +23.2 ps | +11.5 ps | -168.2 ps (-129.4 flat), listed | -244.4 ps (-210.6 flat), listed | `make crosstalk` |
-| hold at FF, router's coupling terms | > 0, alone and flat | +12.1 ps | +12.1 ps | -35.3 ps, listed | -35.3 ps, listed | `make crosstalk` |
-| setup at SS, coupling bound | >= 0, alone and flat | +75.8 ps | +22.8 ps | +48.0 ps (+46.6 flat) | -5.0 ps (-6.4 flat), listed | `make coupling-bound` |
-| hold at FF, coupling bound | > 0, alone and flat | +12.8 ps | +12.8 ps | +10.3 ps (+6.0 flat) | same | `make coupling-bound` |
-| clock insertion, flat, SS | 600 ps | - | - | 527.0 ps (345.9 ps FF) | same | own clock check |
-| clock skew, flat, with derates, SS | 105 ps | - | - | 91.7 ps (65.9 ps FF) | same | own clock check |
-| power at the workload, TT | tile 6.7 mW, top 175 mW at 678 ps | 5.84 mW | 6.31 mW | 171.0 mW | 183.6 mW | record runs |
-| hold buffers on SRAM inputs | 2,069 | - | - | 1,449 of 4,325 | same | `scripts/hold_table.tcl` |
+| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars | release-5 |
+| setup at SS, 5% OCV | >= 0; +15 ps at 678 ps | +79.2 ps | +26.2 ps | +61.1 ps | +8.1 ps | release-5 |
+| hold at FF | > 0 | +12.5 ps | +12.5 ps | +7.3 ps | +7.3 ps | release-5 |
+| setup, flat over both levels, SS | >= 0; +15 ps at 678 ps | - | - | +61.8 ps | +8.8 ps | own clock check |
+| hold, flat over both levels | > 0 | - | - | +19.6 ps SS, +1.5 ps FF | same | own clock check |
+| setup at SS, coupling bound (3.1) | >= 0, alone and flat | +67.2 ps | +21.0 ps | +34.1 ps (+22.3 flat) | -18.9 ps (-30.7 flat), listed | `make coupling-bound` |
+| hold at FF, coupling bound | > 0, alone and flat | +12.8 ps | +12.8 ps | +7.9 ps (+2.2 flat) | same | `make coupling-bound` |
+| setup at SS, router's coupling terms | listed | +23.2 ps | +11.5 ps | -117.6 ps (-108.7 flat) | -136.4 ps (-121.6 flat) | `make crosstalk` |
+| hold at FF, router's coupling terms | listed | +12.1 ps | +12.1 ps | -49.5 ps | -49.5 ps | `make crosstalk` |
+| clock insertion, flat, SS | 600 ps | - | - | 526.0 ps (345.0 ps FF) | same | own clock check |
+| clock skew, flat, with derates, SS | 105 ps | - | - | 97.4 ps (68.2 ps FF) | same | own clock check |
+| power at the workload, TT | tile 6.7 mW, top 175 mW at 678 ps | 5.84 mW | 6.31 mW | 172.2 mW | 184.8 mW | release-5 |
+| hold buffers on SRAM inputs | 2,069 | - | - | 1,493 of 3,867 | same | `scripts/hold_table.tcl` |
 | event interval, 256-stub events | 640 cycles | 533 | 533 | 533 | 533 | testbench `+test=workload` |
-| SLVT share of cells | 25% | 6.5% | same | 7.1% | same | own check |
-| leakage at TT | - | 41.9 uW | same | 159.4 uW | same | `scripts/vt_table.py` |
-| utilization | tile 68% at start; top 62% +- 2 after placement | 70% set, 73.5% routed | same | regions 61.7% and 61.9% placed, 65.6% and 65.4% final | same | own floorplan check |
-| die area | tile 5,600 um2; top 71,670 um2 | 5,526 um2 (60.912 x 90.72 um) | same | 71,338 um2 (371.088 x 192.24 um, 1.93) | same | floorplan check |
-| static IR drop | tile 1%, top 2% | 0.62% | 0.67% | 1.55% | 1.67% | tile-signoff-11, -12, release-4 |
-| port registers about the mean arrival | 5% of the period | 5.5 ps | 5.5 ps | 9.6 ps | 9.6 ps | tile-signoff-11, release-4 |
-| clock pin slew at TT | 60 ps | 24.5 ps | same | 31.6 ps | same | tile-signoff-11, release-4 |
-| routing layers | tile M1-M5, top M1-M7 | M1-M5, DRC clean | same | M1-M7, DRC clean | same | release-4 |
+| SLVT share of cells | 25% | 6.5% | same | 11.3% | same | own check |
+| leakage at TT | - | 41.9 uW | same | 205.8 uW | same | ECO report |
+| utilization | tile 68% at start; top 62% +- 2 after placement | 70% set, 73.5% routed | same | regions 61.3% and 61.6% placed, 66.2% and 65.3% final | same | own floorplan check |
+| die area | tile 5,600 um2; top 73,400 um2 with the wider centre channel | 5,526 um2 (60.912 x 90.72 um) | same | 71,972 um2 (370.224 x 194.4 um, 1.90) | same | floorplan check |
+| static IR drop | tile 1%, top 2% | 0.62% | 0.67% | 1.50% | 1.62% | release-5 |
+| port registers about the mean arrival | 5% of the period | 5.5 ps | 5.5 ps | 9.4 ps | 9.4 ps | release-5 |
+| clock pin slew at TT | 60 ps | 24.5 ps | same | 31.7 ps | same | release-5 |
+| routing layers | tile M1-M5, top M1-M7 | M1-M5, DRC clean | same | M1-M7, DRC clean | same | release-5 |
 | final netlist against the RTL | equivalent | EQUIVALENT | same | EQUIVALENT | same | own proof (`tools/logs/`) and sign-off |
 
 The power of the top counts each tile copy at the power of the tile's run
 of the same grade, the SRAMs' typical Liberty views and 1.5 mW for each
 SRAM on top (`doc/power.rst`). The flat figures are those of `make -f
-Makefile -f checks.mk DESIGN=htf_top check-clock` on top-flow-39 with
-tile-flow-21. The crosstalk figures are in `doc/specification.rst`
-(Crosstalk), with those of release 1.2, and the hand-off reports of run
-handoff-6 in `doc/handoff_reports.rst`.
+Makefile -f checks.mk DESIGN=htf_top check-clock` in release-5. The
+crosstalk figures and the cells that the long-hop rules added, with their
+area and power, are in `doc/specification.rst` (Crosstalk), and the
+hand-off reports of run handoff-7 in `doc/handoff_reports.rst`.
 
-## What changed from release 1.2
+## What changed from release 1.3
 
-- Crosstalk is timed on each final layout at both grades in two ways:
-  with the router's own coupling terms (`make DESIGN=LEVEL crosstalk`) and
-  at the coupling bound in the open timer (`make DESIGN=LEVEL
-  coupling-bound`), with every coupling grounded at twice its value for
-  setup and none for hold. Both are own checks that `make signoff` and CI
-  run on both levels, and both were seen to fail on the layouts of release
-  1.2 (`doc/specification.rst`, Crosstalk).
-- The failing paths of release 1.2 were tabled by net class, the M6
-  tracks over the tiles counted and the router's figures compared with the
-  bound (`runs/README.rst`, crosstalk-3, tracks-1 and bound-1). The loss
-  sits on weak scan flops driving long hops, not on crowded M6, and the
-  router's terms take more than the bound on every end compared, by the
-  median about twice as much at the top and five times in the tile.
-- The ECO repairs against crosstalk: the top's setup with every coupling
-  doubled, the tile's setup and hold with the router's terms. Repair may
-  size the scan flops, and the scan chains start at their end nearer the
-  `scan_in` port, which moves the top's fabric chain head from a 338 um
-  hop to the port's neighbourhood.
-- The flavour ECO picks cells by slack gained for leakage paid, and steps
-  cells with slack to spare back to a slower flavour after routing. The
-  top's SLVT share fell from 20.8% to 7.1% and its leakage at TT from
-  285.9 to 159.4 uW (`doc/specification.rst`, Threshold flavours).
-- A bound checker of the track link's rate catches the read-threshold
-  mutant of the track output stage (`runs/README.rst`, track-rate-1).
-- The top's gate copies are proved in two paired proofs, because repair
-  had rebuilt the enables of two copies apart from their gates
-  (`tools/README.rst`, Equivalence).
+- Which crosstalk estimate holds was settled by circuit simulation of
+  thirteen stages of release 1.3 in ngspice with the kit's device models
+  and cell netlists (`make DESIGN=LEVEL crosstalk-spice`, run spice-1).
+  The simulated deltas lie between the coupling bound at a factor of 2
+  and the router's terms, at 0 to 58% of the router's, so the bound's
+  factor was raised to the largest that reproduces a stage, 3.04, rounded
+  up to 3.1. That bound is the target of both levels, and the router's
+  figures are listed (`doc/specification.rst`, Crosstalk).
+- The top's long hops are driven and routed by plan: every net whose pins
+  span 40 um or more gets a strong driver from placement on and keeps to
+  M4 to M7, the channel and west record bus registers are `SDFHx4`, and
+  the centre channel grows from 6.48 to 8.64 um. The wire of the long nets
+  on M2 fell from 15,082 um to 1,160 um (`runs/README.rst`, top-flow-41 to
+  top-flow-45).
+- The ECO repairs setup at the bound's factor in two rounds, the second on
+  the wires of the buffers that the first added. With one round the ECO
+  saw -9.6 ps where the check read -74.0 ps (run top-flow-42).
+- `make coupling-bound` runs once per level and grade in CI and `make
+  signoff`. The top at 678 ps is a hard step; only the top at 625 ps is
+  listed.
+- The six surviving mutants of sign-off's draw are answered: four by new
+  checkers bound into the design in `check-bounds` (gated clocks rise only
+  with `clk`, select and record gates open only when they load), two by
+  proofs in `check-mutant-proofs` that no run within the specification
+  can see them (`runs/README.rst`, mutants-5). Sign-off's own draw still
+  counts them as survivors, because its bench cannot bind checkers.
+- The stub link's capture registers are measured against the mean clock
+  arrival after the tree. They sit at the mean; the 64 ps of release 1.3
+  was the derate between the budget's reference register and the capture
+  register, which the timer charges without credit for the common trunk.
 
 ## Layout of the repository
 
@@ -133,6 +140,8 @@ make signoff                  # clean rebuild of both levels and the whole sign-
 make reports                  # hand-off reports of both levels into doc/handoff_reports.rst
 make power-report             # power by unit into doc/power_report.rst, after make signoff
 make DESIGN=htf_top crosstalk # timing with the router's coupling terms on and off
+make DESIGN=htf_top coupling-bound   # timing at the coupling bound, the crosstalk target
+make DESIGN=htf_top crosstalk-spice  # circuit simulation of the listed stages
 ```
 
 `make DESIGN=htf_top run SCRIPT=scripts/hold_table.tcl` tables the hold
@@ -188,43 +197,48 @@ checks; the top's two runs then go side by side. Each whole run takes
 `signoff/pending` lists two items of the project's own, which sign-off
 does not judge. Both are run in CI and in `make signoff` as listed steps.
 
+- At the coupling bound (every coupling grounded at 3.1 times its value)
+  the top misses setup at 625 ps by 18.9 ps (30.7 ps flat) on the stub
+  link's input paths, from `stub_valid` to the feeder's ready logic. The
+  link's input budget is 300 ps from the mean clock arrival, and the timer
+  charges the whole 5% derate of the insertion (about 50 ps) between the
+  budget's reference register and the capture register, because it gives
+  no credit for their common trunk. Three layouts with one change each
+  missed 625 ps (`runs/README.rst`, top-flow-41 to top-flow-45). 678 ps
+  meets the bound with +34.1 ps (+22.3 ps flat), and 625 ps is signed off
+  without crosstalk.
 - With the router's coupling terms on (`make DESIGN=htf_top crosstalk`),
-  the top's setup at SS is -168.2 ps at 678 ps and -244.4 ps at 625 ps
-  (-129.4 and -210.6 ps flat), and its hold at FF -35.3 ps on a scan
-  input. At the coupling bound of the open timer the same layout reads
-  +48.0 ps and -5.0 ps setup and +10.3 ps hold. The router's terms took
-  more than the bound on every end compared in release 1.2, by the median
-  about twice as much (run bound-1), so its figures lie beyond the bound
-  and the router's estimate is taken to be at fault. Nothing else here
-  cross-checks the terms.
-- At the coupling bound the top misses setup at 625 ps by 5.0 ps (6.4 ps
-  flat) on one path, from `stub_valid` to the feeder's ready register,
-  whose clock arrives 64 ps before the mean arrival that the stub link's
-  input budget counts from. Five runs aimed at the router's terms first,
-  and were not timed at the bound; a run that placed the register at the
-  pins missed that path already without coupling (-2.1 ps), because the
-  clock arrives as early there (`runs/README.rst`, crosstalk closure).
-  678 ps meets the bound with +48.0 ps, and 625 ps is signed off without
-  crosstalk.
+  the top's setup at SS is -117.6 ps at 678 ps and -136.4 ps at 625 ps
+  (-108.7 and -121.6 ps flat), and its hold at FF -49.5 ps on a scan input,
+  where the terms raise the first flop's library hold time from about 2.6
+  to 50.5 ps. Circuit simulation found 0 to 58% of the router's delta on
+  every stage simulated (run spice-1), so these figures are listed, not
+  targets.
 
-The tile meets both crosstalk checks at both grades.
+The tile meets the bound and the router's terms at both grades.
 
 Known weaknesses:
 
-- The 625 ps grade is met with little to spare at the top: +5.5 ps at SS
-  in sign-off and +6.3 ps flat, against +16.1 and +4.0 ps in release 1.2.
+- The 625 ps grade is met with little to spare at the top without
+  coupling (see Targets and results), and its hold at FF flat is thin
+  (+2.2 ps at the bound in the open timer).
 - The tile's ECO repairs against the router's terms and the top's against
-  the bound, so the two levels close crosstalk by different models.
-- The bound takes no hold term at the register and no timing windows, and
-  a factor of 2 is no strict bound for a victim slower than its
-  neighbours.
+  the bound, although the bound is now the target of both levels; the
+  tile meets both.
+- The bound's factor of 3.1 comes from thirteen simulated stages with one
+  common alignment of the neighbours. One factor for every stage
+  over-charges the strong repeaters behind a weak first stage (they need
+  1.5 to 1.9), and the bound also scales the clock nets' couplings, which
+  the simulation did not cover. It takes no timing windows.
 - The port budgets stay in picoseconds at 625 ps, so the tile keeps 285 ps
   of the period inside at its spine inputs and the top's side of a tile
   port is timed through the tile's views alone.
 - Three top mutants (17, 19, 22) and three tile mutants (2, 28, 106)
-  survive the sign-off draw, as in release 1.1 (`runs/README.rst`,
-  mutants-4). The track rate bound that catches the hand-made
-  read-threshold mutant runs in the simulator of the own checks, not in
+  still survive sign-off's own draw, because its bench may not bind
+  checkers into the design. The own checks catch four of them and prove
+  the other two unobservable (`runs/README.rst`, mutants-5); the bad
+  cases of the four mutate every copy of their file, not one instance.
+  The track rate bound runs in the simulator of the own checks, not in
   sign-off's bench.
 - The stub buffers and the track buffer keep their clock from the nearest
   ungated leaf, and the stub inputs carry five to seven hold buffers each,
@@ -242,5 +256,10 @@ Known weaknesses:
   leaves them out, because it links the design from Liberty alone.
 - CI took about 53 minutes in release 1.1 (run ci-rebuild-3), not the 30
   that it aims at, because sign-off's constraint checks of the top are one
-  single-core trace of each mode. Release 1.3 adds the crosstalk checks of
+  single-core trace of each mode. Release 1.3 added the crosstalk checks of
   both levels, of which the top's bound takes about 13 minutes.
+- The layer range of the long hops is a setting that only this router
+  takes (`tools/layout.tcl`); 222 nets routed 40 um or more still carry
+  more than 2 um on M1 to M3, those whose pins span less than 40 um.
+- The hold buffers on flop data inputs doubled in release 1.3, and the
+  cause was not traced.
