@@ -56,7 +56,40 @@ module htf_ahb_slave
     .q(counter_acknowledge_sync)
   );
 
+  // A master on the same reset leaves it one edge before the slave, so its
+  // first address phase can meet the slave's last reset edge. That transfer
+  // is held for one wait state and then decoded as if it came at the next edge.
+  logic reset_left;
+  logic held_phase;
+  logic [AHB_ADDR_WIDTH-1:0] held_address;
+  logic held_write;
+  logic [2:0] held_size;
+  logic held_now;
+  logic address_phase;
+  logic readyout;
+
+  always_ff @(posedge ahb_hclk) begin
+    reset_left <= rst_n;
+  end
+
+  always_ff @(posedge ahb_hclk) begin
+    if (!rst_n) begin
+      held_phase <= address_phase;
+      held_address <= ahb_haddr;
+      held_write <= ahb_hwrite;
+      held_size <= ahb_hsize;
+    end
+  end
+
+  assign held_now = held_phase && rst_n && !reset_left;
+  assign ahb_hreadyout = readyout && !held_now;
+  assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hreadyout;
+
   // address decode
+  logic take;
+  logic [AHB_ADDR_WIDTH-1:0] address;
+  logic write;
+  logic [2:0] size;
   logic [9:0] word;
   logic is_id;
   logic is_control;
@@ -64,31 +97,33 @@ module htf_ahb_slave
   logic is_gain;
   logic is_counter;
   logic mapped;
-  logic address_phase;
   logic access_error;
   logic commit_busy;
   logic commit_pending;
   logic commit_now;
 
-  assign word = ahb_haddr[AHB_ADDR_WIDTH-1:2];
+  assign take = rst_n && (address_phase || held_now);
+  assign address = held_now ? held_address : ahb_haddr;
+  assign write = held_now ? held_write : ahb_hwrite;
+  assign size = held_now ? held_size : ahb_hsize;
+  assign word = address[AHB_ADDR_WIDTH-1:2];
   assign is_id = word == WORD_ID;
   assign is_control = word == WORD_CONTROL;
   assign is_step = word == WORD_STEP;
   assign is_gain = word[9:3] == WORD_GAIN[9:3];
   assign is_counter = word >= WORD_COUNTER && word < WORD_COUNTER + 10'(COUNTERS);
-  assign mapped = ahb_haddr[1:0] == 2'b00 && (is_id || is_control || is_step || is_gain || is_counter);
-  assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hreadyout;
+  assign mapped = address[1:0] == 2'b00 && (is_id || is_control || is_step || is_gain || is_counter);
 
   // a commit in its data phase counts as pending for the transfer behind it
   assign commit_busy = commit_pending || commit_now;
 
   // every write to CONTROL is refused while a commit is pending or the core is in reset,
   // because the write data arrives only after the response is chosen
-  assign access_error = ahb_hsize != 3'd2
+  assign access_error = size != 3'd2
       || !mapped
-      || (ahb_hwrite && (is_id || is_counter))
-      || (ahb_hwrite && is_control && (commit_busy || !core_reset_n))
-      || (!ahb_hwrite && is_counter && !core_reset_n);
+      || (write && (is_id || is_counter))
+      || (write && is_control && (commit_busy || !core_reset_n))
+      || (!write && is_counter && !core_reset_n);
 
   // data phase
   logic write_phase;
@@ -98,40 +133,41 @@ module htf_ahb_slave
 
   always_ff @(posedge ahb_hclk) begin
     if (!rst_n) begin
-      ahb_hreadyout <= 1'b1;
+      readyout <= 1'b1;
       ahb_hresp <= 1'b0;
       write_phase <= 1'b0;
       counter_wait <= 1'b0;
     end else begin
       write_phase <= 1'b0;
-      if (address_phase) begin
-        ahb_hreadyout <= !(access_error || is_counter);
+      if (take) begin
+        readyout <= !(access_error || is_counter);
         ahb_hresp <= access_error;
-        write_phase <= ahb_hwrite && !access_error;
+        write_phase <= write && !access_error;
         counter_wait <= is_counter && !access_error;
-      end else if (!ahb_hreadyout && ahb_hresp) begin
-        ahb_hreadyout <= 1'b1;
+      end else if (!readyout && ahb_hresp) begin
+        readyout <= 1'b1;
       end else if (counter_wait) begin
         if (!core_reset_n) begin
           counter_wait <= 1'b0;
           ahb_hresp <= 1'b1;
         end else if (counter_request && counter_acknowledge_sync) begin
           counter_wait <= 1'b0;
-          ahb_hreadyout <= 1'b1;
+          readyout <= 1'b1;
         end
       end else begin
-        ahb_hreadyout <= 1'b1;
+        readyout <= 1'b1;
         ahb_hresp <= 1'b0;
       end
     end
   end
 
+  // registers without a reset take nothing from the bus in reset
   always_ff @(posedge ahb_hclk) begin
-    if (address_phase) phase_word <= word;
+    if (take) phase_word <= word;
   end
 
   always_ff @(posedge ahb_hclk) begin
-    if (counter_wait && counter_request && counter_acknowledge_sync) counter_data <= counter_value;
+    if (rst_n && counter_wait && counter_request && counter_acknowledge_sync) counter_data <= counter_value;
   end
 
   // working registers
@@ -160,7 +196,9 @@ module htf_ahb_slave
   logic [CONFIG_TAG_WIDTH-1:0] completed_tag;
   logic committed_clk;
 
-  assign commit_now = write_phase && phase_word == WORD_CONTROL && ahb_hwdata[0];
+  // the port clears the synchronizer at once, so a write whose data phase is
+  // cut by the fabric reset commits nothing
+  assign commit_now = rst_n && write_phase && phase_word == WORD_CONTROL && ahb_hwdata[0];
   // the tag and the pending bit change in the same cycle; a commit written while the
   // acknowledge is still falling waits in load_owed for its request
   assign commit_pending = commit_request || (load_owed && committed_valid);
@@ -220,7 +258,7 @@ module htf_ahb_slave
   end
 
   always_ff @(posedge ahb_hclk) begin
-    if (address_phase && is_counter) counter_select <= 3'(word - WORD_COUNTER);
+    if (take && is_counter) counter_select <= 3'(word - WORD_COUNTER);
   end
 
   // read data
