@@ -3,9 +3,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan shift is on in this mode, so every chain shifts and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # port environment, as the top drives and loads the tile pins
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -33,6 +30,11 @@ set_input_delay {*}$core_edge -max 2000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+
+# scan_en is timed in this mode, with a fifth of the shift period outside
+# the block like the chain ports
+set_input_delay {*}$core_edge -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 
 # straps
 # strap_first_column is tied at the top and never switches, and each copy has

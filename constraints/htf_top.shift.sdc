@@ -4,9 +4,6 @@ create_clock -name ahb_hclk -period 10000 [get_ports ahb_hclk]
 set_clock_uncertainty -setup 20 [get_clocks {clk ahb_hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ahb_hclk}]
 
-# scan shift is on in this mode, so every chain shifts and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -60,6 +57,14 @@ set_input_delay {*}$fabric_edge -max 2000 [get_ports {scan_in[37]}]
 set_input_delay {*}$fabric_edge -min 0 [get_ports {scan_in[37]}]
 set_output_delay {*}$fabric_edge -max 2000 [get_ports {scan_out[37]}]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[37]}]
+
+# scan_en is timed in this mode from the tester's edge, with a fifth of the
+# shift period outside the block like the chain ports. it reaches registers
+# and clock gates of both clocks, so it is timed against each.
+set_input_delay {*}$core_edge -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_edge -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_edge -min 0 -add_delay [get_ports scan_en]
 
 # clock domain crossings
 # the shift clocks are treated as unrelated, as in functional mode. no chain

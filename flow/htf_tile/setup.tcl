@@ -7,10 +7,11 @@ set ::scan_not_last {*stage1*}
 
 # The functional constraints hold scan_en at 0. The layout frees it and
 # times it as a spine input, so that hold is also repaired on the shift
-# paths, which sign-off times in its shift mode. Its setup gets eight core
-# cycles, as at the top, because at one cycle of the 625 ps grade its tree to
-# the clock gates led the repair (run tile-flow-14), while sign-off never
-# times it in functional mode and gives it 10 ns in shift mode.
+# paths. Its setup gets eight core cycles, as at the top, because at one
+# cycle of the 625 ps grade its tree to the clock gates led the repair (run
+# tile-flow-14). Sign-off times scan_en in shift mode only, from an input
+# delay of 2000 ps at the 10 ns shift period (constraints/htf_tile.shift.sdc),
+# which the eight cycles here cover with room to spare.
 proc adjust_constraints {} {
   set enable [get_ports $::scan_enable_port]
   unset_case_analysis $enable

@@ -12,8 +12,10 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
 # scan_en is freed so that its tree is built and hold is repaired on the
-# shift paths. Its setup gets eight core cycles, well inside the 10 ns of
-# shift mode, because at one cycle its tree across the die led the repair.
+# shift paths. Its setup gets eight core cycles, because at one cycle its
+# tree across the die led the repair. Sign-off times scan_en in shift mode
+# only, from an input delay of 2000 ps at the 10 ns shift period
+# (constraints/htf_top.shift.sdc), which the eight cycles here cover.
 proc adjust_constraints {} {
   set enable [get_ports $::scan_enable_port]
   unset_case_analysis $enable
