@@ -215,6 +215,18 @@ $(REPORTS_DIR)/tile_clock_%.log: $(call top_inputs,%) scripts/handoff/tile_clock
 TILE_SDC := constraints/htf_tile.func.sdc
 $(REPORTS_DIR)/tile_path_%.log $(REPORTS_DIR)/tile_alone_%.log: private NUM_CORES = $(HANDOFF_CORES)
 
+# scan_en in shift mode at SS and FF, against its input budget in the
+# shift constraints
+SCAN_ENABLE_BUDGET := 2000
+.PHONY: scan-enable
+scan-enable: $(foreach corner,SS FF,$(REPORTS_DIR)/scan_enable_$(corner).log)
+$(REPORTS_DIR)/scan_enable_%.log: $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME)_%.spef \
+  constraints/$(DESIGN_NAME).shift.sdc scripts/handoff/scan_enable.tcl scripts/checks/common.tcl
+	mkdir -p $(REPORTS_DIR)
+	HANDOFF_CORNER=$* HANDOFF_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_$*.spef \
+	  HANDOFF_SDC=constraints/$(DESIGN_NAME).shift.sdc HANDOFF_ENABLE_BUDGET=$(SCAN_ENABLE_BUDGET) \
+	  $(STA) -no_splash -exit scripts/handoff/scan_enable.tcl 2>&1 | tee $@
+
 # sessions at the grade $(1), each logged as NAME_GRADE_CORNER.log
 define report_rules
 $(REPORTS_DIR)/model_$(1)_%.log: $(call top_inputs,%) scripts/handoff/model_timing.tcl

@@ -13,7 +13,8 @@ YOSYS ?= yosys
 SBY ?= sby
 
 .PHONY: checks check-floorplan check-reset check-bounds check-mutant-proofs check-slvt check-cell-update check-clock check-scan check-bad
-checks: check-floorplan check-reset check-bounds check-mutant-proofs check-slvt check-cell-update check-clock check-scan
+checks: check-floorplan check-reset check-bounds check-mutant-proofs check-slvt check-cell-update check-clock check-scan \
+  $(if $(filter htf_top,$(DESIGN)),check-reset-assertion check-bad-layout)
 
 check-floorplan check-cell-update check-clock check-scan: NUM_CORES = $(CHECK_CORES)
 
@@ -66,6 +67,17 @@ check-bounds:
 PROOF_JOBS ?= $(CHECKS)/commit_proof.sby:prove $(CHECKS)/commit_proof.sby:reach $(CHECKS)/match_proof.sby:bin_45
 check-mutant-proofs:
 	$(CHECKS)/proof_check.sh mutant_proofs $(CHECK_DIR)/proofs $(SBY) $(PROOF_JOBS)
+
+# reset ports through the clear arcs of their synchronizers, at SS
+RESET_SDC ?= $(FLOW_SDC)
+RESET_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
+RESET_SPEF ?= $(FINAL_DIR)/$(DESIGN_NAME)_SS.spef
+RESET_BOUNDS ?= $(CHECKS)/reset_bounds.txt
+check-reset-assertion:
+	mkdir -p $(CHECK_DIR)
+	RESET_NETLIST=$(RESET_NETLIST) RESET_SPEF=$(RESET_SPEF) RESET_SDC=$(RESET_SDC) \
+	  RESET_BOUNDS=$(RESET_BOUNDS) \
+	  $(STA) -no_splash -exit $(CHECKS)/reset_assertion.tcl 2>&1 | tee $(CHECK_DIR)/reset_assertion.log
 
 # threshold mix of a netlist
 SLVT_NETLIST ?= $(shell ls $(FINAL_DIR)/$(DESIGN_NAME).v 2>/dev/null || echo $(SYNTH_NETLIST))
@@ -128,6 +140,10 @@ check-scan:
 	ls $(SCAN_DIR)/cells.v sim/cells/*.v $(scan_files_$(DESIGN)) $(SCAN_NETLIST) $(SCAN_DIR)/bench.sv \
 	  > $(SCAN_DIR)/files.f
 	$(CHECKS)/sim_check.sh scan $(SCAN_DIR)/sim.log $(call SIM_FOUR_STATE,$(SCAN_DIR)/files.f,htf_scan_tb)
+
+# the reset check on bounds that the top's layout misses, once it is built
+check-bad-layout:
+	MAKE="$(CHECK_MAKE)" $(CHECKS)/expect_fail.sh $(CHECK_CASES)/layout_cases.txt $(CURDIR)/build/checks_bad_layout
 
 # every check on its own bad input
 check-bad:

@@ -112,6 +112,9 @@ ci-check-bounds:
 	+$(step) check-bounds $(check_make) check-bounds
 ci-check-mutant-proofs:
 	+$(step) check-mutant-proofs $(check_make) check-mutant-proofs
+# the reset assertion of the top's layout, then the check on bounds that it misses
+ci-check-reset-assertion: ci-flow-htf_top
+	+$(step) check-reset-assertion $(check_make) DESIGN=htf_top check-reset-assertion check-bad-layout
 
 # the hand-off SDC check on its two bad inputs
 CI_HANDOFF_BAD := $(addprefix ci-handoff-bad-,$(ROUTED_LEVELS))
@@ -152,6 +155,7 @@ ci-check-scan-htf_top: ci-flow-htf_tile ci-check-scan-htf_tile
 
 # the top's mutants take longest, so their step is named first
 CI_STEPS := ci-function-htf_top ci-function-htf_tile ci-place-htf_tile ci-check-bad ci-check-reset ci-check-bounds ci-check-mutant-proofs $(CI_HANDOFF_BAD) \
+  ci-check-reset-assertion \
   ci-flow-htf_tile ci-place-htf_top ci-flow-htf_top $(CI_HANDOFF) $(CI_EARLY) $(CI_LAYOUT) $(CI_FAST_GRADE) $(CI_CONSTRAINTS) $(CI_EQUIV) $(CI_LISTED) ci-bumps-check $(CI_CROSSTALK)
 .PHONY: $(CI_STEPS)
 ci-steps: $(CI_STEPS)
@@ -163,7 +167,7 @@ ci-function: $(CI_FUNCTION)
 ci-flow: ci-flow-htf_tile ci-flow-htf_top $(CI_HANDOFF)
 ci-early: $(CI_EARLY)
 ci-layout: $(CI_LAYOUT) $(CI_FAST_GRADE) $(CI_CONSTRAINTS)
-ci-checks: ci-check-bad ci-check-reset ci-check-bounds ci-check-mutant-proofs $(CI_HANDOFF_BAD) $(CI_LISTED) ci-bumps-check $(CI_CROSSTALK)
+ci-checks: ci-check-bad ci-check-reset ci-check-bounds ci-check-mutant-proofs ci-check-reset-assertion $(CI_HANDOFF_BAD) $(CI_LISTED) ci-bumps-check $(CI_CROSSTALK)
 ci-equiv: $(CI_EQUIV)
 
 ci:

@@ -125,14 +125,15 @@ proc require_annotation {source} {
   }
   set missing {}
   foreach name $drivers {
+    # the timer takes no port in get_nets -of_objects, and a port's net has its name
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      set pin [get_ports -quiet $name]
-    }
-    if {![llength $pin]} {
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
       error "unannotated driver $name not found in the design"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} {
       continue
     }
