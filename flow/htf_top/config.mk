@@ -8,7 +8,7 @@ export FLOW_SDC = constraints/htf_top.func.sdc
 TILE_VIEW_FILES = $(TILE_VIEWS)/htf_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/htf_tile_$(corner).lib)
 BLOCK_FILES = $(BLOCK_DIR)/layout.tcl $(BLOCK_DIR)/scan.tcl $(TILE_VIEW_FILES)
 SYNTH_FILES = $(TILE_VIEW_FILES)
-BLOCK_VARS = PLACED_AREA_GROWTH_WEST PLACED_AREA_GROWTH_EAST TILE_CLOCK_LATENCY CLOCK_GATE_MASTER CLOCK_PAD_THRESHOLD CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO TILE_VIEWS \
+BLOCK_VARS = LANE_REGISTER_REACH PLAIN_SETUP_MARGIN PLACED_AREA_GROWTH_WEST PLACED_AREA_GROWTH_EAST TILE_CLOCK_LATENCY CLOCK_GATE_MASTER CLOCK_PAD_THRESHOLD CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO TILE_VIEWS \
   LONG_NET_LENGTH LONG_NET_LAYERS PORT_REGISTER_WINDOW PORT_REGISTER_INPUTS \
   BUS_SPACING_REGISTERS BUS_SPACING_LAYERS
 export RESET_PORT = rst_n ahb_hresetn
@@ -28,6 +28,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # synthesis
 export NUM_CORES = 8
+# the reset synchronizers are the only registers that their port clears at once
+export DONT_USE_CELLS := $(filter-out DFFASR*,$(DONT_USE_CELLS))
 
 # floorplan
 # CORE_UTILIZATION: each region's placed cells over its area less memories
@@ -63,6 +65,8 @@ export BUMP_SIZE = 16
 
 # placement
 export PLACE_DENSITY = 0.84
+# lane record registers stay within this many um of their lane (layout.tcl)
+export LANE_REGISTER_REACH = 100
 # long hops: drivers sized or buffered, and wires kept off M2 and M3
 export LONG_NET_LENGTH = 40
 export LONG_NET_LAYERS = M4-M7
@@ -106,4 +110,6 @@ export ECO_ROUNDS = 2
 # clock arrival later, sign-off read +8.5 ps with no margin (run top-flow-24)
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
+# the ECO's last pass, in plain timing at the slow corner (eco.tcl)
+export PLAIN_SETUP_MARGIN = 5
 export TNS_END_PERCENT = 100

@@ -241,6 +241,19 @@ foreach index {0 1 2 3 4 5 6 7} {
   place_registers "g_hit_entry?${index}?.*" $box
 }
 
+# stub link handshake
+# The registers that the stub link's inputs reach stand beside its pins,
+# so that the 300 ps input budget holds no wire across the die. Left free,
+# the handshake registers went to the east end of the centre channel
+# (u_feeder.stub_ready_q at x = 262 um in run top-flow-46), 260 um from the
+# pins, and their input paths missed 625 ps. The state that they read from
+# the rest of the feeder crosses in a full cycle instead.
+set stub_box_y [snap_down [expr {$centre_y + 11.0}] 0.27]
+foreach pattern {u_feeder.stub_ready_q* u_feeder.ready_* u_feeder.buffer_busy* u_feeder.in_valid* u_feeder.in_last*} {
+  place_registers $pattern [list $core_x0 $stub_box_y [expr {$core_x0 + 4.32}] [expr {$stub_box_y + 0.54}]]
+  set stub_box_y [expr {$stub_box_y + 0.54}]
+}
+
 # west record bus
 # its register stands in front of the refit, so that the bus crosses the
 # array in the cycle of the lanes' merge and not in that of the multiplier

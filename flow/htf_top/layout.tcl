@@ -295,3 +295,43 @@ proc report_top_utilization {{file ""}} {
     close $out
   }
 }
+
+# Record registers of a lane that global placement drew more than
+# LANE_REGISTER_REACH um across from their median go back to that median
+# before legalization. In run top-flow-48 record bits
+# 51, 56, 57 and 58 of every west lane sat beside their merge gates at the
+# east end of the centre channel, so each lane's record gate got a copy
+# there whose enable crossed the die twice. The bus then crosses in the
+# cycle of the lanes' merge, as the west bus register's place intends.
+proc after_global_placement {} {
+  set reach [setting LANE_REGISTER_REACH 0]
+  if {$reach <= 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set limit [expr {$reach * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set moved 0
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set registers {}
+    foreach inst [$block getInsts] {
+      if {[string match "u_back.g_lane?${lane}?.u_lane.record*" [plain_name $inst]]} {
+        lappend registers $inst
+      }
+    }
+    if {![llength $registers]} {
+      continue
+    }
+    set xs [lsort -integer [lmap inst $registers { lindex [$inst getLocation] 0 }]]
+    set ys [lsort -integer [lmap inst $registers { lindex [$inst getLocation] 1 }]]
+    set middle [expr {[llength $registers] / 2}]
+    set x [lindex $xs $middle]
+    set y [lindex $ys $middle]
+    foreach inst $registers {
+      if {abs([lindex [$inst getLocation] 0] - $x) > $limit} {
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+  }
+  puts "place: $moved lane record registers moved back within $reach um of their lane"
+}

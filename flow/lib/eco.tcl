@@ -269,7 +269,7 @@ proc leakage_change {swaps} {
 # leakage the step adds at the typical corner. The best trades of each path
 # are taken until their gains cover the path's shortfall. Hold buffers keep
 # their flavour, because a faster one undoes the delay they were placed for.
-proc speed_up_failing_paths {margin rounds {path_limit 200}} {
+proc speed_up_failing_paths {margin rounds {path_limit 200} {hold_buffers 0}} {
   set started [clock milliseconds]
   set fixed [fixed_flavour_cells]
   set swaps [dict create]
@@ -291,7 +291,8 @@ proc speed_up_failing_paths {margin rounds {path_limit 200}} {
       set trades {}
       foreach inst [path_instances $path] {
         set master [$inst getMaster]
-        if {[dict exists $fixed $inst] || [dict exists $tried $inst] || [string match hold* [$inst getName]]} {
+        if {[dict exists $fixed $inst] || [dict exists $tried $inst]
+            || (!$hold_buffers && [string match hold* [$inst getName]])} {
           continue
         }
         set twin [flavour_twin [$master getName] faster]

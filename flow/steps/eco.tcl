@@ -7,6 +7,7 @@ source [file join $::env(BLOCK_DIR) eco.tcl]
 
 # parasitics of sign-off's last run where there are some, else our own
 proc read_eco_parasitics {name} {
+  set ::eco_parasitics $name
   set spef_dir [setting SIGNOFF_PARASITICS_DIR]
   set spefs {}
   if {$spef_dir ne ""} {

@@ -4,6 +4,9 @@ source $::env(SCRIPTS_DIR)/scan_stitch.tcl
 load_stage 2_floorplan
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if {[info procs after_global_placement] ne ""} {
+  after_global_placement
+}
 
 stitch_scan_chains $::env(SCAN_CHAINS) $::scan_in_port $::scan_out_port $::scan_not_last
 
