@@ -431,14 +431,20 @@ run_check floorplan {
       "[dict get $chain flops] flops[expr {$blocks ? " + $blocks blocks" : ""}]" \
       [join $domains ,] [expr {[llength $faults] ? "FAIL" : "ok"}]]
   }
+  # the kit has no scan flop with an asynchronous clear, so the reset
+  # synchronizers, which their ports clear, stay off the chains
+  set unscanned_masters [optional_env CHECK_UNSCANNED_MASTERS {DFFASR*}]
   set off 0
+  set unscanned 0
   set twice 0
   foreach inst [$block getInsts] {
     if {[is_block $inst] || ![is_register $inst]} {
       continue
     }
     set name [$inst getName]
-    if {![dict exists $on_chain $name]} {
+    if {![dict exists $on_chain $name] && [string match $unscanned_masters [[$inst getMaster] getName]]} {
+      incr unscanned
+    } elseif {![dict exists $on_chain $name]} {
       if {!$off} {
         set first_off $name
       }
@@ -454,4 +460,5 @@ run_check floorplan {
     fail "$twice registers on two chains"
   }
   table_row $widths [list "registers on no chain" $off 0 [expr {$off ? "FAIL" : "ok"}]]
+  table_row $widths [list "  with no scan twin ($unscanned_masters)" $unscanned - ok]
 }
