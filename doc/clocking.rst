@@ -184,8 +184,9 @@ Resets
 ------
 
 Each reset port is synchronized in the domain that it resets by an
-``htf_reset_sync`` wrapper. ``rst_n`` also has a synchronizer in the fabric
-domain, so that the slave can see that the core is in reset.
+``htf_reset_sync`` wrapper, whose two stages the port clears at once.
+``rst_n`` also has a synchronizer in the fabric domain, so that the slave
+can see that the core is in reset.
 
 =================  ================  =============================================
 port               clock             place of the synchronizer
@@ -197,8 +198,11 @@ port               clock             place of the synchronizer
 
 The core synchronizer sits at the trunk's end and not at the ``rst_n``
 pin, so that ``core_rst_n`` reaches the registers of both regions over at
-most about 187 um each way. The net is timed as an ordinary synchronous
-path in one core cycle. The tiles take their ``rst_n`` through the two
+most about 187 um each way. Its release is timed as an ordinary synchronous
+path in one core cycle. Its assertion runs from the ``rst_n`` pin through
+the clear arc, which sign-off does not time, and is held to the bounds of
+:doc:`specification` (Clocks and resets) by ``make
+check-reset-assertion``. The tiles take their ``rst_n`` through the two
 spine stages, together with the spine commands, and spread it over a
 buffer tree of their own.
 

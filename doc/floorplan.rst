@@ -128,7 +128,10 @@ buses arrive in the north half of a region and the south row's in the
 south half, which is where the matching hit SRAMs are placed.
 
 The west record bus (lanes 0 to 3 to the refit) crosses the whole array on
-M6 in one cycle, with a repeater in every vertical channel. The path is
+M6 in one cycle, with a repeater in every vertical channel. Its crossing
+falls in the cycle of the lanes' merge, so the record registers of each
+lane stay within 100 um of their lane, and the merge gates alone are free
+to move along the channel. The path is
 about 310 um of wire and is estimated at 250 ps at SS, well inside the
 678 ps period, so it needs no pipeline register and the refit slots are the
 same for both sides.
@@ -260,7 +263,9 @@ macro                   count  place                                      orient
 ======================  =====  =========================================  ===========  ===========
 
 The stub buffers face the feeder, which sits between them and the
-``stub_`` pins. The hit SRAMs face their hit store and lane, which sit
+``stub_`` pins. The registers that the stub link's inputs reach (the input
+word and the handshake registers) stand beside the pins, so that the
+300 ps input budget holds no wire across the die. The hit SRAMs face their hit store and lane, which sit
 between each SRAM and the array, so that the hit bus reaches the store
 before the SRAM. The track buffer faces the track link registers, because
 the read path of a memory sets its timing and the ``track_`` port registers

@@ -162,9 +162,14 @@ two records into one column FIFO in one cycle    Lower bin first. With one free 
                                                  lower bin is kept and the higher dropped.
 lanes at the track buffer                        Tracks are written in the order in which
                                                  their fits finish, which is free.
-stub word in the cycle that the core reset       Not accepted: ``stub_ready`` is low from
-begins or ends                                   the first reset cycle to the first cycle
-                                                 with a loaded configuration.
+stub or track word as the core reset begins     A stub word is not accepted at a ``clk``
+or ends                                          edge 625 ps or more after ``rst_n`` falls,
+                                                 nor until the core has left reset and
+                                                 loaded its configuration. A track word
+                                                 can still be taken up to the first edge
+                                                 800 ps or more after ``rst_n`` falls
+                                                 (:doc:`specification`, Clocks and
+                                                 resets).
 ===============================================  ==========================================
 
 Tile ports

@@ -303,12 +303,15 @@ The core clock ``clk`` has a period of 678 ps in the standard grade and
 has a period of 2.5 ns and is asynchronous to ``clk``. It clocks only the
 AHB-Lite slave, the working registers and the committed copy.
 
-Both reset ports are asynchronous and active low. Each is synchronized in its
-own domain by a two-stage synchronizer, so a domain is in reset from the
-second rising edge of its clock after its reset port is sampled low, and
-leaves reset on the second edge after the port is sampled high. Every
-register uses a synchronous reset. ``rst_n`` is also synchronized into the
-fabric domain, so that the slave can see that the core is in reset.
+Both reset ports are asynchronous and active low. Each is taken by a
+two-stage synchronizer in its own domain, and ``rst_n`` also by one in the
+fabric domain, so that the slave can see that the core is in reset. The
+port clears its synchronizers at once, so a domain enters reset as soon as
+its port falls. It leaves reset at the second rising edge of its clock that
+samples the port high. The synchronizers are the only registers with an
+asynchronous clear. Every other register takes the synchronizer's output as
+a synchronous reset, at its first clock edge after the cleared output has
+reached it.
 
 ===============  ==========================  ======================================
 reset            minimum low time            action
@@ -322,6 +325,58 @@ reset            minimum low time            action
                  (10 ns)                     are reset and the committed copy is
                                              marked invalid. The core runs on.
 ===============  ==========================  ======================================
+
+The cleared output of a synchronizer must reach every register of its
+domain within the bounds below, which set the clock edges of the timing
+that follows. Sign-off does not time paths through the synchronizers'
+clear arcs, so the bounds are held by the project's own check
+(``make check-reset-assertion``).
+
+=====================================  ========  ===================
+path, at SS                            bound     top-flow-52
+=====================================  ========  ===================
+``rst_n`` to ``stub_ready``            625 ps    479.6 ps
+``rst_n`` to every register of the     800 ps    740.8 ps
+top's core
+``rst_n`` to the fabric registers      2 ns      875.9 ps
+``ahb_hresetn`` to the fabric          2 ns      997.1 ps
+registers
+=====================================  ========  ===================
+
+A core reset takes the links as follows. Edge R is the first ``clk`` edge
+that comes 800 ps or more after ``rst_n`` falls.
+
+* ``stub_ready`` falls within 625 ps of ``rst_n``, so a stub word can cross
+  only at an edge that comes less than that after ``rst_n`` falls. It rises
+  again once the core has left reset and loaded its configuration.
+* ``track_valid`` is a register, cleared at edge R at the latest. A track
+  word can still cross at edge R and at the edges before it, and at no
+  later edge until the core has left reset.
+* The tiles take the reset through the two spine stages, two edges after
+  the top's core.
+
+At power-up, with ``rst_n`` low before the first ``clk`` edge,
+``stub_ready`` is low within 625 ps. ``track_valid`` holds its power-up
+value up to the first edge that comes 800 ps or more after ``rst_n`` is
+low, so the track sink must not take a word at that edge or before it.
+
+A fabric reset clears the slave at the first ``ahb_hclk`` edge that comes
+2 ns or more after ``ahb_hresetn`` falls. From that edge on, nothing that
+the slave takes from the bus reaches the working registers, the committed
+copy or the read data, and a write of ``CONTROL`` whose data phase ends
+there commits nothing. The slave only keeps the address phase of each edge
+in reset, for the transfer at E2 below.
+
+Let E1 be the first ``ahb_hclk`` edge that samples ``ahb_hresetn`` high.
+The slave leaves reset at E2, the next edge.
+
+* A transfer whose address phase comes at E1 or before, while the slave is
+  in reset, ends with OKAY and is not carried out. Every master on the bus
+  is in reset then and drives IDLE, as AHB-Lite requires.
+* A transfer whose address phase comes at E2, the first that a master
+  released with the port can drive, is held with one wait state and then
+  carried out as if its address phase came at the edge after E2.
+* From the edge after E2 on, transfers are taken as usual.
 
 After a core reset the feeder drops and counts stub words up to and including
 the first ``stub_last``. That cut event becomes an event with no stubs, marked

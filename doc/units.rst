@@ -29,7 +29,8 @@ Internal interfaces
 -------------------
 
 The core reset inside the top is ``core_rst_n``, the output of the reset
-synchronizer, active low and synchronous to ``clk``.
+synchronizer, active low. It falls with ``rst_n`` and rises on a ``clk``
+edge.
 
 Configuration to feeder (``clk`` domain):
 
