@@ -81,13 +81,12 @@ input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
 
 # clock domain crossings
-# shift mode only shifts the chains and is not searched, and the reset entry
-# is kept to functional mode because scan muxes sit in front of the first stages
+# the reset synchronizers have no scan mux, so the reset entry holds in
+# shift mode too, where scan_en is no longer held at 1
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ahb_hresetn"]
-modes = ["func"]
-reason = "each reset port is sampled by a two-stage synchronizer in every domain that it resets"
+reason = "each reset port clears a two-stage synchronizer in every domain that it resets, which releases the domain at its second edge"
 
 [[crossing]]
 scheme = "synchroniser"
