@@ -738,7 +738,7 @@ query, to every signal net whose pins span 40 um or more
   on the wires of the buffers that the first added
 
 The cells that these rules sized and added, by the class of the net, with
-their area and power, are in the figures of release 1.4 below.
+their area and power, are in the figures of release 1.5 below.
 
 Targets of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -764,52 +764,51 @@ A target that three layouts with one cause-directed change each miss is
 listed with its best figure and what limits it, and the grade is signed
 off without it.
 
-Figures of release 1.4
+Figures of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Worst slack in ps on the layouts of runs tile-flow-21 and top-flow-45,
+Worst slack in ps on the layouts of runs tile-flow-23 and top-flow-52,
 setup at SS and hold at FF, the top with the tile views and (in
 parentheses) flat:
 
 ===============================  ============  ============  =================  =================
 check                            tile 678 ps   tile 625 ps   top 678 ps         top 625 ps
 ===============================  ============  ============  =================  =================
-setup, coupling bound at 3.1     +67.2         +21.0         +34.1 (+22.3)      -18.9 (-30.7)
-hold, coupling bound             +12.8         +12.8         +7.9 (+2.2)        +7.9 (+2.2)
-setup, router's terms            +23.2         +11.5         -117.6 (-108.7)    -136.4 (-121.6)
-hold, router's terms             +12.1         +12.1         -49.5 (-49.5)      -49.5 (-49.5)
-release 1.3, bound at 3.1        n/m           n/m           -87.0 (-87.0)      -140.0 (-140.0)
+setup, coupling bound at 3.1     +67.2         +21.0         -2.9 (-2.9)        -55.9 (-55.9)
+hold, coupling bound             +12.8         +12.8         +7.9 (+3.5)        +7.9 (+3.5)
+setup, router's terms            +23.2         +11.5         -127.0 (-116.1)    -171.6 (-150.7)
+hold, router's terms             +12.1         +12.1         -17.5 (-17.5)      -17.5 (-17.5)
+release 1.4, bound at 3.1        +67.2         +21.0         +34.1 (+22.3)      -18.9 (-30.7)
 ===============================  ============  ============  =================  =================
 
-The tile meets the bound at both grades and the top at 678 ps. At 625 ps
-the top misses it on the stub link's input paths, where the timer charges
-the whole derate of the clock insertion between the budget's reference
-register and the capture register. That miss is listed after three
-layouts (top-flow-42 to -44), and 625 ps is signed off without crosstalk.
+The tile meets the bound at both grades. The top misses it at both, on
+the feeder's product from ``u_feeder.link_step[8]`` to
+``u_feeder.partial_high[11]``, whose launch register in the centre channel
+is clocked 67 ps after its capture register in the west region. Both
+misses are listed, and both grades are signed off without crosstalk.
 
-The cells of the long-hop rules in the final netlist of top-flow-45, by the
-class of the net (``scripts/hop_cells.py``); power is each cell's own at the
-workload at 678 ps, the whole cell for a sized driver:
+The cells of the long-hop rules in the final netlist of top-flow-52, by the
+class of the net (``scripts/hop_cells.py``):
 
 ==========  ======  =======  =========  ==========  ==========
 net class   sized   buffers  not kept   area (um2)  power (uW)
 ==========  ======  =======  =========  ==========  ==========
-spine       213     1        0          14.7        747.7
-hit         390     11       3          24.2        769.0
-record      114     0        37         8.7         197.1
-lanes       66      2        0          2.6         23.7
-stub        139     5        9          4.4         139.1
-config      13      1        0          0.6         1.3
-other       787     51       123        27.7        673.8
-total       1,722   71       172        83.0        2,551.7
+spine       184     1        0          14.6        742.7
+hit         357     19       2          24.5        734.8
+record      112     1        17         10.3        217.5
+lanes       67      4        2          3.7         19.7
+stub        155     4        8          5.8         134.3
+config      12      2        0          1.0         1.2
+other       983     73       131        44.1        774.9
+total       1,870   104      160        103.9       2,625.0
 ==========  ======  =======  =========  ==========  ==========
 
 The area is what the rules added (a sized driver counts the difference to
 its first master), and the power each kept cell's own at the workload at
-678 ps, the whole cell for a sized driver (sign-off's power table of run
-pow-678). Repair later removed 172 of the sized or added cells, and kept
-its own choice where it sized them further. The top's power at the
-workload is in the README's targets.
+678 ps, the whole cell for a sized driver (sign-off's power table of the
+top's run at 678 ps in release-6). Repair later removed 160 of the sized
+or added cells, and kept its own choice where it sized them further. The
+top's power at the workload is in the README's targets.
 
 The centre channel's extra 2.16 um costs 633 um2 of die (71,971 um2
 against 71,338 um2). The layer range adds no cell.
