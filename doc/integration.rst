@@ -266,10 +266,12 @@ fabric reset, because a fabric reset marks the committed copy invalid.
 After a core reset alone the block loads the committed copy again by
 itself and raises ``stub_ready`` without software.
 
-A write of ``COMMIT`` while a commit is pending, or a ``COMMIT`` write or
-counter read while ``CORE_RESET`` is 1, gets an ERROR response and changes
-nothing. The working registers may be rewritten while a commit is pending,
-and the commit keeps the values that it copied.
+Write ``CONTROL`` only while ``COMMIT`` and ``CORE_RESET`` read 0, and read
+the counters only while ``CORE_RESET`` reads 0. Any other such access gets
+an ERROR response and changes nothing, whatever the write data
+(:doc:`interface`, Where requests meet). The working registers may be
+rewritten while a commit is pending, and the commit keeps the values that
+it copied.
 
 Scan
 ----

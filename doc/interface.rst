@@ -117,16 +117,20 @@ the core counters take wait states until the core answers.
 Registers
 ---------
 
-=======  =====================  =====  ===================================================
+=======  =====================  =====  ====================================================
 offset   register               type   fields
-=======  =====================  =====  ===================================================
+=======  =====================  =====  ====================================================
 0x000    ``ID``                 RO     0x4854_4601
-0x004    ``CONTROL``            RW     bit 0 ``COMMIT``: write 1 to commit; reads 1 while
-                                       the commit is pending. Bit 1 ``COMMITTED_VALID``
-                                       (read only): a committed copy exists. Bit 2
-                                       ``CORE_RESET`` (read only): the core is in reset.
-                                       Bits 7:4 ``TAG`` (read only): tag of the last
-                                       completed commit.
+0x004    ``CONTROL``            RW     bit 0 ``COMMIT``: reads 1 while a commit is pending.
+                                       A write with bit 0 set commits, unless the write is
+                                       refused (Where requests meet, below). Bit 1
+                                       ``COMMITTED_VALID`` (read only): a committed copy
+                                       exists. Bit 2 ``CORE_RESET`` (read only): the core
+                                       is in reset. Bits 7:4 ``TAG`` (read only): tag of
+                                       the last completed commit. A fabric reset restarts
+                                       the count of commits, so ``TAG`` reads 0 and the
+                                       next commit has tag 1, whatever the tag of the set
+                                       that the core runs on.
 0x008    ``CURVATURE_STEP``     RW     bits 9:0 ``step``
 0x020    ``GAIN0`` .. ``GAIN7`` RW     at 0x020 + 4n: bits 11:0 angle gain ``gA``, bits
                                        27:16 curvature gain ``gK``, of ordinal n
@@ -135,11 +139,12 @@ offset   register               type   fields
 0x048    ``TILE_DROPS``         RO     sum of the trailers' tile FIFO drops
 0x04C    ``STORE_DROPS``        RO     sum of the trailers' hit-store drops
 0x050    ``TRACKS``             RO     track words sent
-=======  =====================  =====  ===================================================
+=======  =====================  =====  ====================================================
 
 The counters are 32 bits, wrap, and count words as they are transferred on
-the track link. Registers reset to zero, except ``ID``. Bits that no field names are
-ignored on write and read as zero.
+the track link. A core reset clears them, and a fabric reset leaves them. A
+fabric reset sets every other register to zero, except ``ID``. Bits that no
+field names are ignored on write and read as zero.
 
 Where requests meet
 -------------------
@@ -149,10 +154,17 @@ case                                             outcome
 ===============================================  ==========================================
 counter read while the counter is updated        The value at one core cycle between the
                                                  address phase and the end of the access.
-``COMMIT`` written while a commit is pending     ERROR response, nothing changes.
-``COMMIT`` or a counter read while the core      ERROR response. An access whose handshake
-is in reset                                      was in flight when the core entered reset
+``CONTROL`` written while a commit is pending    ERROR response, whatever the data, and
+or ``CORE_RESET`` is 1                           nothing changes. The response is chosen
+                                                 before the write data arrives.
+counter read while ``CORE_RESET`` is 1           ERROR response. A read whose handshake
+                                                 was in flight when the core entered reset
                                                  also ends with ERROR.
+core reset while a committed copy exists         ``COMMIT`` reads 1 from the core reset
+                                                 until the core has loaded the committed
+                                                 copy again, and a write of ``CONTROL``
+                                                 meanwhile gets ERROR. ``TAG`` keeps the
+                                                 tag of the last completed commit.
 gain or step written while a commit is pending   The working register changes. The commit
                                                  in flight keeps the values that it copied.
 commit during an event                           The event keeps its own set. The new set
