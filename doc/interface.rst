@@ -187,9 +187,9 @@ or ends                                          edge 625 ps or more after ``rst
 Tile ports
 ----------
 
-=============================  =====  =====  ==================================================
+=============================  =====  =====  ========================================================
 port                           dir    width  use
-=============================  =====  =====  ==================================================
+=============================  =====  =====  ========================================================
 ``clk``                        in     1      core clock
 ``rst_n``                      in     1      synchronous reset, active low, from the top
 ``spine_valid``                in     1      a command is present
@@ -199,14 +199,14 @@ port                           dir    width  use
 ``spine_r``                    in     12     ``r``
 ``spine_layer``                in     3      layer
 ``spine_rterm``                in     10     ``rterm``
-``strap_first_column``         in     5      the tile's first global column, ``4 * t``
+``strap_first_column``         in     5      the tile's first global column, ``COLUMNS_PER_TILE * t``
 ``hit_valid``                  out    1      a record or trailer is present
 ``hit_last``                   out    1      the word is the tile's trailer
 ``hit_data``                   out    50     record, or in a trailer the drop count
 ``scan_en``                    in     1      scan shift enable
 ``scan_in``                    in     4      scan chain inputs
 ``scan_out``                   out    4      scan chain outputs
-=============================  =====  =====  ==================================================
+=============================  =====  =====  ========================================================
 
 The spine fields other than ``spine_cmd`` are valid only with a stub
 command. A tile raises ``hit_valid`` at most once a cycle and has no ready

@@ -34,20 +34,20 @@ gates that lower the power (Power and area of release 1.1, below), and
 rebuilds both levels from it. A change after a release is an engineering
 change, made as a patch and a script on that release's database.
 
-================================  =====================================
+================================  =================================================
 item                              value
-================================  =====================================
+================================  =================================================
 tiles                             8
 columns per tile                  ``COLUMNS_PER_TILE`` = 4
 columns                           32 (``8 * COLUMNS_PER_TILE``)
-column offset                     16 (``4 * COLUMNS_PER_TILE``)
+column offset                     ``COLUMN_OFFSET`` = 16 (``4 * COLUMNS_PER_TILE``)
 angle bins per column             64, 1024 angle units each
 stubs per event                   at most 256
 layers                            8, a cell is flagged at 5
 column FIFO                       16 records
 hit store                         64 records and 16 candidates per half
 track buffer                      64 words
-================================  =====================================
+================================  =================================================
 
 Stub arithmetic
 ---------------
@@ -65,12 +65,12 @@ so ``rterm`` lies in 0 to 1022 for every register value, and the bound of
 ``rterm`` below 1024 holds by construction. ``rterm`` is stored in bits 63:48
 of the stub word, whose upper six bits are zero.
 
-Global column ``c`` (0 to 31) covers the curvature steps ``k = c - 16`` to
-``k + 1``. Its two edges for a stub are
+Global column ``c`` (0 to ``8 * COLUMNS_PER_TILE - 1``) covers the curvature
+steps ``k = c - COLUMN_OFFSET`` to ``k + 1``. Its two edges for a stub are
 
 .. code-block:: none
 
-   e0 = phi + rterm * (c - 16)
+   e0 = phi + rterm * (c - COLUMN_OFFSET)
    e1 = e0 + rterm
 
 and the column marks the bins ``floor(e0 / 1024)`` and ``floor(e1 / 1024)``.
@@ -84,7 +84,7 @@ The bin decode follows the decoder rule of *Shared Building Blocks*, section
 is high and the bin, read at its full width, equals ``b``. A bin outside 0 to
 63 selects no cell, and no upper bit of a bin can alias a valid one.
 
-With ``COLUMNS_PER_TILE`` at 2 or 3 the offset becomes 8 or 12, the array
+With ``COLUMNS_PER_TILE`` at 2 or 3 ``COLUMN_OFFSET`` is 8 or 12, the array
 covers the steps -8 to 8 or -12 to 12, and the edge range shrinks, so the
 same widths serve. The curvature step and the ``rterm`` bound are the same
 for each allowed value.
@@ -182,7 +182,7 @@ and every shift right of a signed value is a floor. For a candidate in bin
 .. code-block:: none
 
    A = 1024 * b + 512
-   K = 4096 * (c - 16) + 2048
+   K = 4096 * (c - COLUMN_OFFSET) + 2048
 
 ``A`` is the track angle at zero radius in angle units, and ``K`` the
 curvature in columns with 12 fractional bits. For each record, with
@@ -206,9 +206,9 @@ Duplicate removal
 -----------------
 
 A track is kept only when its fit lands in its own cell:
-``floor(A / 1024) = b`` and ``floor(K / 4096) + 16 = c``, both taken from the
-full 18-bit values before rounding. A removed track sends nothing and is
-counted in the event's trailer.
+``floor(A / 1024) = b`` and ``floor(K / 4096) + COLUMN_OFFSET = c``, both taken
+from the full 18-bit values before rounding. A removed track sends nothing and
+is counted in the event's trailer.
 
 Event flow
 ----------
@@ -259,19 +259,19 @@ The slowest stage sets the interval, about 532 cycles against the limit of
 640. From a stub-buffer read to the cell update the pipeline uses 8 of the 10
 cycles allowed.
 
-=====  ============================================================
+=====  =======================================================================
 cycle  register written
-=====  ============================================================
+=====  =======================================================================
 0      stub-buffer address, by the SRAM
 1      stub word in the feeder
 2      spine stage at the west end of the centre channel
 3      spine stage in the centre channel
 4      tile input register
-5      ``base = phi + rterm * (first_column - 16)`` and ``3 * rterm``
+5      ``base = phi + rterm * (first_column - COLUMN_OFFSET)`` and ``3 * rterm``
 6      the five column edges ``base + j * rterm``, ``j`` = 0 to 4
 7      bins and select enables
 8      layer map and flag
-=====  ============================================================
+=====  =======================================================================
 
 Configuration
 -------------
