@@ -256,8 +256,13 @@ lanes, refit and trailer            512 + about 20
 ==================================  ======================================
 
 The slowest stage sets the interval, about 532 cycles against the limit of
-640. From a stub-buffer read to the cell update the pipeline uses 8 of the 10
-cycles allowed.
+640. The limit is a rate and not a bound on each interval. When events of up
+to 256 stubs are offered once every 640 cycles, each is taken within its 640
+cycles and no backlog builds. A single interval between trailers can be
+longer, because an event that follows a lighter one waits for its hit-store
+half. With mixed events sent back to back, single intervals of about 1,070
+cycles occur. From a stub-buffer read to the cell update the pipeline uses 8
+of the 10 cycles allowed.
 
 =====  =======================================================================
 cycle  register written
@@ -427,13 +432,13 @@ One layout of each level serves two grades, as binned parts of one die.
 The standard grade runs the core clock at 678 ps (1.475 GHz). The fast
 grade runs it at 625 ps (1.6 GHz) for a derivative of the trigger ASIC
 with 16 blocks a sector, where each block takes every 16th bunch crossing
-(400 ns, again 640 core cycles). The event interval stays at or under 640
-cycles in both. The functional constraints of both levels take the period
-from ``CORE_PERIOD``, 678 ps unless given, and nothing else in them depends
-on the grade. Port budgets, uncertainty, derates, the bounds of the
-crossings and of the strap and reset paths are the same in picoseconds at
-both grades. The layout flow closes at 625 ps, and both grades are signed
-off on the same GDS.
+(400 ns, again 640 core cycles). The rate of Event timing, one event every
+640 cycles, therefore holds at both grades. The functional constraints of
+both levels take the period from ``CORE_PERIOD``, 678 ps unless given, and
+nothing else in them depends on the grade. Port budgets, uncertainty,
+derates, the bounds of the crossings and of the strap and reset paths are
+the same in picoseconds at both grades. The layout flow closes at 625 ps,
+and both grades are signed off on the same GDS.
 
 Every target of the requirements holds at both grades, at both levels and
 flat over the hierarchy. Release 1.2 adds these targets:

@@ -57,7 +57,7 @@ and top-flow-45.
 | clock skew, flat, with derates, SS | 105 ps | - | - | 97.4 ps (68.2 ps FF) | same | own clock check |
 | power at the workload, TT | tile 6.7 mW, top 175 mW at 678 ps | 5.84 mW | 6.31 mW | 172.2 mW | 184.8 mW | release-5 |
 | hold buffers on SRAM inputs | 2,069 | - | - | 1,493 of 3,867 | same | `scripts/hold_table.tcl` |
-| event interval, 256-stub events | 640 cycles | 533 | 533 | 533 | 533 | testbench `+test=workload` |
+| longest interval between trailers, 256-stub events back to back | 640 cycles | 533 | 533 | 533 | 533 | testbench `+test=workload` |
 | SLVT share of cells | 25% | 6.5% | same | 11.3% | same | own check |
 | leakage at TT | - | 41.9 uW | same | 205.8 uW | same | ECO report |
 | utilization | tile 68% at start; top 62% +- 2 after placement | 70% set, 73.5% routed | same | regions 61.3% and 61.6% placed, 66.2% and 65.3% final | same | own floorplan check |
