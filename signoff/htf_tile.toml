@@ -41,7 +41,8 @@ name = "spine_*"
 input_ns = [0.0, 0.340]
 
 # the core reset comes from the register of a spine stage beside the tile,
-# which leaves the top 378 ps to reach the pin and the tile 300 ps
+# which leaves the top 300 ps to reach the pin and the tile the rest of the
+# period inside it, about 378 ps at 678 ps
 [[timing.port]]
 name = "rst_n"
 input_ns = [0.0, 0.300]
