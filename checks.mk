@@ -61,6 +61,17 @@ check-bounds:
 	$(CHECKS)/bench_check.sh bounds $(CHECK_DIR)/bounds $(BOUNDS_RUNS) \
 	  $(call SIM_FOUR_STATE,$(CHECK_DIR)/bounds/files.f,htf_tb)
 
+# the longest interval between trailers while the bench offers stub words
+# and takes track words in every cycle, over random runs of mixed events
+INTERVAL_SEEDS ?= 1 2 3 4
+interval-report:
+	mkdir -p $(CHECK_DIR)/intervals
+	$(PYTHON) $(CHECKS)/file_list.py designs/htf_top.json --bench sim/cells/*.v \
+	  $(CHECKS)/trailer_interval.sv $(CHECKS)/trailer_interval_bind.sv > $(CHECK_DIR)/intervals/files.f
+	$(foreach seed,$(INTERVAL_SEEDS),$(call SIM_FOUR_STATE,$(CHECK_DIR)/intervals/files.f,htf_tb) \
+	  +test=random +seed=$(seed) +events=96 +watchdog_us=2000 > $(CHECK_DIR)/intervals/seed_$(seed).log 2>&1 &&) true
+	grep -h "^trailer interval\|^BENCH" $(CHECK_DIR)/intervals/seed_*.log
+
 # mutants that no run within the specification can see, proved so: the
 # commit-request synchronizer of the top without its first stage's reset, and
 # the tile's match of edge 4 with bin 45 read without bit 16

@@ -260,9 +260,11 @@ The slowest stage sets the interval, about 532 cycles against the limit of
 to 256 stubs are offered once every 640 cycles, each is taken within its 640
 cycles and no backlog builds. A single interval between trailers can be
 longer, because an event that follows a lighter one waits for its hit-store
-half. With mixed events sent back to back, single intervals of about 1,070
-cycles occur. From a stub-buffer read to the cell update the pipeline uses 8
-of the 10 cycles allowed.
+half. With mixed events that the testbench offers back to back, and a sink
+that is always ready, single intervals between trailers of up to 830
+cycles were seen over random runs with seeds 1 to 9 (``make -f Makefile -f
+checks.mk DESIGN=htf_top interval-report``). From a stub-buffer read to the
+cell update the pipeline uses 8 of the 10 cycles allowed.
 
 =====  =======================================================================
 cycle  register written

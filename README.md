@@ -4,8 +4,8 @@ tofana-htf is the Hough-transform track finder of a hadron-collider
 track-trigger ASIC. One block serves one detector sector: it takes an event
 of up to 256 stubs on a 64-bit link, fills a 32-column curvature-by-angle
 array, flags cells with hits on five of eight layers, refits each candidate
-and sends the tracks on a 64-bit link, one event every 640 core cycles or
-less. It is hardened in ASAP7 as a top level, `htf_top`, with eight copies
+and sends the tracks on a 64-bit link, at a rate of one event every 640
+core cycles. It is hardened in ASAP7 as a top level, `htf_top`, with eight copies
 of one hardened tile, `htf_tile`, and eleven SRAM macros. One layout of
 each level is signed off at two speed grades: 1.475 GHz (678 ps) and
 1.6 GHz (625 ps).
@@ -57,7 +57,7 @@ and top-flow-45.
 | clock skew, flat, with derates, SS | 105 ps | - | - | 97.4 ps (68.2 ps FF) | same | own clock check |
 | power at the workload, TT | tile 6.7 mW, top 175 mW at 678 ps | 5.84 mW | 6.31 mW | 172.2 mW | 184.8 mW | release-5 |
 | hold buffers on SRAM inputs | 2,069 | - | - | 1,493 of 3,867 | same | `scripts/hold_table.tcl` |
-| longest interval between trailers, 256-stub events back to back | 640 cycles | 533 | 533 | 533 | 533 | testbench `+test=workload` |
+| event interval (`stub_last` to `stub_last`), 256-stub events back to back | 640 cycles | 533 | 533 | 533 | 533 | testbench `+test=workload` |
 | SLVT share of cells | 25% | 6.5% | same | 11.3% | same | own check |
 | leakage at TT | - | 41.9 uW | same | 205.8 uW | same | ECO report |
 | utilization | tile 68% at start; top 62% +- 2 after placement | 70% set, 73.5% routed | same | regions 61.3% and 61.6% placed, 66.2% and 65.3% final | same | own floorplan check |
