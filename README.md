@@ -14,6 +14,11 @@ each level is signed off at two speed grades: 1.475 GHz (678 ps) and
 
 The routed tile is in `runs/htf_tile.png`.
 
+Release 1.6 changes documents only, with the report `make -f Makefile -f
+checks.mk DESIGN=htf_top interval-report` that sources one of their
+figures; its layouts and sign-off are those of release 1.5, which is
+described below.
+
 Release 1.5 repairs the resets. Each reset port now clears its
 synchronizer at once, so `stub_ready` falls with `rst_n`, no link word
 crosses after the first `clk` edge that comes 800 ps after `rst_n` falls, and a fabric
