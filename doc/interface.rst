@@ -8,35 +8,35 @@ their table. Bit 0 is the least significant bit of every field.
 Top-level ports
 ---------------
 
-=========================  =====  =====  ===========  ===========================================
-port                       dir    width  clock        use
-=========================  =====  =====  ===========  ===========================================
-``clk``                    in     1      -            core clock, 678 ps
-``rst_n``                  in     1      async        core reset, active low
-``ahb_hclk``               in     1      -            fabric clock, 2.5 ns
-``ahb_hresetn``            in     1      async        fabric reset, active low
-``stub_valid``             in     1      ``clk``      stub word offered
-``stub_ready``             out    1      ``clk``      stub word accepted when both are high
-``stub_data``              in     64     ``clk``      stub word
-``stub_last``              in     1      ``clk``      last word of an event
-``track_valid``            out    1      ``clk``      track word offered
-``track_ready``            in     1      ``clk``      track word taken when both are high
-``track_data``             out    64     ``clk``      track or trailer word
-``track_last``             out    1      ``clk``      the word is the event's trailer
-``ahb_hsel``               in     1      ``ahb_hclk`` AHB-Lite slave select
-``ahb_haddr``              in     12     ``ahb_hclk`` byte address
-``ahb_htrans``             in     2      ``ahb_hclk`` transfer type
-``ahb_hwrite``             in     1      ``ahb_hclk`` write
-``ahb_hsize``              in     3      ``ahb_hclk`` transfer size, only 2 (word) is accepted
-``ahb_hwdata``             in     32     ``ahb_hclk`` write data
-``ahb_hready``             in     1      ``ahb_hclk`` previous transfer done
-``ahb_hreadyout``          out    1      ``ahb_hclk`` slave ready
-``ahb_hresp``              out    1      ``ahb_hclk`` ERROR when high
-``ahb_hrdata``             out    32     ``ahb_hclk`` read data
-``scan_en``                in     1      -            scan shift enable
-``scan_in``                in     38     -            scan chain inputs
-``scan_out``               out    38     -            scan chain outputs
-=========================  =====  =====  ===========  ===========================================
+=========================  =====  =====  ============  ===========================================
+port                       dir    width  clock         use
+=========================  =====  =====  ============  ===========================================
+``clk``                    in     1      -             core clock, 678 ps
+``rst_n``                  in     1      async         core reset, active low
+``ahb_hclk``               in     1      -             fabric clock, 2.5 ns
+``ahb_hresetn``            in     1      async         fabric reset, active low
+``stub_valid``             in     1      ``clk``       stub word offered
+``stub_ready``             out    1      ``clk``       stub word accepted when both are high
+``stub_data``              in     64     ``clk``       stub word
+``stub_last``              in     1      ``clk``       last word of an event
+``track_valid``            out    1      ``clk``       track word offered
+``track_ready``            in     1      ``clk``       track word taken when both are high
+``track_data``             out    64     ``clk``       track or trailer word
+``track_last``             out    1      ``clk``       the word is the event's trailer
+``ahb_hsel``               in     1      ``ahb_hclk``  AHB-Lite slave select
+``ahb_haddr``              in     12     ``ahb_hclk``  byte address
+``ahb_htrans``             in     2      ``ahb_hclk``  transfer type
+``ahb_hwrite``             in     1      ``ahb_hclk``  write
+``ahb_hsize``              in     3      ``ahb_hclk``  transfer size, only 2 (word) is accepted
+``ahb_hwdata``             in     32     ``ahb_hclk``  write data
+``ahb_hready``             in     1      ``ahb_hclk``  previous transfer done
+``ahb_hreadyout``          out    1      ``ahb_hclk``  slave ready
+``ahb_hresp``              out    1      ``ahb_hclk``  ERROR when high
+``ahb_hrdata``             out    32     ``ahb_hclk``  read data
+``scan_en``                in     1      -             scan shift enable
+``scan_in``                in     38     -             scan chain inputs
+``scan_out``               out    38     -             scan chain outputs
+=========================  =====  =====  ============  ===========================================
 
 Scan chain ``4 * t + i`` is chain ``i`` of tile ``t``. Chains 32 to 36 are
 the top's core chains and chain 37 is the fabric chain.
@@ -117,29 +117,29 @@ the core counters take wait states until the core answers.
 Registers
 ---------
 
-=======  =====================  =====  ====================================================
-offset   register               type   fields
-=======  =====================  =====  ====================================================
-0x000    ``ID``                 RO     0x4854_4601
-0x004    ``CONTROL``            RW     bit 0 ``COMMIT``: reads 1 while a commit is pending.
-                                       A write with bit 0 set commits, unless the write is
-                                       refused (Where requests meet, below). Bit 1
-                                       ``COMMITTED_VALID`` (read only): a committed copy
-                                       exists. Bit 2 ``CORE_RESET`` (read only): the core
-                                       is in reset. Bits 7:4 ``TAG`` (read only): tag of
-                                       the last completed commit. A fabric reset restarts
-                                       the count of commits, so ``TAG`` reads 0 and the
-                                       next commit has tag 1, whatever the tag of the set
-                                       that the core runs on.
-0x008    ``CURVATURE_STEP``     RW     bits 9:0 ``step``
-0x020    ``GAIN0`` .. ``GAIN7`` RW     at 0x020 + 4n: bits 11:0 angle gain ``gA``, bits
-                                       27:16 curvature gain ``gK``, of ordinal n
-0x040    ``EVENTS``             RO     trailers sent on the track link
-0x044    ``STUBS_DROPPED``      RO     sum of the trailers' stubs dropped
-0x048    ``TILE_DROPS``         RO     sum of the trailers' tile FIFO drops
-0x04C    ``STORE_DROPS``        RO     sum of the trailers' hit-store drops
-0x050    ``TRACKS``             RO     track words sent
-=======  =====================  =====  ====================================================
+=======  ======================  =====  ====================================================
+offset   register                type   fields
+=======  ======================  =====  ====================================================
+0x000    ``ID``                  RO     0x4854_4601
+0x004    ``CONTROL``             RW     bit 0 ``COMMIT``: reads 1 while a commit is pending.
+                                        A write with bit 0 set commits, unless the write is
+                                        refused (Where requests meet, below). Bit 1
+                                        ``COMMITTED_VALID`` (read only): a committed copy
+                                        exists. Bit 2 ``CORE_RESET`` (read only): the core
+                                        is in reset. Bits 7:4 ``TAG`` (read only): tag of
+                                        the last completed commit. A fabric reset restarts
+                                        the count of commits, so ``TAG`` reads 0 and the
+                                        next commit has tag 1, whatever the tag of the set
+                                        that the core runs on.
+0x008    ``CURVATURE_STEP``      RW     bits 9:0 ``step``
+0x020    ``GAIN0`` .. ``GAIN7``  RW     at 0x020 + 4n: bits 11:0 angle gain ``gA``, bits
+                                        27:16 curvature gain ``gK``, of ordinal n
+0x040    ``EVENTS``              RO     trailers sent on the track link
+0x044    ``STUBS_DROPPED``       RO     sum of the trailers' stubs dropped
+0x048    ``TILE_DROPS``          RO     sum of the trailers' tile FIFO drops
+0x04C    ``STORE_DROPS``         RO     sum of the trailers' hit-store drops
+0x050    ``TRACKS``              RO     track words sent
+=======  ======================  =====  ====================================================
 
 The counters are 32 bits, wrap, and count words as they are transferred on
 the track link. A core reset clears them, and a fabric reset leaves them. A
@@ -149,40 +149,48 @@ field names are ignored on write and read as zero.
 Where requests meet
 -------------------
 
-===============================================  ==========================================
-case                                             outcome
-===============================================  ==========================================
-counter read while the counter is updated        The value at one core cycle between the
-                                                 address phase and the end of the access.
-``CONTROL`` written while a commit is pending    ERROR response, whatever the data, and
-or ``CORE_RESET`` is 1                           nothing changes. The response is chosen
-                                                 before the write data arrives.
-counter read while ``CORE_RESET`` is 1           ERROR response. A read whose handshake
-                                                 was in flight when the core entered reset
-                                                 also ends with ERROR.
-core reset while a committed copy exists         ``COMMIT`` reads 1 from the core reset
-                                                 until the core has loaded the committed
-                                                 copy again, and a write of ``CONTROL``
-                                                 meanwhile gets ERROR. ``TAG`` keeps the
-                                                 tag of the last completed commit.
-gain or step written while a commit is pending   The working register changes. The commit
-                                                 in flight keeps the values that it copied.
-commit during an event                           The event keeps its own set. The new set
-                                                 applies from the first event whose first
-                                                 word is accepted after the core loads it.
-two records into one column FIFO in one cycle    Lower bin first. With one free entry the
-                                                 lower bin is kept and the higher dropped.
-lanes at the track buffer                        Tracks are written in the order in which
-                                                 their fits finish, which is free.
-stub or track word as the core reset begins     A stub word is not accepted at a ``clk``
-or ends                                          edge 625 ps or more after ``rst_n`` falls,
-                                                 nor until the core has left reset and
-                                                 loaded its configuration. A track word
-                                                 can still be taken up to the first edge
-                                                 800 ps or more after ``rst_n`` falls
-                                                 (:doc:`specification`, Clocks and
-                                                 resets).
-===============================================  ==========================================
++------------------------------------------------+--------------------------------------------+
+| case                                           | outcome                                    |
++================================================+============================================+
+| counter read while the counter is updated      | The value at one core cycle between the    |
+|                                                | address phase and the end of the access.   |
++------------------------------------------------+--------------------------------------------+
+| ``CONTROL`` written while a commit is pending  | ERROR response, whatever the data, and     |
+| or ``CORE_RESET`` is 1                         | nothing changes. The response is chosen    |
+|                                                | before the write data arrives.             |
++------------------------------------------------+--------------------------------------------+
+| counter read while ``CORE_RESET`` is 1         | ERROR response. A read whose handshake     |
+|                                                | was in flight when the core entered reset  |
+|                                                | also ends with ERROR.                      |
++------------------------------------------------+--------------------------------------------+
+| core reset while a committed copy exists       | ``COMMIT`` reads 1 from the core reset     |
+|                                                | until the core has loaded the committed    |
+|                                                | copy again, and a write of ``CONTROL``     |
+|                                                | meanwhile gets ERROR. ``TAG`` keeps the    |
+|                                                | tag of the last completed commit.          |
++------------------------------------------------+--------------------------------------------+
+| gain or step written while a commit is pending | The working register changes. The commit   |
+|                                                | in flight keeps the values that it copied. |
++------------------------------------------------+--------------------------------------------+
+| commit during an event                         | The event keeps its own set. The new set   |
+|                                                | applies from the first event whose first   |
+|                                                | word is accepted after the core loads it.  |
++------------------------------------------------+--------------------------------------------+
+| two records into one column FIFO in one cycle  | Lower bin first. With one free entry the   |
+|                                                | lower bin is kept and the higher dropped.  |
++------------------------------------------------+--------------------------------------------+
+| lanes at the track buffer                      | Tracks are written in the order in which   |
+|                                                | their fits finish, which is free.          |
++------------------------------------------------+--------------------------------------------+
+| stub or track word as the core reset begins    | A stub word is not accepted at a ``clk``   |
+| or ends                                        | edge 625 ps or more after ``rst_n`` falls, |
+|                                                | nor until the core has left reset and      |
+|                                                | loaded its configuration. A track word     |
+|                                                | can still be taken up to the first edge    |
+|                                                | 800 ps or more after ``rst_n`` falls       |
+|                                                | (:doc:`specification`, Clocks and          |
+|                                                | resets).                                   |
++------------------------------------------------+--------------------------------------------+
 
 Tile ports
 ----------

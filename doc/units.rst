@@ -4,26 +4,26 @@ Units
 Every module is in its own file under ``rtl/``. Shared parameters and field
 positions are in ``rtl/common/htf_pkg.sv``.
 
-======================  ===============================  ===============================================
-module                  file                             contents
-======================  ===============================  ===============================================
-``htf_pkg``             ``rtl/common/htf_pkg.sv``        sizes, field positions, spine commands
-``htf_sync``            ``rtl/common/htf_sync.sv``       two-stage synchronizer
-``htf_reset_sync``      ``rtl/common/htf_reset_sync.sv`` reset port synchronizer
-``htf_clock_gate``      ``rtl/common/htf_clock_gate.sv`` clock gate with test enable
-``htf_sram_stub``       ``rtl/top/htf_sram_stub.sv``     256x64 1RW stub buffer
-``htf_sram_hit``        ``rtl/top/htf_sram_hit.sv``      128x64 1R1W masked hit store memory
-``htf_sram_track``      ``rtl/top/htf_sram_track.sv``    64x64 1R1W masked track buffer
-``htf_tile``            ``rtl/tile/htf_tile.sv``         the hardened tile
-``htf_top``             ``rtl/top/htf_top.sv``           the top level
-``htf_feeder``          ``rtl/top/htf_feeder.sv``        stub link, ``rterm``, stub buffers, passes
-``htf_spine``           ``rtl/top/htf_spine.sv``         broadcast registers to the tiles
-``htf_hit_pipe``        ``rtl/top/htf_hit_pipe.sv``      hit bus registers in the channels
-``htf_back``            ``rtl/top/htf_back.sv``          hit stores, lanes, refit, duplicate removal,
-                                                         track buffer and track link
-``htf_config``          ``rtl/top/htf_config.sv``        AHB-Lite slave, registers, commit and counter
-                                                         handshakes
-======================  ===============================  ===============================================
+======================  ================================  ===============================================
+module                  file                              contents
+======================  ================================  ===============================================
+``htf_pkg``             ``rtl/common/htf_pkg.sv``         sizes, field positions, spine commands
+``htf_sync``            ``rtl/common/htf_sync.sv``        two-stage synchronizer
+``htf_reset_sync``      ``rtl/common/htf_reset_sync.sv``  reset port synchronizer
+``htf_clock_gate``      ``rtl/common/htf_clock_gate.sv``  clock gate with test enable
+``htf_sram_stub``       ``rtl/top/htf_sram_stub.sv``      256x64 1RW stub buffer
+``htf_sram_hit``        ``rtl/top/htf_sram_hit.sv``       128x64 1R1W masked hit store memory
+``htf_sram_track``      ``rtl/top/htf_sram_track.sv``     64x64 1R1W masked track buffer
+``htf_tile``            ``rtl/tile/htf_tile.sv``          the hardened tile
+``htf_top``             ``rtl/top/htf_top.sv``            the top level
+``htf_feeder``          ``rtl/top/htf_feeder.sv``         stub link, ``rterm``, stub buffers, passes
+``htf_spine``           ``rtl/top/htf_spine.sv``          broadcast registers to the tiles
+``htf_hit_pipe``        ``rtl/top/htf_hit_pipe.sv``       hit bus registers in the channels
+``htf_back``            ``rtl/top/htf_back.sv``           hit stores, lanes, refit, duplicate removal,
+                                                          track buffer and track link
+``htf_config``          ``rtl/top/htf_config.sv``         AHB-Lite slave, registers, commit and counter
+                                                          handshakes
+======================  ================================  ===============================================
 
 Internal interfaces
 -------------------
@@ -84,16 +84,16 @@ SRAM wrappers
 Each wrapper has one clock, ``clk``, and registered reads: data read at an
 address appears on the read port in the cycle after the read enable.
 
-=================  ================================================================
-wrapper            ports
-=================  ================================================================
-``htf_sram_stub``  ``clk``, ``enable``, ``write``, ``addr[7:0]``, ``wdata[63:0]``,
-                   ``rdata[63:0]``
-``htf_sram_hit``   ``clk``, ``read_enable``, ``read_addr[6:0]``, ``read_data[63:0]``,
-                   ``write_enable``, ``write_addr[6:0]``, ``write_data[63:0]``,
-                   ``write_mask[63:0]``
-``htf_sram_track`` as ``htf_sram_hit`` with 6-bit addresses
-=================  ================================================================
+==================  ================================================================
+wrapper             ports
+==================  ================================================================
+``htf_sram_stub``   ``clk``, ``enable``, ``write``, ``addr[7:0]``, ``wdata[63:0]``,
+                    ``rdata[63:0]``
+``htf_sram_hit``    ``clk``, ``read_enable``, ``read_addr[6:0]``, ``read_data[63:0]``,
+                    ``write_enable``, ``write_addr[6:0]``, ``write_data[63:0]``,
+                    ``write_mask[63:0]``
+``htf_sram_track``  as ``htf_sram_hit`` with 6-bit addresses
+==================  ================================================================
 
 A read and a write of the same address in one cycle of a 1R1W memory return
 the old word. The design never relies on that case.
