@@ -74,8 +74,8 @@ earlier one, both rows name it.
      - With ``COLUMNS_PER_TILE`` at 2 and a fixed offset, columns 0 to 15
        cover the curvature steps -16 to -1, and tracks of one charge are
        never found.
-     - The offset is ``4 * COLUMNS_PER_TILE`` in the feeder, the tiles,
-       duplicate removal and the model. The specification gives the step
+     - The offset is ``COLUMN_OFFSET`` (``4 * COLUMNS_PER_TILE``) in the
+       tiles, the refit, duplicate removal and the model. The specification gives the step
        and the ``rterm`` bound for each allowed value.
      - ``+test=workload`` and ``+test=random`` fail without tracks of both charges
    * - DR-07

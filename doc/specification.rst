@@ -287,7 +287,8 @@ Software writes the curvature step and the eight gain pairs, and then sets
 ``COMMIT``. The fabric side copies the working registers into a committed
 copy, which only a commit writes, and passes the copy to the core by a
 request and acknowledge handshake. The core acknowledges once it has loaded
-the set, and ``COMMIT_PENDING`` then clears. The new set applies to every
+the set, and ``COMMIT`` reads 0 once the acknowledge has crossed back to
+the fabric. The new set applies to every
 event whose first word is accepted after the core loaded it, and to an event
 whose first word is accepted in the very cycle of the load. Each event
 carries its own copy of the step and the gains from its first word to its
