@@ -14,10 +14,18 @@ each level is signed off at two speed grades: 1.475 GHz (678 ps) and
 
 The routed tile is in `runs/htf_tile.png`.
 
-Release 1.6 changes documents only, with the report `make -f Makefile -f
+Release 1.6 changes documents, with the report `make -f Makefile -f
 checks.mk DESIGN=htf_top interval-report` that sources one of their
-figures; its layouts and sign-off are those of release 1.5, which is
-described below.
+figures, and two bad inputs of the own checks; its layouts and sign-off are those of release 1.5, which is
+described below. The CI of release 1.5 and of commit `9e3d4de` failed in
+`check-bad`: the reset repair had made two of its bad inputs good (a 6 ns
+core reset no longer leaves a commit request on the last reset edge).
+Commit `0e159a3` gives the commit-request bound and proof shorter resets
+as their bad inputs, and `.ci/run` then passed in a fresh clone with an
+empty build folder in 50 minutes (run ci-7 in `runs/README.rst`).
+Release 1.6 also lays out again the tables of the documents that docutils
+could not parse and corrects two stale names (`4a4c8ab`, `d0e6a70`); it is
+the commit of this README.
 
 Release 1.5 repairs the resets. Each reset port now clears its
 synchronizer at once, so `stub_ready` falls with `rst_n`, no link word
@@ -250,8 +258,9 @@ Known weaknesses:
 - The port budgets stay in picoseconds at 625 ps, so the tile keeps 285 ps
   of the period inside at its spine inputs and the top's side of a tile
   port is timed through the tile's views alone.
-- Three top mutants (17, 19, 22) and three tile mutants (2, 28, 106)
-  still survive sign-off's own draw, because its bench may not bind
+- Three top mutants (16, 19, 22 in the draw of release 1.5, where 16 is
+  the change that release 1.4's draw numbered 17) and three tile mutants
+  (2, 28, 106) still survive sign-off's own draw, because its bench may not bind
   checkers into the design. The own checks catch four of them and prove
   the other two unobservable (`runs/README.rst`, mutants-5); the bad
   cases of the four mutate every copy of their file, not one instance.
@@ -271,9 +280,9 @@ Known weaknesses:
 - The flat clock check takes the memories' clock pins among the registers
   whose mean the port budgets count from, where the layout's database
   leaves them out, because it links the design from Liberty alone.
-- CI took about 53 minutes in release 1.1 (run ci-rebuild-3), not the 30
-  that it aims at, because sign-off's constraint checks of the top are one
-  single-core trace of each mode. Release 1.3 added the crosstalk checks of
+- CI took 50 minutes in run ci-7 (53 in release 1.1), not the 30 that it
+  aims at, because sign-off's constraint checks of the top are one
+  single-core trace of each mode (35 minutes in ci-7). Release 1.3 added the crosstalk checks of
   both levels, of which the top's bound takes about 13 minutes.
 - The layer range of the long hops is a setting that only this router
   takes (`tools/layout.tcl`); 222 nets routed 40 um or more still carry
