@@ -114,7 +114,7 @@ module htf_track_out
   logic load;
 
   assign read_enable = occupied != '0 && {1'b0, queue_count} + in_flight < 3'd3;
-  assign load = queue_count != '0 && (!track_valid || track_ready);
+  assign load = queue_count != '0 && (!track_valid_q || track_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,9 +151,12 @@ module htf_track_out
   end
 
   // output register
-  // Every track link output comes from a flop. track_ready reaches the
-  // count, the head pointer, track_valid and the gate of the data register,
-  // and never the select or the input of the data bits.
+  // Every track link output comes from a flop, and track_valid from one
+  // gated by the reset, as stub_ready is: it falls as soon as the port does,
+  // power-up included, and does not wait for a clk edge. track_ready reaches
+  // the count, the head pointer, the valid flop and the gate of the data
+  // register, and never the select or the input of the data bits.
+  logic track_valid_q;
   logic output_clk;
 
   htf_clock_gate u_output_gate (
@@ -167,13 +170,15 @@ module htf_track_out
     track_data <= queue_data[queue_head];
   end
 
+  assign track_valid = track_valid_q && rst_n;
+
   // track_last is a control output, so it is known from reset on
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      track_valid <= 1'b0;
+      track_valid_q <= 1'b0;
       track_last <= 1'b0;
     end else begin
-      track_valid <= queue_count != '0 || (track_valid && !track_ready);
+      track_valid_q <= queue_count != '0 || (track_valid_q && !track_ready);
       if (load) track_last <= queue_last[queue_head];
     end
   end
