@@ -6,9 +6,9 @@ export FLOW_SDC = constraints/htf_top.func.sdc
 # files that setup.tcl sources and settings that the block's scripts read,
 # so that a change to them runs the stages again
 TILE_VIEW_FILES = $(TILE_VIEWS)/htf_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/htf_tile_$(corner).lib)
-BLOCK_FILES = $(BLOCK_DIR)/layout.tcl $(BLOCK_DIR)/scan.tcl $(TILE_VIEW_FILES)
+BLOCK_FILES = $(BLOCK_DIR)/layout.tcl $(BLOCK_DIR)/scan.tcl $(BLOCK_DIR)/rc.tcl $(TILE_VIEW_FILES)
 SYNTH_FILES = $(TILE_VIEW_FILES)
-BLOCK_VARS = LANE_REGISTER_REACH PLAIN_SETUP_MARGIN PLACED_AREA_GROWTH_WEST PLACED_AREA_GROWTH_EAST TILE_CLOCK_LATENCY CLOCK_GATE_MASTER CLOCK_PAD_THRESHOLD CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO TILE_VIEWS \
+BLOCK_VARS = ESTIMATE_CAP_FACTOR LANE_REGISTER_REACH PLAIN_SETUP_MARGIN PLACED_AREA_GROWTH_WEST PLACED_AREA_GROWTH_EAST TILE_CLOCK_LATENCY CLOCK_GATE_MASTER CLOCK_PAD_THRESHOLD CHANNEL_WIDTH CENTRE_CHANNEL_WIDTH MACRO_HALO TILE_VIEWS \
   LONG_NET_LENGTH LONG_NET_LAYERS PORT_REGISTER_WINDOW PORT_REGISTER_INPUTS \
   BUS_SPACING_REGISTERS BUS_SPACING_LAYERS
 export RESET_PORT = rst_n ahb_hresetn
@@ -62,6 +62,12 @@ export TOP_SUPPLY_LAYER = M9
 export BUMP_PITCH_X = 38
 export BUMP_PITCH_Y = 28
 export BUMP_SIZE = 16
+
+# wire estimates of the layout stages (rc.tcl): signal wires at the slow
+# corner count 1.8 times the kit's capacitance, as the coupling bound
+# charges the nets of 5 to 20 fF (run top-flow-55)
+export SET_RC_TCL = $(BLOCK_DIR)/rc.tcl
+export ESTIMATE_CAP_FACTOR = 1.8
 
 # placement
 export PLACE_DENSITY = 0.84

@@ -254,6 +254,29 @@ foreach pattern {u_feeder.stub_ready_q* u_feeder.ready_* u_feeder.buffer_busy* u
   set stub_box_y [expr {$stub_box_y + 0.54}]
 }
 
+# feeder's step registers
+# The link stage's step feeds the partial products of the feeder's
+# multiplier, which stand with the stub word registers near the stub pins,
+# while the committed step that it loads comes from the configuration at the
+# east end. Left free, the step registers went between the two: in run
+# top-flow-52 they lay at x = 21 to 122 um in the centre channel, clocked
+# by a copy of the link gate there, and the multiplier's cycle held the wire
+# back west and a clock 67 ps later than its capture registers' (the
+# bound's worst path at both grades). With the step register alone in front
+# of the multiplier (run top-flow-54), its select stayed beside the buffers'
+# copies of the step at the east end and crossed the die twice. So the
+# copies stand here too. The committed step then crosses the die into a
+# copy as it loads, or into the link stage through the select, and the
+# multiplier's cycle holds only its logic. With the wire estimate of rc.tcl
+# the bound read +44.4 ps at 678 ps with the copies here and +20.9 ps
+# without them (runs top-flow-56 and -57).
+set step_box_y [snap_down [expr {$centre_y - 1.08}] 0.27]
+foreach pattern {u_feeder.link_step* u_feeder.g_config?0?.step* u_feeder.g_config?1?.step*} {
+  place_registers $pattern [list [expr {$core_x0 + 8.64}] $step_box_y \
+    [expr {$core_x0 + 17.28}] [expr {$step_box_y + 0.81}]]
+  set step_box_y [expr {$step_box_y + 0.81}]
+}
+
 # west record bus
 # its register stands in front of the refit, so that the bus crosses the
 # array in the cycle of the lanes' merge and not in that of the multiplier
