@@ -1,5 +1,15 @@
 source $::env(FLOW_DIR)/lib/floorplan.tcl
 
+# The tree is built and balanced on the kit's wire values, and the repair
+# after it takes the raised estimate of rc.tcl again, once the stub link's
+# capture registers are balanced (balance_port_registers).
+proc read_wire_estimate {plain} {
+  set ::plain_wire_estimate $plain
+  source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
+read_wire_estimate 1
+
 proc clock_buffer {name master location input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
@@ -532,6 +542,11 @@ global_connect
 # four rounds. The mean is that of the constraints, so this runs once they
 # are read behind the tree.
 proc balance_port_registers {} {
+  balance_stub_clocks
+  read_wire_estimate 0
+}
+
+proc balance_stub_clocks {} {
   set window [setting PORT_REGISTER_WINDOW 0]
   if {$window <= 0} {
     return

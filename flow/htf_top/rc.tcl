@@ -14,18 +14,26 @@
 # up to 114 ps after routing, and the ECO, which repairs on the extraction,
 # could no longer move its registers (runs top-flow-53 to -55). The fast
 # corner keeps the plain estimate, since hold is judged without coupling.
-# Only the repair sessions of the layout, which load both corners with the
-# flow's procedures, take the raised estimate; the own checks that read this
-# file and the timing views, one corner a session, keep the kit's values.
+# The timer here estimates clock nets with the signal wire setting too,
+# so the clock tree is built and balanced with the kit's values:
+# clock.tcl sets ::plain_wire_estimate while it builds and balances the
+# tree, and the repair after it takes the raised estimate again. With the
+# raised estimate the branch balance at SS padded branches that were not
+# late, and the flat skew at SS went from 100.8 ps to 123.9 ps (run
+# top-flow-58). A setting for one corner hides the later settings for all
+# corners, so the slow corner's values are always set here, raised or not,
+# with its clock wire on CLOCK_WIRE_LAYER as common.tcl sets it for all.
+# The own checks that read this file and the timing views, one corner a
+# session, take the kit's values as they are.
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set factor 1
-if {[info procs load_stage] ne "" && [info exists ::corners] && "slow" in $::corners
-    && "fast" in $::corners && [info exists ::env(ESTIMATE_CAP_FACTOR)]
-    && $::env(ESTIMATE_CAP_FACTOR) ne ""} {
+if {[info exists ::env(ESTIMATE_CAP_FACTOR)] && $::env(ESTIMATE_CAP_FACTOR) ne ""
+    && !([info exists ::plain_wire_estimate] && $::plain_wire_estimate)} {
   set factor $::env(ESTIMATE_CAP_FACTOR)
 }
-if {$factor != 1} {
+if {[info procs load_stage] ne "" && [info exists ::corners] && "slow" in $::corners
+    && "fast" in $::corners} {
   set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
   set text [read $channel]
   close $channel
@@ -36,4 +44,5 @@ if {$factor != 1} {
       set_wire_rc -corner slow -signal -resistance $r -capacitance [expr {$c * $factor}]
     }
   }
+  set_wire_rc -corner slow -clock -layer $::env(CLOCK_WIRE_LAYER)
 }
