@@ -85,7 +85,7 @@ $(DB)/5_2_route.odb: $(STAMPS)/route
 route: $(DB)/5_2_route.odb
 
 # engineering changes on the routed block
-$(eval $(call stamp,eco,$(DB)/5_2_route.odb flow/steps/eco.tcl $(BLOCK)/eco.tcl scripts/spef_coupling.py $(COUPLING_TCL) $(LAYOUT_FILES),$(LAYOUT_VARS) FILL_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SIGNOFF_PARASITICS_DIR ECO_COUPLING SETUP_COUPLING_FACTOR ECO_ROUNDS))
+$(eval $(call stamp,eco,$(DB)/5_2_route.odb flow/steps/eco.tcl $(BLOCK)/eco.tcl scripts/spef_coupling.py $(COUPLING_TCL) $(LAYOUT_FILES),$(LAYOUT_VARS) FILL_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SIGNOFF_PARASITICS_DIR ECO_COUPLING SETUP_COUPLING_FACTOR ECO_ROUNDS HOLD_DELAY_SETUP HOLD_DELAY_CELL))
 $(DB)/5_3_eco.odb: $(STAMPS)/eco
 	$(call layout,eco,5_3_eco)
 eco: $(DB)/5_3_eco.odb

@@ -116,8 +116,11 @@ export ECO_ROUNDS = 2
 # clock arrival later, sign-off read +8.5 ps with no margin (run top-flow-24)
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
+# a hold end that repair leaves under its margin gets a delay buffer where
+# its setup slack at SS at the bound is this many ps or more (eco.tcl)
+export HOLD_DELAY_SETUP = 8
 # the ECO's last passes at the slow corner (eco.tcl): in plain timing, and
-# with the router's terms on the ends under the floor
+# with the router's terms on the ends under the floor, in ps at 625 ps
 export PLAIN_SETUP_MARGIN = 5
-export TERMS_SETUP_FLOOR = -100
+export TERMS_SETUP_FLOOR = -80
 export TNS_END_PERCENT = 100

@@ -5,7 +5,36 @@ proc eco_edits {} {
   repair_timing_both
   speed_up_failing_paths $::env(SETUP_SLACK_MARGIN) 3
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  delay_hold_leftovers
   speed_up_failing_paths $::env(SETUP_SLACK_MARGIN) 2
+}
+
+# The hold repair can leave an end under its margin where setup has room:
+# on run top-flow-63 u_config.u_config_core.tap_trailer, whose data comes
+# from track_ready, kept +4.5 ps at FF with 32 ps of plain setup at SS, and
+# flat timing, which counts the tiles' registers into the mean arrival that
+# the port's budget counts from, read -1.0 ps there at the bound. Such an
+# end gets one delay buffer in front of its data pin where its setup slack
+# at the slow corner, at the bound, is HOLD_DELAY_SETUP ps or more. At 25 ps
+# two ends took one and tap_trailer did not (-1.5 ps flat, top-flow-66); at
+# 15 ps four did, and the flat hold at the bound read +0.7 ps (top-flow-67);
+# at 8 ps seven did, and it read +1.2 ps (top-flow-68).
+proc delay_hold_leftovers {} {
+  set floor [setting HOLD_DELAY_SETUP]
+  if {$floor eq ""} {
+    return
+  }
+  set master [setting HOLD_DELAY_CELL BUFx2_ASAP7_75t_R]
+  set added 0
+  foreach path [hold_paths $::env(HOLD_SLACK_MARGIN)] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] < $floor || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    insert_buffer -buffer_cell $master -load_pins $pin -buffer_name hold_delay -net_name hold_delay_net
+    incr added
+  }
+  puts "eco: $added delay buffers on hold ends left under $::env(HOLD_SLACK_MARGIN) ps"
 }
 
 # cells with slack to spare step back to a slower flavour
@@ -33,7 +62,10 @@ proc eco_flavours {} {
   # 1.4. A last pass takes the slow corner with the router's terms and
   # speeds up by flavour, in place, the ends that read under
   # TERMS_SETUP_FLOOR, as far as hold keeps its margin: -109.9 ps on the
-  # same layout (top-flow-63), for 18 uW more leakage at TT.
+  # same layout (top-flow-63), for 18 uW more leakage at TT. Flat timing
+  # read up to 22 ps worse than the tile views there (-135.3 ps against
+  # -113.1 ps on top-flow-67 with a floor of -100 ps), and a floor of
+  # -80 ps gave -108.1 ps and -89.8 ps flat (top-flow-68).
   set floor [setting TERMS_SETUP_FLOOR]
   if {$floor ne ""} {
     read_spef -corner slow -keep_capacitive_coupling [build_path parasitics $::eco_parasitics.spef]
