@@ -114,6 +114,7 @@ module htf_track_out
   logic in_flight;
   logic flight_last;
   logic load;
+  logic track_valid_q;
 
   assign read_enable = occupied != '0 && {1'b0, queue_count} + in_flight < 3'd2;
   assign load = queue_count != '0 && (!track_valid_q || track_ready);
@@ -158,7 +159,6 @@ module htf_track_out
   // power-up included, and does not wait for a clk edge. track_ready reaches
   // the count, the head pointer, the valid flop and the gate of the data
   // register, and never the select or the input of the data bits.
-  logic track_valid_q;
   logic output_clk;
 
   htf_clock_gate u_output_gate (
