@@ -184,9 +184,8 @@ sequence at power-up is as follows.
 
 1. Start ``clk`` and ``ahb_hclk`` with ``rst_n`` and ``ahb_hresetn`` low.
 2. Hold both resets low for at least 4 ``ahb_hclk`` periods (10 ns) with
-   both clocks running. The track sink must not take a word up to and at
-   the first ``clk`` edge that comes 800 ps or more after ``rst_n`` is
-   low, because ``track_valid`` holds its power-up value until then.
+   both clocks running. ``stub_ready`` and ``track_valid`` are low within
+   625 ps of ``rst_n``, whatever value the registers start with.
 3. Release both, in either order. Each domain leaves reset at the second
    rising edge of its clock that samples its port high. The AHB-Lite
    masters on the slave's bus must share ``ahb_hresetn``, so that none
@@ -285,10 +284,10 @@ In shift mode ``scan_en`` is high, both clocks run at 100 MHz and every
 clock gate is held open. Capture uses the functional clocks with
 ``scan_en`` low. ``scan_en`` is timed in shift mode like the chain ports:
 it may change from 0 to 2 ns after a shift edge, counted from the mean
-clock arrival. The block needs it settled 2.68 ns at SS (1.37 ns at FF)
+clock arrival. The block needs it settled 1.88 ns at SS (0.99 ns at FF)
 after it changes at the pin, before the next shift edge, which leaves
-5.3 ns of the 8 ns that the budget allows. A tile alone needs 1.34 ns of
-that at SS (``make scan-enable`` on top-flow-52 and tile-flow-23). The scan flops of the library have an inverting output,
+6.1 ns of the 8 ns that the budget allows. A tile alone needs 1.34 ns of
+that at SS (``make scan-enable`` on top-flow-68 and tile-flow-23). The scan flops of the library have an inverting output,
 so a chain can invert the data between ``scan_in`` and ``scan_out``. The
 length and polarity of each chain are taken from the delivered netlist.
 

@@ -66,8 +66,10 @@ The handshake is the same as the stub link's, with the block as the source.
 Every event sends its tracks and then exactly one trailer word with
 ``track_last`` high. Tracks of one event come in any order.
 
-``track_valid``, ``track_data`` and ``track_last`` are driven by flops, with
-at most a buffer between a flop and its port. ``track_ready`` reaches only
+``track_data`` and ``track_last`` are driven by flops, with at most a buffer
+between a flop and its port. ``track_valid`` is driven by a flop and the
+core reset through one gate, as ``stub_ready`` is, so that it falls with
+``rst_n`` (:doc:`specification`, Clocks and resets). ``track_ready`` reaches only
 the block's control logic and clock gates, and never the path of a data bit.
 While ``track_ready`` is held high and the track buffer holds words, a word
 is taken in every cycle. A word is offered four cycles after it is written
@@ -182,14 +184,14 @@ Where requests meet
 | lanes at the track buffer                      | Tracks are written in the order in which   |
 |                                                | their fits finish, which is free.          |
 +------------------------------------------------+--------------------------------------------+
-| stub or track word as the core reset begins    | A stub word is not accepted at a ``clk``   |
-| or ends                                        | edge 625 ps or more after ``rst_n`` falls, |
-|                                                | nor until the core has left reset and      |
-|                                                | loaded its configuration. A track word     |
-|                                                | can still be taken up to the first edge    |
-|                                                | 800 ps or more after ``rst_n`` falls       |
-|                                                | (:doc:`specification`, Clocks and          |
-|                                                | resets).                                   |
+| stub or track word as the core reset begins    | Neither a stub nor a track word crosses at |
+| or ends                                        | a ``clk`` edge 625 ps or more after        |
+|                                                | ``rst_n`` falls, at power-up too. No stub  |
+|                                                | word is accepted until the core has left   |
+|                                                | reset and loaded its configuration, and no |
+|                                                | track word is offered until the core has   |
+|                                                | left reset (:doc:`specification`, Clocks   |
+|                                                | and resets).                               |
 +------------------------------------------------+--------------------------------------------+
 
 Tile ports

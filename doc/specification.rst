@@ -341,32 +341,34 @@ clear arcs, so the bounds are held by the project's own check
 (``make check-reset-assertion``).
 
 =====================================  ========  ===================
-path, at SS                            bound     top-flow-52
+path, at SS                            bound     top-flow-68
 =====================================  ========  ===================
-``rst_n`` to ``stub_ready``            625 ps    479.6 ps
-``rst_n`` to every register of the     800 ps    740.8 ps
+``rst_n`` to ``stub_ready``            625 ps    504.8 ps
+``rst_n`` to ``track_valid``           625 ps    474.6 ps
+``rst_n`` to every register of the     800 ps    734.5 ps
 top's core
-``rst_n`` to the fabric registers      2 ns      875.9 ps
-``ahb_hresetn`` to the fabric          2 ns      997.1 ps
+``rst_n`` to the fabric registers      2 ns      757.7 ps
+``ahb_hresetn`` to the fabric          2 ns      907.1 ps
 registers
 =====================================  ========  ===================
 
 A core reset takes the links as follows. Edge R is the first ``clk`` edge
-that comes 800 ps or more after ``rst_n`` falls.
+that comes 800 ps or more after ``rst_n`` falls, at which every register of
+the top's core is cleared.
 
 * ``stub_ready`` falls within 625 ps of ``rst_n``, so a stub word can cross
   only at an edge that comes less than that after ``rst_n`` falls. It rises
   again once the core has left reset and loaded its configuration.
-* ``track_valid`` is a register, cleared at edge R at the latest. A track
-  word can still cross at edge R and at the edges before it, and at no
-  later edge until the core has left reset.
+* ``track_valid`` falls within 625 ps of ``rst_n`` in the same way, so a
+  track word can cross only at an edge that comes less than that after
+  ``rst_n`` falls, and at no later edge until the core has left reset.
 * The tiles take the reset through the two spine stages, two edges after
-  the top's core.
+  edge R.
 
-At power-up, with ``rst_n`` low before the first ``clk`` edge,
-``stub_ready`` is low within 625 ps. ``track_valid`` holds its power-up
-value up to the first edge that comes 800 ps or more after ``rst_n`` is
-low, so the track sink must not take a word at that edge or before it.
+At power-up, with ``rst_n`` low before the first ``clk`` edge, both
+``stub_ready`` and ``track_valid`` are low within 625 ps of ``rst_n``,
+whatever value the registers start with, so no word crosses either link
+at an edge that comes 625 ps or more after ``rst_n`` is low.
 
 A fabric reset clears the slave at the first ``ahb_hclk`` edge that comes
 2 ns or more after ``ahb_hresetn`` falls. From that edge on, nothing that
@@ -744,6 +746,13 @@ query, to every signal net whose pins span 40 um or more
   and memories allow below the 10 um limit
 * the ECO repairs setup at the bound's factor, in two rounds, the second
   on the wires of the buffers that the first added
+* the layout stages before the ECO estimate signal wires at the slow
+  corner with 1.8 times the kit's capacitance (``ESTIMATE_CAP_FACTOR``),
+  what the bound charges for a net of 5 to 20 fF, and build the clock
+  tree on the kit's values
+* the ECO ends with a pass at the slow corner with the router's terms,
+  which speeds up by flavour, in place, the ends that read under -80 ps
+  at 625 ps
 
 The cells that these rules sized and added, by the class of the net, with
 their area and power, are in the figures of release 1.5 below.
@@ -772,49 +781,49 @@ A target that three layouts with one cause-directed change each miss is
 listed with its best figure and what limits it, and the grade is signed
 off without it.
 
-Figures of release 1.5
+Figures of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Worst slack in ps on the layouts of runs tile-flow-23 and top-flow-52,
+Worst slack in ps on the layouts of runs tile-flow-23 and top-flow-68,
 setup at SS and hold at FF, the top with the tile views and (in
 parentheses) flat:
 
 ===============================  ============  ============  =================  =================
 check                            tile 678 ps   tile 625 ps   top 678 ps         top 625 ps
 ===============================  ============  ============  =================  =================
-setup, coupling bound at 3.1     +67.2         +21.0         -2.9 (-2.9)        -55.9 (-55.9)
-hold, coupling bound             +12.8         +12.8         +7.9 (+3.5)        +7.9 (+3.5)
-setup, router's terms            +23.2         +11.5         -127.0 (-116.1)    -171.6 (-150.7)
-hold, router's terms             +12.1         +12.1         -17.5 (-17.5)      -17.5 (-17.5)
+setup, coupling bound at 3.1     +67.2         +21.0         +47.4 (+47.4)      -5.6 (-5.6)
+hold, coupling bound             +12.8         +12.8         +8.1 (+1.2)        +8.1 (+1.2)
+setup, router's terms            +23.2         +11.5         -43.1 (-34.6)      -108.1 (-89.8)
+hold, router's terms             +12.1         +12.1         -35.4 (-35.4)      -35.4 (-35.4)
 release 1.4, bound at 3.1        +67.2         +21.0         +34.1 (+22.3)      -18.9 (-30.7)
+release 1.4, router's terms      +23.2         +11.5         -117.6 (-108.7)    -136.4 (-121.6)
 ===============================  ============  ============  =================  =================
 
-The tile meets the bound at both grades. The top misses it at both, on
-the feeder's product from ``u_feeder.link_step[8]`` to
-``u_feeder.partial_high[11]``, whose launch register in the centre channel
-is clocked 67 ps after its capture register in the west region. Both
-misses are listed, and both grades are signed off without crosstalk.
+Both levels meet the bound at 678 ps. The top misses it at 625 ps on the
+west lanes' merge, which crosses the array to the west record bus
+register in front of the refit in one cycle. That miss is listed, and
+625 ps is signed off without crosstalk.
 
-The cells of the long-hop rules in the final netlist of top-flow-52, by the
+The cells of the long-hop rules in the final netlist of top-flow-68, by the
 class of the net (``scripts/hop_cells.py``):
 
 ==========  ======  =======  =========  ==========  ==========
 net class   sized   buffers  not kept   area (um2)  power (uW)
 ==========  ======  =======  =========  ==========  ==========
-spine       184     1        0          14.6        742.7
-hit         357     19       2          24.5        734.8
-record      112     1        17         10.3        217.5
-lanes       67      4        2          3.7         19.7
-stub        155     4        8          5.8         134.3
-config      12      2        0          1.0         1.2
-other       983     73       131        44.1        774.9
-total       1,870   104      160        103.9       2,625.0
+spine       191     0        1          14.8        831.0
+hit         343     7        13         21.7        669.1
+record      92      0        0          5.9         174.9
+lanes       28      0        6          0.9         9.0
+stub        139     0        8          2.9         103.4
+config      2       1        0          0.2         0.1
+other       896     33       218        22.7        648.5
+total       1,691   41       246        69.0        2,436.0
 ==========  ======  =======  =========  ==========  ==========
 
 The area is what the rules added (a sized driver counts the difference to
 its first master), and the power each kept cell's own at the workload at
 678 ps, the whole cell for a sized driver (sign-off's power table of the
-top's run at 678 ps in release-6). Repair later removed 160 of the sized
+top at 678 ps in run pow-top-678). Repair later removed 246 of the sized
 or added cells, and kept its own choice where it sized them further. The
 top's power at the workload is in the README's targets.
 

@@ -129,14 +129,16 @@ registers:
 ===============  =================================  ==========================
 port             register                           loads
 ===============  =================================  ==========================
-``track_valid``  ``track_valid``                    every cycle, low in reset
+``track_valid``  ``track_valid_q`` and              every cycle, low in reset
+                 ``core_rst_n``
 ``track_data``   ``track_data``, behind             on ``load``
                  ``u_output_gate``
 ``track_last``   ``track_last``                     on ``load``, low in reset
 ===============  =================================  ==========================
 
-``track_ready`` enters ``load``, ``track_valid``, the head pointer and the
-count. The output register selects its slot by ``queue_head``, a register,
+``track_ready`` enters ``load``, ``track_valid_q``, the head pointer and the
+count. ``track_valid`` is ``track_valid_q`` gated by ``core_rst_n``, so it
+falls with ``rst_n`` without waiting for a ``clk`` edge. The output register selects its slot by ``queue_head``, a register,
 so ``track_ready`` reaches neither a select nor the input of a data bit.
 The enable of ``u_output_gate`` comes from the ``track_ready`` port, so it
 must settle in what the 340 ps input budget leaves of the period, before the
