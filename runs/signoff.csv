@@ -33,25 +33,25 @@ htf_top-625,core_area_um2,69551
 htf_top-625,die_area_um2,71971.5
 htf_top-625,excepted_endpoints,31686
 htf_top-625,exceptions,17
-htf_top-625,hold_slack_ns,0.00725
+htf_top-625,hold_slack_ns,0.004767
 htf_top-625,max_delays_ns,13.178
 htf_top-625,period_ns,0.625
 htf_top-625,power_mw,183.55
-htf_top-625,setup_slack_ns,0.007124
-htf_top-625,synth_cells,56006
+htf_top-625,setup_slack_ns,0.021765
+htf_top-625,synth_cells,56111
 htf_top-625,timed_endpoints,78839
-htf_top-625,wire_length_um,458530
+htf_top-625,wire_length_um,450470
 htf_top-678,bench_event_cycles,533
 htf_top-678,cell_area_um2,10584.5
 htf_top-678,core_area_um2,69551
 htf_top-678,die_area_um2,71971.5
 htf_top-678,excepted_endpoints,31686
 htf_top-678,exceptions,17
-htf_top-678,hold_slack_ns,0.00725
+htf_top-678,hold_slack_ns,0.004767
 htf_top-678,max_delays_ns,13.178
 htf_top-678,period_ns,0.678
-htf_top-678,power_mw,170.995
-htf_top-678,setup_slack_ns,0.060124
-htf_top-678,synth_cells,56006
+htf_top-678,power_mw,171.618
+htf_top-678,setup_slack_ns,0.074765
+htf_top-678,synth_cells,56111
 htf_top-678,timed_endpoints,78839
-htf_top-678,wire_length_um,458530
+htf_top-678,wire_length_um,450470

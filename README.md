@@ -14,111 +14,100 @@ each level is signed off at two speed grades: 1.475 GHz (678 ps) and
 
 The routed tile is in `runs/htf_tile.png`.
 
-Release 1.6 changes documents, with the report `make -f Makefile -f
-checks.mk DESIGN=htf_top interval-report` that sources one of their
-figures, and two bad inputs of the own checks; its layouts and sign-off are those of release 1.5, which is
-described below. The CI of release 1.5 and of commit `9e3d4de` failed in
-`check-bad`: the reset repair had made two of its bad inputs good (a 6 ns
-core reset no longer leaves a commit request on the last reset edge).
-Commit `0e159a3` gives the commit-request bound and proof shorter resets
-as their bad inputs, and `.ci/run` then passed in a fresh clone with an
-empty build folder in 50 minutes (run ci-7 in `runs/README.rst`).
-Release 1.6 also lays out again the tables of the documents that docutils
-could not parse and corrects two stale names (`4a4c8ab`, `d0e6a70`); it is
-the commit of this README.
+Release 1.7 repairs the track link at power-up and the top's crosstalk
+figures. `track_valid` is now its register gated by the core reset, as
+`stub_ready` is, so both links are quiet within 625 ps of `rst_n` falling,
+at power-up too, whatever value the registers start with. The top was laid
+out again (run top-flow-68). Its layout stages estimate signal wires at the
+slow corner as the coupling bound charges them, and the feeder's step
+registers stand in front of its multiplier. The top now meets the coupling
+bound at 678 ps, alone and flat, and reads better than release 1.4 at
+625 ps and by the router's terms. Release 1.7 is built from commit
+`defdf49`. The tile's RTL and layout are those of release 1.4, and its
+whole runs gave `SIGNOFF PASS` under the release bars at both grades
+(run release-7 in `runs/README.rst`). The top is not signed off in this
+release: its whole run at 625 ps failed four checks for reasons of the
+run's order and record, not of the design, and its run at 678 ps had not
+ended when the release was made (see "Open items"). Every other check of
+the top's run at 625 ps passed, DRC and LVS among them.
 
-Release 1.5 repairs the resets. Each reset port now clears its
-synchronizer at once, so `stub_ready` falls with `rst_n`, no link word
-crosses after the first `clk` edge that comes 800 ps after `rst_n` falls, and a fabric
-reset stops a `CONTROL` write in its data phase from committing. The AHB
-slave holds a transfer whose address phase meets its last reset edge with
-one wait state and then carries it out. Sign-off now times `scan_en` in
-shift mode at both levels. The tile's RTL and layout are those of release
-1.4. The top was laid out again (run top-flow-52) and is signed off at both
-grades, with the stub link's handshake registers beside its pins. At the
-coupling bound the top now misses 678 ps by 2.9 ps as well as 625 ps by
-55.9 ps, both listed (see "Open items"). It is built from commit
-`7562bc6`. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with
-an empty build folder rebuilt both levels and passed every step but the
-top's whole runs, which failed `crossings` in shift mode. Commit `7562bc6`
-lists the reset entry of the top's sign-off configuration for every mode
-and changes no built file; both runs then ran again in the same build and
-gave `SIGNOFF PASS` under the release bars at both grades (run release-6 in
-`runs/README.rst`). Release 1.4 stays buildable from commit
+Release 1.6 stays buildable from commit `55592bf`, release 1.5 from
+`7562bc6` (its CI needs the bad inputs of `0e159a3`), release 1.4 from
 `dfb422f`, release 1.3 from `6067c3b`, release 1.2 from `bd3cc95`, release
 1.1 from `fd934a0` and release 1.0 from `8617aaf`.
 
 The layouts are those of runs tile-flow-23 (identical to tile-flow-21) and
-top-flow-52. The SRAM views are typical only, so every top figure that
+top-flow-68. The SRAM views are typical only, so every top figure that
 rests on them is an estimate.
 
 ## Targets and results
 
 Figures name their run; the runs are described in `runs/README.rst`. The
-sign-off figures of both levels come from their whole runs in release-6,
-those of the top from its second pair of runs there, on the layouts of
-tile-flow-23 and top-flow-52.
+sign-off figures of both levels come from their whole runs in release-7,
+on the layouts of tile-flow-23 and top-flow-68; the other figures of the
+top are those of top-flow-68.
 
 | target | limit | `htf_tile` 678 ps | `htf_tile` 625 ps | `htf_top` 678 ps | `htf_top` 625 ps | run |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars | release-6 |
-| setup at SS, 5% OCV | >= 0; +15 ps at 678 ps | +79.2 ps | +26.2 ps | +60.1 ps | +7.1 ps | release-6 |
-| hold at FF | > 0 | +12.5 ps | +12.5 ps | +7.3 ps | +7.3 ps | release-6 |
-| setup, flat over both levels, SS | >= 0; +15 ps at 678 ps | - | - | +62.1 ps | +9.1 ps | own clock check |
-| hold, flat over both levels | > 0 | - | - | +17.7 ps SS, +1.1 ps FF | same | own clock check |
-| setup at SS, coupling bound (3.1) | >= 0, alone and flat | +67.2 ps | +21.0 ps | -2.9 ps (-2.9 flat), listed | -55.9 ps (-55.9 flat), listed | `make coupling-bound` |
-| hold at FF, coupling bound | > 0, alone and flat | +12.8 ps | +12.8 ps | +7.9 ps (+3.5 flat) | same | `make coupling-bound` |
-| setup at SS, router's coupling terms | listed | +23.2 ps | +11.5 ps | -127.0 ps (-116.1 flat) | -171.6 ps (-150.7 flat) | `make crosstalk` |
-| hold at FF, router's coupling terms | listed | +12.1 ps | +12.1 ps | -17.5 ps | -17.5 ps | `make crosstalk` |
-| clock insertion, flat, SS | 600 ps | - | - | 515.0 ps (331.1 ps FF) | same | own clock check |
-| clock skew, flat, with derates, SS | 105 ps | - | - | 100.8 ps (62.6 ps FF) | same | own clock check |
-| power at the workload, TT | tile 6.7 mW, top 175 mW at 678 ps | 5.84 mW | 6.31 mW | 172.1 mW | 184.8 mW | release-6 |
-| hold buffers on SRAM inputs | 2,069 | - | - | 1,493 of 4,381 | same | `scripts/hold_table.tcl` |
+| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | not ended, open | FAIL: power, ir, levels, record; open | release-7 |
+| setup at SS, 5% OCV | >= 0; +15 ps at 678 ps | +79.2 ps | +26.2 ps | +74.8 ps (rec-top-678) | +21.8 ps | release-7 |
+| hold at FF | > 0 | +12.5 ps | +12.5 ps | +4.8 ps (rec-top-678) | +4.8 ps | release-7 |
+| setup, flat over both levels, SS | >= 0; +15 ps at 678 ps | - | - | +54.6 ps | +1.6 ps | own clock check |
+| hold, flat over both levels | > 0 | - | - | +17.2 ps SS, -1.9 ps FF, listed | same | own clock check |
+| setup at SS, coupling bound (3.1) | >= 0, alone and flat | +67.2 ps | +21.0 ps | +47.4 ps (+47.4 flat) | -5.6 ps (-5.6 flat), listed | `make coupling-bound` |
+| hold at FF, coupling bound | > 0, alone and flat | +12.8 ps | +12.8 ps | +8.1 ps (+1.2 flat) | same | `make coupling-bound` |
+| setup at SS, router's coupling terms | listed | +23.2 ps | +11.5 ps | -43.1 ps (-34.6 flat) | -108.1 ps (-89.8 flat) | `make crosstalk` |
+| hold at FF, router's coupling terms | listed | +12.1 ps | +12.1 ps | -35.4 ps | -35.4 ps | `make crosstalk` |
+| clock insertion, flat, SS | 600 ps | - | - | 519.5 ps (339.3 ps FF) | same | own clock check |
+| clock skew, flat, with derates, SS | 105 ps | - | - | 91.8 ps (62.7 ps FF) | same | own clock check |
+| power at the workload, TT | tile 6.7 mW, top 175 mW at 678 ps | 5.84 mW | 6.31 mW | 171.6 mW (pow-top-678) | not measured | release-7 |
+| hold buffers on SRAM inputs | 2,069 | - | - | 1,624 of 5,049 | same | `scripts/hold_table.tcl` |
 | event interval (`stub_last` to `stub_last`), 256-stub events back to back | 640 cycles | 533 | 533 | 533 | 533 | testbench `+test=workload` |
-| SLVT share of cells | 25% | 6.5% | same | 8.7% | same | own check |
-| leakage at TT | - | 41.9 uW | same | 195.9 uW | same | ECO report |
-| utilization | tile 68% at start; top 62% +- 2 after placement | 70% set, 73.5% routed | same | regions 61.7% and 61.5% placed, 67.3% and 65.4% final | same | own floorplan check |
+| SLVT share of cells | 25% | 6.5% | same | 9.3% | same | own check |
+| leakage at TT | - | 41.9 uW | same | 202.5 uW | same | ECO report |
+| utilization | tile 68% at start; top 62% +- 2 after placement | 70% set, 73.5% routed | same | regions 63.0% and 61.7% placed, 67.8% and 65.4% final | same | own floorplan check |
 | die area | tile 5,600 um2; top 73,400 um2 with the wider centre channel | 5,526 um2 (60.912 x 90.72 um) | same | 71,972 um2 (370.224 x 194.4 um, 1.90) | same | floorplan check |
-| static IR drop | tile 1%, top 2% | 0.62% | 0.67% | 1.50% | 1.60% | release-6 |
-| port registers about the mean arrival | 5% of the period | 5.5 ps | 5.5 ps | 17.2 ps | 17.2 ps | release-6 |
-| clock pin slew at TT | 60 ps | 24.5 ps | same | 34.4 ps | same | release-6 |
-| routing layers | tile M1-M5, top M1-M7 | M1-M5, DRC clean | same | M1-M7, DRC clean | same | release-6 |
-| final netlist against the RTL | equivalent | EQUIVALENT | same | EQUIVALENT | same | own proof (`tools/logs/`) and sign-off |
+| static IR drop | tile 1%, top 2% | 0.62% | 0.67% | not measured | not measured | release-7 |
+| port registers about the mean arrival | 5% of the period | 5.5 ps | 5.5 ps | not measured | 9.4 ps | release-7 |
+| clock pin slew at TT | 60 ps | 24.5 ps | same | not measured | 37.7 ps | release-7 |
+| routing layers | tile M1-M5, top M1-M7 | M1-M5, DRC clean | same | M1-M7 | M1-M7, DRC clean | release-7 |
+| final netlist against the RTL | equivalent | EQUIVALENT | same | EQUIVALENT | same | sign-off's equiv check (release-7); the own proof was not run on top-flow-68 |
 
 The power of the top counts each tile copy at the power of the tile's run
 of the same grade, the SRAMs' typical Liberty views and 1.5 mW for each
 SRAM on top (`doc/power.rst`). The flat figures are those of `make -f
-Makefile -f checks.mk DESIGN=htf_top check-clock` in release-5. The
+Makefile -f checks.mk DESIGN=htf_top check-clock` on top-flow-68. The
 crosstalk figures and the cells that the long-hop rules added, with their
 area and power, are in `doc/specification.rst` (Crosstalk), and the
-hand-off reports of run handoff-7 in `doc/handoff_reports.rst`.
+hand-off reports of run handoff-8 in `doc/handoff_reports.rst`.
 
-## What changed from release 1.4
+## What changed from release 1.6
 
-- Resets. `htf_reset_sync` clears both stages as its port falls and
-  releases the domain at the second edge that samples the port high. The
-  three synchronizers are the only registers with an asynchronous clear
-  (the kit's `DFFASRHQNx1`, which has no scan twin, so they stay off the
-  chains). Sign-off does not time paths through their clear arcs, so
-  `make check-reset-assertion` holds them to the bounds of the
-  specification (Clocks and resets): 479.6 ps to `stub_ready` against
-  625 ps, 740.8 ps to the last core register against 800 ps, under 1 ns
-  to the fabric registers against 2 ns (top-flow-52).
-- The AHB slave keeps the address phase of each edge in reset. A transfer
-  at the second edge after `ahb_hresetn` rises, where the slave is still
-  in reset, gets one wait state and is then carried out. Its registers
-  without a reset take nothing from the bus in reset, and a write of
-  `CONTROL` commits only out of reset.
-- The testbench is the locked copy, which adds these cases to
-  `+test=fabric_reset` and checks both links at power-up in every test.
-  It failed on the RTL of release 1.4 and passes on this one.
-- `scan_en` is timed in shift mode at both levels from an input delay of
-  0 to 2 ns, like the chain ports. It settles in 2.68 ns at SS at the top
-  (`make scan-enable`); the integration notes give the figure.
-- The top's layout keeps the stub link's handshake registers beside the
-  stub pins and each lane's record registers within 100 um of their lane,
-  and its ECO ends with a pass in plain timing that may speed up hold
-  buffers (`runs/README.rst`, top-flow-46 to top-flow-52).
+- `track_valid` is its register `track_valid_q` gated by the core reset,
+  as `stub_ready` is, so it falls as soon as `rst_n` does and a ready sink
+  takes no word at power-up. `make check-reset-assertion` bounds `rst_n`
+  to `track_valid` by 625 ps: 474.6 ps at SS on top-flow-68. The
+  testbench is the locked copy, whose track sink is ready from the start
+  and which checks the link before the first `clk` edge.
+- The top's layout stages estimate signal wires at the slow corner with
+  1.8 times the kit's capacitance (`flow/htf_top/rc.tcl`), what the coupling
+  bound charges for a net of 5 to 20 fF, so that placement and the repairs
+  before the ECO see the paths across the die as the bound does. The clock
+  tree is still built and balanced on the kit's values.
+- The feeder's step register and the buffers' copies of the step stand in
+  front of the multiplier near the stub pins
+  (`flow/htf_top/floorplan.tcl`); the step register had lain in the centre
+  channel on a late clock and put the wire into the multiplier's cycle.
+- The top's ECO gives a delay buffer to hold ends that its repair leaves
+  under the margin where setup has room, and ends with a pass that speeds
+  up, by flavour in place, the ends that the router's terms read under
+  -80 ps at 625 ps (`flow/htf_top/eco.tcl`).
+- Every layout rule and ECO step of release 1.5 still runs in the flow
+  (the stub link's handshake registers beside the stub pins, the lane
+  record registers within 100 um of their lane, the ECO's pass in plain
+  timing); none was dropped.
+- The resets, the AHB slave and the timing of `scan_en` are those of
+  release 1.5 (specification, Clocks and resets).
 
 ## Layout of the repository
 
@@ -207,46 +196,81 @@ checks; the top's two runs then go side by side. Each whole run takes
 
 ## Open items
 
+The top's whole sign-off runs of release 1.7 did not give `SIGNOFF PASS`
+(run release-7 in `runs/README.rst`):
+
+- At 625 ps, 26 checks passed, DRC, LVS, slack, constraints, bench,
+  gate simulation and mutants among them. Four failed:
+  - `power`, `ir` and `levels` could not read the tile's whole run of
+    625 ps, which was running beside it and had not yet written its
+    report when the top's power check began;
+  - `record` found 31,684 excepted endpoints where `runs/signoff.csv`
+    holds 31,686 from release 1.5. The recording runs of this release
+    (rec-top-678, rec-top-625, pow-top-678) renewed slack, size, routing
+    and the power at 678 ps, but not the constraint checks.
+- At 678 ps, the run that started beside the tile's run was killed by
+  the kernel for memory. The second run had passed 23 checks, power
+  (171.6 mW) and IR among them, and was in its DRC when the release was
+  made. It will meet the same `record` miss.
+
+Both need a whole run of each grade after `signoff run
+signoff/htf_top.toml -D grade=GRADE --only exceptions --record`, with the
+tile's runs ended first.
+
 `signoff/pending` lists three items of the project's own, which sign-off
 does not judge. All are run in CI and in `make signoff` as listed steps.
 
 - At the coupling bound (every coupling grounded at 3.1 times its value)
-  the top misses setup at 678 ps by 2.9 ps, with the tile views and flat,
-  on the feeder's product from `u_feeder.link_step[8]` to
-  `u_feeder.partial_high[11]`, whose launch register in the centre channel
-  is clocked 67 ps after the capture register in the west region. Release
-  1.4 met 678 ps at the bound with +34.1 ps; the seven layouts of the reset
-  repair missed it by 2.9 to 13.6 ps, on a different path in three of them
-  (`runs/README.rst`, top-flow-46 to top-flow-52).
-- At the same bound the top misses 625 ps by 55.9 ps on the same path
-  (release 1.4: 18.9 ps on the stub link's inputs). 625 ps is signed off
-  without crosstalk.
+  the top misses 625 ps by 5.6 ps, with the tile views and flat, on the
+  west lanes' merge, which crosses the array to the west record bus
+  register in front of the refit in one cycle (release 1.4: 18.9 ps,
+  30.7 ps flat). 625 ps is signed off without crosstalk. The top meets
+  678 ps at the bound with +47.4 ps, alone and flat.
 - With the router's coupling terms on (`make DESIGN=htf_top crosstalk`),
-  the top's setup at SS is -127.0 ps at 678 ps and -171.6 ps at 625 ps
-  (-116.1 and -150.7 ps flat), and its hold at FF -17.5 ps on
-  `ahb_hwdata[0]`. Circuit simulation found 0 to 58% of the router's delta
-  on every stage simulated (run spice-1), so these figures are listed, not
-  targets.
+  the top's setup at SS is -43.1 ps at 678 ps and -108.1 ps at 625 ps
+  (-34.6 and -89.8 ps flat), and its hold at FF -35.4 ps on
+  `scan_in[37]`; release 1.4 read -117.6 and -136.4 ps (-108.7 and
+  -121.6 ps flat) and -49.5 ps. Circuit simulation found 0 to 58% of the
+  router's delta on every stage simulated (run spice-1), so these figures
+  are listed, not targets.
+- The flat clock check (`check-clock`) reads hold at FF of -1.9 ps on
+  `track_ready` to `u_back.u_track_out.track_last`, where release 1.5 read
+  +1.1 ps on the same input. The tile views read +4.2 ps there, and the
+  coupling bound's flat hold +1.2 ps. The check counts the memories'
+  clock pins into the mean arrival that the port's minimum delay counts
+  from (below), and the ECO's hold repair left these ends under its
+  margin without a delay buffer, since their setup slack at the bound is
+  under the 8 ps that the buffer asks for.
 
 The tile meets the bound and the router's terms at both grades.
 
 Known weaknesses:
 
 - The 625 ps grade is met with little to spare at the top without
-  coupling (see Targets and results), and its hold at FF flat is thin
-  (+1.1 ps in the own clock check, +3.5 ps at the bound).
+  coupling (see Targets and results; +1.6 ps of flat setup in the own
+  clock check), and the hold of the track link's input at FF is thin flat
+  (+1.2 ps at the bound, -1.9 ps in the own clock check, listed).
 - Sign-off does not time a reset port through its synchronizer's clear
   arc. The own check `check-reset-assertion` stands in, with bounds that
   the specification states and not the port budgets of the limits.
-- `track_valid` is a register, so it keeps its power-up value until the
-  first `clk` edge that comes 800 ps after `rst_n` is low, and the chip's
-  track sink must not take a word until then (integration notes). A
-  transfer from a master that `ahb_hresetn` does not reset, whose address
-  phase comes while the slave is in reset, ends OKAY and is not carried
-  out; the integration notes ask that every master share the reset.
-- The top's layout moves with every small change of its netlist: the
-  seven layouts of the reset repair each had a different worst path at
-  the bound (`runs/README.rst`, top-flow-46 to top-flow-52).
+- A transfer from a master that `ahb_hresetn` does not reset, whose
+  address phase comes while the slave is in reset, ends OKAY and is not
+  carried out; the integration notes ask that every master share the
+  reset.
+- The top's layout moves with every small change of its netlist or flow:
+  without the raised wire estimate, each of the layouts of releases 1.5
+  and 1.7 had a different worst path at the bound (`runs/README.rst`,
+  top-flow-46 to top-flow-55). With it, every layout whose bound was
+  measured met 678 ps, by +20.9 to +47.4 ps (top-flow-56 to top-flow-68;
+  top-flow-61, -62 and -66 were not measured), and the worst paths are
+  still paths across the die in one cycle.
+- The raised wire estimate is one factor (1.8) for every signal net at
+  the slow corner, from the nets of 5 to 20 fF of one extraction; it
+  over-charges short nets, whose coupling share is smaller, and the
+  repair before the ECO buys speed for them that the bound does not ask.
+- The ECO's pass with the router's terms and its flavour speed-ups raise
+  the top's leakage at TT to 202.5 uW (195.9 uW in release 1.5) and its
+  SLVT share to 9.3% of the cells (8.7%).
 - The tile's ECO repairs against the router's terms and the top's against
   the bound, although the bound is now the target of both levels; the
   tile meets both.
