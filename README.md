@@ -78,8 +78,11 @@ of the same grade, the SRAMs' typical Liberty views and 1.5 mW for each
 SRAM on top (`doc/power.rst`). The flat figures are those of `make -f
 Makefile -f checks.mk DESIGN=htf_top check-clock` on top-flow-68. The
 crosstalk figures and the cells that the long-hop rules added, with their
-area and power, are in `doc/specification.rst` (Crosstalk), and the
-hand-off reports of run handoff-8 in `doc/handoff_reports.rst`.
+area and power, are in `doc/specification.rst` (Crosstalk). The hand-off
+reports in `doc/handoff_reports.rst` are those of run handoff-7, on the
+top of release 1.5 (top-flow-52); they were not made again for
+top-flow-68 in this release, although CI runs the hand-off checks on the
+new layout.
 
 ## What changed from release 1.6
 
@@ -209,9 +212,15 @@ The top's whole sign-off runs of release 1.7 did not give `SIGNOFF PASS`
     (rec-top-678, rec-top-625, pow-top-678) renewed slack, size, routing
     and the power at 678 ps, but not the constraint checks.
 - At 678 ps, the run that started beside the tile's run was killed by
-  the kernel for memory. The second run had passed 23 checks, power
+  the kernel for memory. The second run had passed 25 checks, power
   (171.6 mW) and IR among them, and was in its DRC when the release was
-  made. It will meet the same `record` miss.
+  made. Its `record` check is expected to meet the same miss, since its
+  constraint checks read the same netlist and constraints.
+
+Also open: the hand-off reports (`make reports`) and the own
+equivalence proof (`make DESIGN=htf_top equiv`) were not run to their end
+on top-flow-68; sign-off's `equiv` check passed in both of the top's
+runs.
 
 Both need a whole run of each grade after `signoff run
 signoff/htf_top.toml -D grade=GRADE --only exceptions --record`, with the
