@@ -71,7 +71,7 @@ top are those of top-flow-68.
 | port registers about the mean arrival | 5% of the period | 5.5 ps | 5.5 ps | not measured | 9.4 ps | release-7 |
 | clock pin slew at TT | 60 ps | 24.5 ps | same | not measured | 37.7 ps | release-7 |
 | routing layers | tile M1-M5, top M1-M7 | M1-M5, DRC clean | same | M1-M7 | M1-M7, DRC clean | release-7 |
-| final netlist against the RTL | equivalent | EQUIVALENT | same | EQUIVALENT | same | sign-off's equiv check (release-7); the own proof was not run on top-flow-68 |
+| final netlist against the RTL | equivalent | EQUIVALENT | same | EQUIVALENT | same | own proof (`tools/logs/`) and sign-off's equiv check (release-7) |
 
 The power of the top counts each tile copy at the power of the tile's run
 of the same grade, the SRAMs' typical Liberty views and 1.5 mW for each
@@ -217,14 +217,13 @@ The top's whole sign-off runs of release 1.7 did not give `SIGNOFF PASS`
   made. Its `record` check is expected to meet the same miss, since its
   constraint checks read the same netlist and constraints.
 
-Also open: the hand-off reports (`make reports`) and the own
-equivalence proof (`make DESIGN=htf_top equiv`) were not run to their end
-on top-flow-68; sign-off's `equiv` check passed in both of the top's
-runs.
-
 Both need a whole run of each grade after `signoff run
 signoff/htf_top.toml -D grade=GRADE --only exceptions --record`, with the
 tile's runs ended first.
+
+Also open: the hand-off reports (`make reports`) were not made again on
+top-flow-68. The own equivalence proof gave EQUIVALENT three times on it,
+and sign-off's `equiv` check passed in both of the top's runs.
 
 `signoff/pending` lists three items of the project's own, which sign-off
 does not judge. All are run in CI and in `make signoff` as listed steps.
