@@ -192,7 +192,7 @@ handoff-bad: $(SDC_DIR)/$(DESIGN_NAME).func.678.SS.slacks $(SDC_DIR)/$(DESIGN_NA
 # the top timed with the tile's views against flat timing over both levels,
 # the core clock at each tile copy, flat, and the tile's worst path within
 # the top; all on the top's final layout
-REPORT_RUN ?= handoff-7
+REPORT_RUN ?= handoff-8
 REPORT_CORNERS := SS TT FF
 REPORT_GRADES := 678 625
 REPORTS_DIR := $(BUILD_DIR)/reports

@@ -78,11 +78,9 @@ of the same grade, the SRAMs' typical Liberty views and 1.5 mW for each
 SRAM on top (`doc/power.rst`). The flat figures are those of `make -f
 Makefile -f checks.mk DESIGN=htf_top check-clock` on top-flow-68. The
 crosstalk figures and the cells that the long-hop rules added, with their
-area and power, are in `doc/specification.rst` (Crosstalk). The hand-off
-reports in `doc/handoff_reports.rst` are those of run handoff-7, on the
-top of release 1.5 (top-flow-52); they were not made again for
-top-flow-68 in this release, although CI runs the hand-off checks on the
-new layout.
+area and power, are in `doc/specification.rst` (Crosstalk), and the
+hand-off reports of run handoff-8, on top-flow-68, in
+`doc/handoff_reports.rst`.
 
 ## What changed from release 1.6
 
@@ -221,9 +219,8 @@ Both need a whole run of each grade after `signoff run
 signoff/htf_top.toml -D grade=GRADE --only exceptions --record`, with the
 tile's runs ended first.
 
-Also open: the hand-off reports (`make reports`) were not made again on
-top-flow-68. The own equivalence proof gave EQUIVALENT three times on it,
-and sign-off's `equiv` check passed in both of the top's runs.
+The own equivalence proof gave EQUIVALENT three times on top-flow-68, and
+sign-off's `equiv` check passed in both of the top's runs.
 
 `signoff/pending` lists three items of the project's own, which sign-off
 does not judge. All are run in CI and in `make signoff` as listed steps.
