@@ -31,12 +31,12 @@ htf_top-625,bench_event_cycles,533
 htf_top-625,cell_area_um2,10584.5
 htf_top-625,core_area_um2,69551
 htf_top-625,die_area_um2,71971.5
-htf_top-625,excepted_endpoints,31686
+htf_top-625,excepted_endpoints,31684
 htf_top-625,exceptions,17
 htf_top-625,hold_slack_ns,0.004767
 htf_top-625,max_delays_ns,13.178
 htf_top-625,period_ns,0.625
-htf_top-625,power_mw,183.55
+htf_top-625,power_mw,184.221
 htf_top-625,setup_slack_ns,0.021765
 htf_top-625,synth_cells,56111
 htf_top-625,timed_endpoints,78839
@@ -45,7 +45,7 @@ htf_top-678,bench_event_cycles,533
 htf_top-678,cell_area_um2,10584.5
 htf_top-678,core_area_um2,69551
 htf_top-678,die_area_um2,71971.5
-htf_top-678,excepted_endpoints,31686
+htf_top-678,excepted_endpoints,31684
 htf_top-678,exceptions,17
 htf_top-678,hold_slack_ns,0.004767
 htf_top-678,max_delays_ns,13.178
