@@ -325,8 +325,8 @@ clean:
 
 # doc/power_report.rst is written here from the whole sign-off runs of both
 # levels in build/signoff
-POWER_RUN_TILE ?= tile-signoff-9
-POWER_RUN_TOP ?= top-record-678
+POWER_RUN_TILE ?= release-7
+POWER_RUN_TOP ?= release-8
 SIGNOFF_RUNS := build/signoff
 # the power budget is set at the 678 ps grade
 POWER_GRADE ?= 678

@@ -94,9 +94,10 @@ the top's 2% is left for M7 down to the rails and for the vias, which such
 an estimate does not capture. The level figures are measured by sign-off's
 drop check, the top's at the top workload's power with the bumps above as
 its only sources, and the tile's with its M5 pins as sources. Sign-off
-reads 1.48% on ``VDD`` and 1.67% on ``VSS`` at the top (run top-signoff-8)
-and 0.67% in the tile (run tile-signoff-8), so the worst sum is 2.34%
-against the 3% limit. Release 1.0 read 1.47%, 1.63% and 0.60% (runs
+reads 1.50% on ``VDD`` and 1.59% on ``VSS`` at the top at 678 ps, and
+1.60% and 1.71% at 625 ps (run release-8), and at most 0.62% and 0.67% in the
+tile at the two grades (run release-7), so the worst sum is 2.38% against the 3%
+limit. Release 1.0 read 1.47%, 1.63% and 0.60% (runs
 top-signoff-6 and tile-signoff-7).
 
 Note that the SRAM power is an assumed figure and not a result of their
@@ -160,6 +161,12 @@ the top's 0.5 mW rise. The top's own cells lost 126 uW of leakage at TT to
 the step back to slower flavours and gained 1,030 hold buffers and larger
 scan flops; these parts were not measured apart, and the table by unit was
 not renewed for release 1.3.
+
+Release 1.7 draws 5.84 mW a tile and 171.6 mW at the top at 678 ps (6.31
+and 184.2 mW at 625 ps), in the whole runs release-7 (tile) and release-8
+(top). The table by unit in :doc:`power_report` is that of these runs at
+678 ps. The top's hold buffers draw 1.06 mW there, with the 5,049 hold
+buffers of its layout.
 
 The SRAM views state 8.1 mW for each register file and 4.1 mW for each stub
 RAM at the workload, almost all of it internal power of read and write
