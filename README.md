@@ -25,11 +25,10 @@ bound at 678 ps, alone and flat, and reads better than release 1.4 at
 625 ps and by the router's terms. Release 1.7 is built from commit
 `defdf49`. The tile's RTL and layout are those of release 1.4, and its
 whole runs gave `SIGNOFF PASS` under the release bars at both grades
-(run release-7 in `runs/README.rst`). The top is not signed off in this
-release: its whole run at 625 ps failed four checks for reasons of the
-run's order and record, not of the design, and its run at 678 ps had not
-ended when the release was made (see "Open items"). Every other check of
-the top's run at 625 ps passed, DRC and LVS among them.
+(run release-7 in `runs/README.rst`). The top's whole runs gave `SIGNOFF
+PASS` under the release bars at both grades on commit `117fe8d` (run
+release-8), after the top's constraint checks and its power at 625 ps
+were recorded in `runs/signoff.csv` for this layout.
 
 Release 1.6 stays buildable from commit `55592bf`, release 1.5 from
 `7562bc6` (its CI needs the bad inputs of `0e159a3`), release 1.4 from
@@ -43,15 +42,15 @@ rests on them is an estimate.
 ## Targets and results
 
 Figures name their run; the runs are described in `runs/README.rst`. The
-sign-off figures of both levels come from their whole runs in release-7,
-on the layouts of tile-flow-23 and top-flow-68; the other figures of the
-top are those of top-flow-68.
+sign-off figures come from the whole runs release-7 (tile, on the layout
+of tile-flow-23) and release-8 (top, on the layout of top-flow-68); the
+other figures of the top are those of top-flow-68.
 
 | target | limit | `htf_tile` 678 ps | `htf_tile` 625 ps | `htf_top` 678 ps | `htf_top` 625 ps | run |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | not ended, open | FAIL: power, ir, levels, record; open | release-7 |
-| setup at SS, 5% OCV | >= 0; +15 ps at 678 ps | +79.2 ps | +26.2 ps | +74.8 ps (rec-top-678) | +21.8 ps | release-7 |
-| hold at FF | > 0 | +12.5 ps | +12.5 ps | +4.8 ps (rec-top-678) | +4.8 ps | release-7 |
+| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars | release-7 (tile), release-8 (top) |
+| setup at SS, 5% OCV | >= 0; +15 ps at 678 ps | +79.2 ps | +26.2 ps | +74.8 ps | +21.8 ps | release-7, release-8 |
+| hold at FF | > 0 | +12.5 ps | +12.5 ps | +4.8 ps | +4.8 ps | release-7, release-8 |
 | setup, flat over both levels, SS | >= 0; +15 ps at 678 ps | - | - | +54.6 ps | +1.6 ps | own clock check |
 | hold, flat over both levels | > 0 | - | - | +17.2 ps SS, -1.9 ps FF, listed | same | own clock check |
 | setup at SS, coupling bound (3.1) | >= 0, alone and flat | +67.2 ps | +21.0 ps | +47.4 ps (+47.4 flat) | -5.6 ps (-5.6 flat), listed | `make coupling-bound` |
@@ -60,18 +59,18 @@ top are those of top-flow-68.
 | hold at FF, router's coupling terms | listed | +12.1 ps | +12.1 ps | -35.4 ps | -35.4 ps | `make crosstalk` |
 | clock insertion, flat, SS | 600 ps | - | - | 519.5 ps (339.3 ps FF) | same | own clock check |
 | clock skew, flat, with derates, SS | 105 ps | - | - | 91.8 ps (62.7 ps FF) | same | own clock check |
-| power at the workload, TT | tile 6.7 mW, top 175 mW at 678 ps | 5.84 mW | 6.31 mW | 171.6 mW (pow-top-678) | not measured | release-7 |
+| power at the workload, TT | tile 6.7 mW, top 175 mW at 678 ps | 5.84 mW | 6.31 mW | 171.6 mW | 184.2 mW | release-7, release-8 |
 | hold buffers on SRAM inputs | 2,069 | - | - | 1,624 of 5,049 | same | `scripts/hold_table.tcl` |
 | event interval (`stub_last` to `stub_last`), 256-stub events back to back | 640 cycles | 533 | 533 | 533 | 533 | testbench `+test=workload` |
 | SLVT share of cells | 25% | 6.5% | same | 9.3% | same | own check |
 | leakage at TT | - | 41.9 uW | same | 202.5 uW | same | ECO report |
 | utilization | tile 68% at start; top 62% +- 2 after placement | 70% set, 73.5% routed | same | regions 63.0% and 61.7% placed, 67.8% and 65.4% final | same | own floorplan check |
 | die area | tile 5,600 um2; top 73,400 um2 with the wider centre channel | 5,526 um2 (60.912 x 90.72 um) | same | 71,972 um2 (370.224 x 194.4 um, 1.90) | same | floorplan check |
-| static IR drop | tile 1%, top 2% | 0.62% | 0.67% | not measured | not measured | release-7 |
-| port registers about the mean arrival | 5% of the period | 5.5 ps | 5.5 ps | not measured | 9.4 ps | release-7 |
-| clock pin slew at TT | 60 ps | 24.5 ps | same | not measured | 37.7 ps | release-7 |
-| routing layers | tile M1-M5, top M1-M7 | M1-M5, DRC clean | same | M1-M7 | M1-M7, DRC clean | release-7 |
-| final netlist against the RTL | equivalent | EQUIVALENT | same | EQUIVALENT | same | own proof (`tools/logs/`) and sign-off's equiv check (release-7) |
+| static IR drop | tile 1%, top 2% | 0.62% | 0.67% | 1.59% | 1.71% | release-7, release-8 |
+| port registers about the mean arrival | 5% of the period | 5.5 ps | 5.5 ps | 9.4 ps | 9.4 ps | release-7, release-8 |
+| clock pin slew at TT | 60 ps | 24.5 ps | same | 37.7 ps | 37.7 ps | release-7, release-8 |
+| routing layers | tile M1-M5, top M1-M7 | M1-M5, DRC clean | same | M1-M7, DRC clean | same | release-7, release-8 |
+| final netlist against the RTL | equivalent | EQUIVALENT | same | EQUIVALENT | same | own proof (`tools/logs/`) and sign-off's equiv check (release-7, release-8) |
 
 The power of the top counts each tile copy at the power of the tile's run
 of the same grade, the SRAMs' typical Liberty views and 1.5 mW for each
@@ -197,30 +196,11 @@ checks; the top's two runs then go side by side. Each whole run takes
 
 ## Open items
 
-The top's whole sign-off runs of release 1.7 did not give `SIGNOFF PASS`
-(run release-7 in `runs/README.rst`):
-
-- At 625 ps, 26 checks passed, DRC, LVS, slack, constraints, bench,
-  gate simulation and mutants among them. Four failed:
-  - `power`, `ir` and `levels` could not read the tile's whole run of
-    625 ps, which was running beside it and had not yet written its
-    report when the top's power check began;
-  - `record` found 31,684 excepted endpoints where `runs/signoff.csv`
-    holds 31,686 from release 1.5. The recording runs of this release
-    (rec-top-678, rec-top-625, pow-top-678) renewed slack, size, routing
-    and the power at 678 ps, but not the constraint checks.
-- At 678 ps, the run that started beside the tile's run was killed by
-  the kernel for memory. The second run had passed 25 checks, power
-  (171.6 mW) and IR among them, and was in its DRC when the release was
-  made. Its `record` check is expected to meet the same miss, since its
-  constraint checks read the same netlist and constraints.
-
-Both need a whole run of each grade after `signoff run
-signoff/htf_top.toml -D grade=GRADE --only exceptions --record`, with the
-tile's runs ended first.
+Sign-off leaves nothing open: both levels pass at both grades under the
+release bars (runs release-7 and release-8).
 
 The own equivalence proof gave EQUIVALENT three times on top-flow-68, and
-sign-off's `equiv` check passed in both of the top's runs.
+sign-off's `equiv` check passed in both of the top's runs of release-8.
 
 `signoff/pending` lists three items of the project's own, which sign-off
 does not judge. All are run in CI and in `make signoff` as listed steps.
